@@ -1,0 +1,189 @@
+.. ===========================================================================
+.. spec.rst : Trammel-BCONV datasheet and specification
+.. ===========================================================================
+
+=====================================
+Trammel-BCONV specification
+=====================================
+
+1 Design
+========
+
+Trammel-BCONV is the RNS basis-conversion tile of an FHE accelerator. It
+converts CKKS polynomials coefficient by coefficient from S source limbs
+(1 to 16) to T target limbs (1 to 24). For a coefficient with residues x_i it
+computes y_i = x_i w_i mod q_i, where w_i is the inverse basis weight, and then,
+for every target j, out_j = (sum over i of y_i c_ij) mod p_j. That is S + S T
+modular products per coefficient. The chip has sixteen tiles beside its NTT
+units, and each tile faces one scratchpad.
+
+The tile is built as three levels, listed in the following table.
+
+===================  ==========  =============  ===============  ======================
+Level                Module      Instances      Cells (plan)     SRAMs
+===================  ==========  =============  ===============  ======================
+top                  bconv_tile  1              11,000 own       none of its own
+transpose partition  bconv_xpose u_xpose        19,000           16 x fakeram7_256x32
+lane partition       bconv_lane  u_lane0 to 3   24,000 each      2 x fakeram7_256x32
+===================  ==========  =============  ===============  ======================
+
+The partitions are hardened once and placed as macros in the top; the four
+lanes share one layout. Ports, registers and cycle timing are given in the
+Trammel-BCONV interface document; this document gives the arithmetic, the
+schedule, the sizes and the physical plan.
+
+1.1 Data flow
+-------------
+
+The scratchpad sends data beats limb-major: beat (l, g) carries limb l of
+coefficients 8g to 8g + 7. The top queues each beat and passes it to the
+transpose partition, which writes its eight residues into eight banks of one
+parity. Once all 16 S beats of a block are written, the four lanes read it
+coefficient-major: lane k takes coefficients 4m + k, two limbs per cycle, one
+on each read port. The bank scheduler grants every cycle a conflict-free set
+of at most one write beat and eight reads.
+
+A lane scales each residue by its weight, then multiplies the scaled residues
+by the cross-basis constants from its two table SRAMs, sums the products over
+the limbs in carry-save form and reduces once per target. The top collects
+the results in one queue per lane and multiplier and sends an output beat when
+all four lanes have the same target of the same group.
+
+2 Arithmetic
+============
+
+2.1 Moduli
+----------
+
+Every modulus has the form q = k 2^17 + 1 with 2^27 < q < 2^28, so that k is
+an 11-bit number, and k has at most four nonzero signed digits. Such a
+modulus is given to the tile as its value and as its digits (positions 0 to 11
+and signs), and m k is computed as a sum of at most four shifted copies of m.
+
+2.2 Reduction
+-------------
+
+One reduction step, for x below 2^60, is
+
+    R(x) = floor(x / 2^17) + c + m k,   m = (-x) mod 2^17,   c = 1 if m is not 0, else 0
+
+Because q is 1 modulo 2^17, x + m q is a multiple of 2^17 and R(x) equals
+(x + m q) / 2^17, which is x 2^-17 mod q. Two steps give z = R(R(x)), with
+z = x 2^-34 mod q and z < 2q, and one conditional subtraction ends the
+reduction:
+
+    red_q(x) = z - q if z >= q, else z
+
+The bounds follow from x < 2^60. The first step gives
+R(x) < 2^43 + 1 + (2^17 - 1) k < 2^44. The second gives
+z < 2^27 + 1 + (2^17 - 1) k <= 2^27 + q - 1 < 2q, since q > 2^27.
+
+2.3 Constants and tables
+------------------------
+
+Constants are stored multiplied by 2^34, so that the reductions return plain
+residues: W_i = w_i 2^34 mod q_i and C_ij = c_ij 2^34 mod p_j. Then
+
+    y_i   = red_qi(x_i W_i)
+    out_j = red_pj(sum over i = 0 to S - 1 of y_i C_ij)
+
+Each product is below 2^56 and a sum of sixteen is below 2^60. A table word is
+{parity, 28-bit constant}, with even parity over the 29 bits. Table t holds
+the following words, 208 at S = 16 and T = 24, whatever M is.
+
+=====================  ==========================================
+Address                Word
+=====================  ==========================================
+i (0 to 15)            W_i, in both tables
+16 + 16 (j >> 1) + i   C_ij, in table j mod 2
+=====================  ==========================================
+
+With M = 2, multiplier p reads only table p. With M = 1 the multiplier reads
+the table that holds its current word. M = 3 would need a third table in each
+lane and is not offered.
+
+3 Lane
+======
+
+3.1 Register file and schedule
+------------------------------
+
+The register file holds 32 residues as a ring, allocated and released one
+entry at a time. Limb l of the lane's n-th coefficient has index nS + l and
+entry (nS + l) mod 32. An entry is released when its last cross product issues
+(interface, section 5.4), and the transpose partition reads a new word into it
+three cycles later at the earliest. Loads and scaling therefore run ahead of
+the cross products by up to 32 entries, which is at least two coefficients.
+
+Each multiplier issues one product per cycle: a scaling product if its next
+one has arrived, else its next cross product. The assignment of targets and
+scaling products to the multipliers is given in the interface document
+(section 5.3). It balances the two multipliers to within one product per
+coefficient, as the following table shows for M = 2.
+
+==========  ======================================  ======================================
+T           Multiplier 0                            Multiplier 1
+==========  ======================================  ======================================
+odd         S (T + 1) / 2 cross                     S (T - 1) / 2 cross, S scaling
+even        S T / 2 cross, ceil(S / 2) scaling      S T / 2 cross, floor(S / 2) scaling
+==========  ======================================  ======================================
+
+3.2 Multiplier pipeline
+-----------------------
+
+A product issued in cycle u passes the following registers. L is 11.
+
+=============  =========================================================
+Loaded         Register
+=============  =========================================================
+end of u       issue register (table address, operand entry, flags)
+end of u + 1   operand register; the table SRAM samples the address
+end of u + 2   table data register; table parity is checked
+end of u + 3   partial products, first compression
+end of u + 4   carry-save product
+end of u + 5   carry-save accumulator
+end of u + 6   first step: m of the low 17 bits
+end of u + 7   first step: sum
+end of u + 8   second step: m of the low 17 bits
+end of u + 9   second step: sum, resolved to 29 bits
+end of u + 10  conditional subtraction, result register (cycle u + 11)
+=============  =========================================================
+
+A scaling product is reduced with its source modulus and written back into its
+entry at the end of cycle u + 11. A cross product with i = 0 starts the
+accumulator, and one with i = S - 1 passes the sum to the reducer with the
+target modulus. Scaling products pass the accumulator stage without touching
+it.
+
+3.3 Period
+----------
+
+A lane takes P = ceil(S (1 + T) / M) issue cycles per coefficient. The output
+port carries one target of four coefficients a beat, so a group of four
+coefficients needs at least T cycles of the port. The steady-state lane period
+is therefore
+
+    period = max(ceil(S (1 + T) / M), T)
+
+cycles per coefficient, plus the cycles in which a read waits for a bank and
+in which the lane is held. The tile converts four coefficients per period.
+The port bound binds only for S = 1 and T of 3 or more. With M = 2 the
+sustained workload (S = 16, T = 24) takes 200 cycles per coefficient in a lane,
+which is 50 cycles per coefficient for the tile.
+
+The latency from a release to the scaled word is 3 cycles to the scheduler, 6
+cycles of read pipeline, 1 cycle into the register file and L + 1 cycles of
+scaling, 21 cycles in all. The ring holds 32 entries, which is at least
+32 P / S >= 16 (1 + T) >= 32 cycles of work, so this latency never shows in the
+period.
+
+3.4 Result queues
+-----------------
+
+Each result queue of the top has 16 entries, and ``res_ready`` is high only
+while every queue of the lane holds at most 3. The bound is derived as
+follows. Suppose a queue holds 3 at the end of cycle c and 4 at the end of
+c + 1. ``res_ready`` is then low in cycle c + 2, the lane samples it at the
+end of c + 2 and issues nothing from c + 3. Products issued up to c + 2 give
+results up to cycle c + 13, one per cycle per multiplier at most, which is 12
+more results: 4 + 12 = 16 entries.
