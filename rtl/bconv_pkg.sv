@@ -4,8 +4,9 @@
 
 package bconv_pkg;
 
-  // Product multipliers per lane (1 or 2)
-  localparam int LANE_MULTIPLIERS = 2;
+  // Product multipliers per lane (1 or 2). One multiplier came nearest the
+  // lane's planned 24,000 cells at the first synthesis (runs/lane_multipliers.rst).
+  localparam int LANE_MULTIPLIERS = 1;
 
   // Bank scheduler policy: 0 rotation, 1 oldest block first
   localparam int SCHED_OLDEST_FIRST = 0;
