@@ -106,7 +106,7 @@ words is written inverted. The spaces are the following.
 =====  ====================  ===========================================
 Space  Contents              Word format
 =====  ====================  ===========================================
-0      settings              [4:0] S, [12:8] T; only word 0 is used
+0      settings              [4:0] S, [12:8] T; address 0 only
 1      table 0 (256 words)   [27:0] constant
 2      table 1 (256 words)   [27:0] constant
 3      source moduli q_i     [27:0] q, address i = 0 to 15

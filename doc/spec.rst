@@ -139,14 +139,14 @@ Loaded         Register
 end of u       issue register (table address, operand entry, flags)
 end of u + 1   operand register; the table SRAM samples the address
 end of u + 2   table data register; table parity is checked
-end of u + 3   partial products, first compression
+end of u + 3   partial products compressed to four rows
 end of u + 4   carry-save product
-end of u + 5   carry-save accumulator
-end of u + 6   first step: m of the low 17 bits
-end of u + 7   first step: sum
-end of u + 8   second step: m of the low 17 bits
-end of u + 9   second step: sum, resolved to 29 bits
-end of u + 10  conditional subtraction, result register (cycle u + 11)
+end of u + 5   carry-save accumulator, low 17 bits resolved
+end of u + 6   first step, m k and the shifted sum
+end of u + 7   first step resolved in its low 17 bits
+end of u + 8   second step, m k and the shifted sum
+end of u + 9   z and z - q in carry-save form
+end of u + 10  result register, z or z - q (cycle u + 11)
 =============  =========================================================
 
 A scaling product is reduced with its source modulus and written back into its
@@ -187,3 +187,114 @@ c + 1. ``res_ready`` is then low in cycle c + 2, the lane samples it at the
 end of c + 2 and issues nothing from c + 3. Products issued up to c + 2 give
 results up to cycle c + 13, one per cycle per multiplier at most, which is 12
 more results: 4 + 12 = 16 entries.
+
+4 Transpose partition
+=====================
+
+4.1 Bank map and throughput
+---------------------------
+
+Limb l of coefficient c is stored in bank (2c + l) mod 16. The eight words of a
+write beat fall in the eight banks of one parity, and the sixteen limbs of one
+coefficient fall in sixteen different banks. When the four lanes read the same
+limbs of the same group, lane k reads banks 8m + 2k + l and 8m + 2k + l + 1,
+which are eight different banks. Only ports of one parity can meet on a bank,
+so a bank has at most four requesters and a write removes one parity of banks
+for one cycle.
+
+A block is 16 S beats. The scratchpad can write one beat per cycle, and the
+lanes read a block in 32 periods, so writes need at most 16 S of every
+32 ceil(S (1 + T) / M) cycles. The write staging has two entries and the input
+queue two, so four beats can wait inside the tile while a buffer is busy.
+
+4.2 Scheduler and its loop
+--------------------------
+
+The scheduler holds, for each of the eight read ports, its buffer, group,
+limb, register-file index and its next bank as a registered one-hot vector. In
+one cycle it grants the write, arbitrates each bank among at most four
+requesters, updates the buffer counts, the passed flags and the credits, and
+loads every port's next request. This loop must close within one cycle, because
+the grant trace follows the model cycle by cycle. The grant registers drive
+only the loop and the macro-drive registers, which are loaded one cycle later
+beside their banks, so the wires to the sixteen SRAMs are outside the loop.
+
+A refused read waits while other ports of its parity win its bank, or while
+writes hold its parity. A block's beats keep one parity for 16 beats (one limb
+of 16 groups), so a port can be held by writes for 16 cycles, and then by
+reads of the other three lanes. The longest waits seen by the model are given
+in section 9.
+
+5 Clocks, modes and timing
+==========================
+
+5.1 Clock and modes
+-------------------
+
+There is one clock, ``clk``, and no asynchronous input. The constraint modes
+are listed in the following table.
+
+======  =========  ==============================================
+Mode    Period     Case analysis
+======  =========  ==============================================
+func    1.000 ns   ``scan_en`` = 0
+shift   10.0 ns    ``scan_en`` = 1 (100 MHz scan shift)
+======  =========  ==============================================
+
+The 1.000 ns period is an eighth of the HBM3E stacks' 8.0 Gb/s pin rate. Setup
+is closed at the SS corner (0.63 V, 100 C) and hold at SS and FF, with 30 ps of
+setup and 8 ps of hold uncertainty, and derates of 5% early and late on cells
+and nets. The SRAM has only a typical view, so its delays get a derate of 10%.
+
+5.2 Port budgets
+----------------
+
+The budgets of the top's ports are stated in the following table. They count
+from the mean clock arrival at the port registers. Minimum delays are 0, every
+input is driven by BUFx2_ASAP7_75t_R and every output drives 10 fF.
+
+===================  =====  ===========  ============
+Ports                Mode   Input delay  Output delay
+===================  =====  ===========  ============
+in_*, out_*          func   450 ps       500 ps
+err_parity           func                350 ps
+other ports          func   500 ps       500 ps
+every port           shift  4.0 ns       4.0 ns
+===================  =====  ===========  ============
+
+Every stream port is registered at the tile's edge, and there is no
+combinational path from an input to an output.
+
+8 Test
+======
+
+The design has full scan with sixteen chains, shifted at 100 MHz. The chains
+are listed in the following table.
+
+=========  ================  =========================
+Chains     Level             Ports of the level
+=========  ================  =========================
+0, 1       bconv_tile        its own registers
+2, 3       bconv_xpose       scan_in[1:0], scan_out[1:0]
+4 to 6     bconv_lane u_lane0 scan_in[2:0], scan_out[2:0]
+7 to 9     u_lane1
+10 to 12   u_lane2
+13 to 15   u_lane3
+=========  ================  =========================
+
+Scan ports are declared in each level's RTL, and the top connects each
+partition chain straight to its own top-level pair. The scan flop is SDFH,
+whose output is inverted, so every chain inverts between stitched flops. The
+chains of a level are balanced within 10% in length. Clock gates are ASAP7
+integrated clock gates behind a wrapper, and their test enable is ``scan_en``.
+
+9 ECO readiness
+===============
+
+The functional ECO changes the scheduler's lane priority from rotation to
+oldest block first on the routed transpose partition. Both revisions ship. The
+rule is the parameter ``OLDEST_FIRST`` of ``bconv_sched``, so the ECO
+revision's netlist is synthesised from the same RTL with the parameter set, and
+its changed cone is copied into the routed database. From the first floorplan
+the scheduler region keeps spare gates and flops, placed after global
+placement with their inputs tied.

@@ -23,9 +23,11 @@ module bconv_config (
   import bconv_pkg::*;
 
   logic [2:0]   remaining;
+  logic [2:0]   next_word;
   logic [195:0] held_words;
   logic         advance;
   logic         word_load;
+  logic         held_clk;
   logic         word_clk;
 
   // Word count
@@ -36,11 +38,14 @@ module bconv_config (
     if (!reset_n) begin
       cfg_valid <= 1'b0;
       remaining <= 3'd0;
+      next_word <= 3'd0;
     end else if (start) begin
       cfg_valid <= 1'b1;
       remaining <= start_last;
+      next_word <= 3'd0;
     end else if (advance) begin
       remaining <= remaining - 3'd1;
+      next_word <= next_word + 3'd1;
     end else begin
       cfg_valid <= 1'b0;
     end
@@ -54,7 +59,19 @@ module bconv_config (
     end
   end
 
-  // Words, one per cycle
+  // Words 1 to 7 are held whole, so that start only selects the first word
+  bconv_clock_gate u_held_gate (
+    .clk       (clk),
+    .enable    (start),
+    .scan_en   (scan_en),
+    .gated_clk (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_words <= start_words[223:28];
+  end
+
+  // One word per cycle
   bconv_clock_gate u_word_gate (
     .clk       (clk),
     .enable    (word_load),
@@ -66,11 +83,9 @@ module bconv_config (
     if (start) begin
       cfg_addr <= start_address;
       cfg_data <= start_words[27:0];
-      held_words <= start_words[223:28];
     end else begin
       cfg_addr <= cfg_addr + 8'd1;
-      cfg_data <= held_words[27:0];
-      held_words <= held_words >> 28;
+      cfg_data <= held_words[28*next_word +: 28];
     end
   end
 

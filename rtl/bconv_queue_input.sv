@@ -24,7 +24,6 @@ module bconv_queue_input #(
   logic             second_valid_next;
   logic             head_load;
   logic             second_load;
-  logic             head_from_second;
   logic             head_clk;
   logic             second_clk;
 
@@ -47,8 +46,8 @@ module bconv_queue_input #(
     in_ready <= port_enable & !second_valid_next;
   end
 
-  // Entries, head always in the first one
-  assign head_from_second = pop & second_valid;
+  // Entries, head always in the first one. While the second entry is full
+  // the head can only be loaded from it, so the register alone selects.
   assign head_load = pop ? (second_valid | push) : (push & !head_valid);
   assign second_load = push & (pop ? second_valid : head_valid);
 
@@ -67,7 +66,7 @@ module bconv_queue_input #(
   );
 
   always_ff @(posedge head_clk) begin
-    head_data <= head_from_second ? second_data : in_data;
+    head_data <= second_valid ? second_data : in_data;
   end
 
   always_ff @(posedge second_clk) begin

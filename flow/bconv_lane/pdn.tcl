@@ -1,0 +1,31 @@
+# ============================================================================
+# pdn.tcl : lane power grid, M1 rails to M5 straps
+# ============================================================================
+
+source $::env(PROJECT_DIR)/flow/scripts/open.tcl
+load_stage
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Core grid, supply pins on M5
+# ----------------------------------------------------------------------------
+define_pdn_grid -name core -pins M5
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -extend_to_boundary
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+
+# ----------------------------------------------------------------------------
+# Tables: their M4 supply bars join the M5 straps that cross them
+# ----------------------------------------------------------------------------
+define_pdn_grid -name tables -macro -cells fakeram7_256x32 -halo {1.08 1.08 1.08 1.08}
+add_pdn_connect -grid tables -layers {M4 M5}
+
+pdngen
+
+save_stage

@@ -1,0 +1,38 @@
+# ============================================================================
+# pins.tcl : streams on the west edge, clock, error and scan on the south
+# ============================================================================
+
+source $::env(PROJECT_DIR)/flow/scripts/open.tcl
+load_stage
+
+proc port_names {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    set group {}
+    foreach port [get_ports $pattern] {
+      lappend group [get_full_name $port]
+    }
+    lappend names {*}[lsort -dictionary $group]
+  }
+  return $names
+}
+
+# ----------------------------------------------------------------------------
+# Edges
+# ----------------------------------------------------------------------------
+# The input stream enters beside the transpose partition and the output
+# stream leaves beside the south channel.
+set block [ord::get_db_block]
+set die_height [expr {[[$block getDieArea] dy] / 1000.0}]
+set middle [expr {$die_height / 2}]
+
+set_io_pin_constraint -pin_names [port_names {in_valid in_ready in_data*}] \
+  -region left:$middle-$die_height -group -order
+set_io_pin_constraint -pin_names [port_names {out_valid out_ready out_data*}] \
+  -region left:0-$middle -group -order
+set_io_pin_constraint -pin_names [port_names {clk rst_n err_parity scan_*}] \
+  -region bottom:* -group -order
+
+place_pins -hor_layers $pin_layer -ver_layers M5 -min_distance 0.096
+
+save_stage

@@ -1,0 +1,38 @@
+# ============================================================================
+# settings.tcl : floorplan and test settings of bconv_xpose
+# ============================================================================
+
+set macro_lefs [list $platform/lef/fakeram7_256x32.lef]
+set macro_libs [list $platform/lib/NLDM/fakeram7_256x32.lib]
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Columns of three banks, 2.16 um apart, set the height. The width follows
+# from the utilization.
+set target_utilization 0.46
+set die_height         133.92
+set core_margin        0.54
+
+# The placer packs the logic a little above the utilization target, so
+# that repair has room where the cells are dense.
+set placement_density  0.56
+set placement_growth   1.10
+
+# ----------------------------------------------------------------------------
+# Pins and test
+# ----------------------------------------------------------------------------
+set pin_layer   M4
+set scan_chains 2
+
+# Spare cells for the scheduler's ECO, about twice its 60 gates and 4 flops
+set spare_cells {
+  NAND2x1_ASAP7_75t_L  24
+  NOR2x1_ASAP7_75t_L   24
+  INVx1_ASAP7_75t_L    16
+  AOI22x1_ASAP7_75t_L  16
+  OAI22x1_ASAP7_75t_L  16
+  XOR2x1_ASAP7_75t_L   8
+  SDFHx1_ASAP7_75t_L   8
+}
+set spare_region u_sched

@@ -1,0 +1,73 @@
+# ============================================================================
+# spares.tcl : spare gates and flops for the scheduler ECO
+# ============================================================================
+
+source $::env(PROJECT_DIR)/flow/scripts/open.tcl
+load_stage
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Region
+# ----------------------------------------------------------------------------
+# The spares go where the scheduler's own cells were placed: a grid over the
+# middle half of their bounding box.
+set xs {}
+set ys {}
+foreach inst [$block getInsts] {
+  if {[string match "$spare_region\[./\]*" [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+}
+if {![llength $xs]} {
+  error "no cell of $spare_region found for the spare region"
+}
+set xs [lsort -integer $xs]
+set ys [lsort -integer $ys]
+set x_low  [lindex $xs [expr {[llength $xs] / 4}]]
+set x_high [lindex $xs [expr {3 * [llength $xs] / 4}]]
+set y_low  [lindex $ys [expr {[llength $ys] / 4}]]
+set y_high [lindex $ys [expr {3 * [llength $ys] / 4}]]
+
+# ----------------------------------------------------------------------------
+# Cells, inputs tied low
+# ----------------------------------------------------------------------------
+set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_L] spare_tie]
+set tie_net [odb::dbNet_create $block spare_tie_low]
+[$tie findITerm L] connect $tie_net
+$tie setLocation [expr {($x_low + $x_high) / 2}] [expr {($y_low + $y_high) / 2}]
+$tie setPlacementStatus PLACED
+
+set total 0
+dict for {master count} $spare_cells {
+  incr total $count
+}
+set columns [expr {int(ceil(sqrt($total)))}]
+set index 0
+dict for {master_name count} $spare_cells {
+  set master [$db findMaster $master_name]
+  for {set n 0} {$n < $count} {incr n} {
+    set inst [odb::dbInst_create $block $master spare_${index}]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $tie_net
+      }
+    }
+    set x [expr {$x_low + ($x_high - $x_low) * ($index % $columns) / $columns}]
+    set y [expr {$y_low + ($y_high - $y_low) * ($index / $columns) / $columns}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    # Flops stay free, because a dont_touch flop stops the tree builder.
+    if {![string match SDF* $master_name]} {
+      $inst setDoNotTouch 1
+    }
+    incr index
+  }
+}
+$tie setDoNotTouch 1
+puts "spare cells: $index"
+
+save_stage
