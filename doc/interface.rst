@@ -171,7 +171,8 @@ as follows, and only while the configuration serializer is idle.
 * A reserved beat leaves the queue at the end of cycle *t*.
 * A configuration beat waits for the barrier. The barrier holds in cycle *t*
   when all of the following hold in that cycle: ``wr_idle`` is high, every
-  lane's ``res_idle`` is high, the top's read channel registers are empty,
+  lane's ``res_idle`` is high, the top's read channel registers are empty, no
+  ``stat_free`` is high at a lane's output or in the top's channel register,
   every result queue is empty, and ``out_valid`` is low. The beat then leaves
   the queue at the end of cycle *t* and its words are sent on ``cfg_``, word *w*
   in cycle *t* + 1 + *w*. The serializer is busy in cycles *t* + 1 to
@@ -273,9 +274,13 @@ A port requests a read in cycle *t* when it is active, its buffer is full, it
 has not yet passed the end of that buffer since the buffer was last filled,
 and it has a credit.
 
-A settings write (configuration space 0) realigns every port: buffer to
-``oldest``, group 0, limb p, next index to the released count. The barrier has
-emptied every buffer by then.
+A settings write (configuration space 0, address 0) realigns every port:
+buffer to ``oldest``, group 0, limb p, next index to the released count plus
+p. The barrier has emptied every buffer and delivered every release by then.
+
+Requests are formed from the state at the start of the cycle. A write that
+completes a block therefore lets reads of it be requested from the next
+cycle.
 
 4.5 Scheduler
 -------------

@@ -220,10 +220,28 @@ only the loop and the macro-drive registers, which are loaded one cycle later
 beside their banks, so the wires to the sixteen SRAMs are outside the loop.
 
 A refused read waits while other ports of its parity win its bank, or while
-writes hold its parity. A block's beats keep one parity for 16 beats (one limb
-of 16 groups), so a port can be held by writes for 16 cycles, and then by
-reads of the other three lanes. The longest waits seen by the model are given
-in section 9.
+writes hold its parity. Writes always come first and the order of beats is
+free, so the wait has no fixed bound: it is the number of back-to-back write
+beats of the port's parity, plus the contests that the port loses. Under
+rotation a port loses at most three contests in a row, and under oldest block
+first a port of the newer block loses at most three to ports of the older one
+before it ranks by rotation again. A block written limb-major keeps one parity
+for 16 beats (one limb of 16 groups). The longest waits that the model measures are
+given in the following table (``python3 model/gen_cases.py``).
+
+=========================  ================  =========================
+Case                       Longest wait      Contested banks
+                           (both policies)   (rotation / oldest first)
+=========================  ================  =========================
+sustained workload         16 cycles         0 / 0
+directed scheduler case    17 cycles         65 / 68
+=========================  ================  =========================
+
+In the tile the four lanes get the same work and release their entries in the
+same cycles, so they stay in step and their reads never contest a bank; the
+sustained workload therefore gives one grant trace under both policies. Reads
+contest only when the lanes' releases differ, as in the directed case, where
+the two policies grant differently.
 
 5 Clocks, modes and timing
 ==========================

@@ -517,8 +517,9 @@ class Tile:
         queues_empty = all(not q for queues in self.result_queues for q in queues)
         lanes_idle = (cycle not in self.arrivals
                       and all(lane.idle(cycle) for lane in self.lanes))
+        releases_pending = self.stat_channel != 0 or any(lane.stat_free for lane in self.lanes)
         barrier = (wr_idle and not channel_busy and queues_empty and not self.out_valid
-                   and lanes_idle)
+                   and lanes_idle and not releases_pending)
         wr_ready = len(self.staging) < 2
         cfg_word = self.cfg_word
 

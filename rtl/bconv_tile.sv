@@ -81,13 +81,23 @@ module bconv_tile (
   logic [LANES-1:0]           lane_res_idle;
   logic [READ_PORTS-1:0]      channel_rd_valid;
   logic [LANES*M-1:0]         queue_present;
+  logic [LANES-1:0]           lane_stat_free;
+  logic [LANES-1:0]           xpose_stat_free;
 
   assign head_data_beat = head_valid && head_tag[31:30] == 2'd0;
   assign head_config_beat = head_valid && head_tag[31:30] == 2'd1;
   assign head_reserved_beat = head_valid && head_tag[31];
 
   // Configuration barrier
-  assign barrier = wr_idle & (&lane_res_idle) & !(|channel_rd_valid) & !(|queue_present) & !out_valid;
+  // Releases still on their way to the xpose hold the barrier too, because a
+  // settings write realigns the ports to the released count.
+  assign barrier = wr_idle
+                 & (&lane_res_idle)
+                 & !(|channel_rd_valid)
+                 & !(|lane_stat_free)
+                 & !(|xpose_stat_free)
+                 & !(|queue_present)
+                 & !out_valid;
   assign config_start = head_config_beat & barrier & !cfg_valid;
 
   assign wr_valid = head_data_beat & !cfg_valid;
@@ -122,7 +132,6 @@ module bconv_tile (
   logic [READ_PORTS-1:0]            xpose_rd_valid;
   logic [READ_PORTS*WORD_WIDTH-1:0] xpose_rd_data;
   logic [READ_PORTS*4-1:0]          xpose_rd_limb;
-  logic [LANES-1:0]                 xpose_stat_free;
   logic                             xpose_err_parity;
 
   bconv_xpose u_xpose (
@@ -158,7 +167,6 @@ module bconv_tile (
   logic [LANES-1:0][1:0]  lane_rd_valid;
   logic [LANES-1:0][57:0] lane_rd_data;
   logic [LANES-1:0][7:0]  lane_rd_limb;
-  logic [LANES-1:0]       lane_stat_free;
 
   for (genvar k = 0; k < LANES; k++) begin : g_channel
     bconv_tile_channel u_channel (

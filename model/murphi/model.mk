@@ -31,13 +31,14 @@ VARIANT_buffers_wait_old     := buffers.m  MAX_WAIT=2 OLDEST_FIRST=true
 VARIANT_buffers_credit       := buffers.m  CREDIT_BARRIER=false
 VARIANT_pipeline_early_write := pipeline.m WRITE_STAGE=0
 
-# Broken variants and the message that each must report.
-EXPECT_buffers_early        := write lands on an unread word
+# Broken variants and the messages that each may report. The threads meet
+# the errors in a different order from run to run.
+EXPECT_buffers_early        := write lands on an unread word|word of another block
 EXPECT_buffers_config_stall := deadlock
 EXPECT_buffers_wait_rot     := refused read waits at most
 EXPECT_buffers_wait_old     := refused read waits at most
 EXPECT_buffers_credit       := released count never passes the grants
-EXPECT_pipeline_early_write := two accesses to one bank at one edge
+EXPECT_pipeline_early_write := two accesses to one bank at one edge|read returned a word
 
 PASS_RUNS := buffers_rotation buffers_oldest pipeline_rotation pipeline_oldest
 FAIL_RUNS := buffers_early buffers_config_stall buffers_wait_rot \
@@ -82,10 +83,10 @@ $(MODEL_OUT)/%.pass: $(MODEL_OUT)/%.verifier
 	grep -Eq "^[[:space:]]*[1-9][0-9]* states," $(MODEL_OUT)/$*.log
 	grep -E "states,|cover" $(MODEL_OUT)/$*.log | tee $@
 
-# A broken variant must stop with its own message.
+# A broken variant must stop with one of its own messages.
 $(MODEL_OUT)/%.fail: $(MODEL_OUT)/%.verifier
 	if ./$< > $(MODEL_OUT)/$*.log 2>&1; then echo "$*: no error found"; false; fi
-	grep -q "$(EXPECT_$*)" $(MODEL_OUT)/$*.log || ( tail -40 $(MODEL_OUT)/$*.log; false )
+	grep -Eq "$(EXPECT_$*)" $(MODEL_OUT)/$*.log || ( tail -40 $(MODEL_OUT)/$*.log; false )
 	grep -E -m1 "$(EXPECT_$*)" $(MODEL_OUT)/$*.log | tee $@
 
 model-force:
