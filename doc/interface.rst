@@ -269,6 +269,9 @@ The register-file index of limb l of a lane's n-th coefficient is nS + l
 counts, for each lane, the entries that the lane has released: the count rises
 by one at the end of every cycle in which ``stat_free[k]`` is high. A port may
 request only while its next index is less than 32 above the released count.
+The difference is signed, because a lane can release entries read by one
+port while its other port waits, and a port's next index can then lie below
+the released count.
 
 A port requests a read in cycle *t* when it is active, its buffer is full, it
 has not yet passed the end of that buffer since the buffer was last filled,

@@ -25,10 +25,9 @@ module bconv_sched #(
   localparam int PORTS = bconv_pkg::READ_PORTS;
   localparam int LANES = bconv_pkg::LANES;
 
-  // A port has credit while its next index is less than 32 above the
-  // released count
-  function automatic logic has_credit(logic [6:0] distance);
-    return distance[6] | ~distance[5];
+  // Credit: the next index is less than 32 above the released count
+  function automatic logic has_credit(logic [1:0] distance_top);
+    return distance_top[1] | ~distance_top[0];
   endfunction
 
   // ==========================================================================
@@ -240,8 +239,10 @@ module bconv_sched #(
     assign open_refused = port_active[r] & ~settings_valid & full_next[buffer] & ~still_passed;
     assign open_granted = port_active[r] & ~settings_valid & full_next[next_buffer] & ~next_passed;
 
-    assign request_kept  = grant[r] ? open_granted & has_credit(stepped) : open_refused & has_credit(distance);
-    assign request_freed = grant[r] ? open_granted & has_credit(stepped_less) : open_refused & has_credit(distance_less);
+    assign request_kept  = grant[r] ? open_granted & has_credit(stepped[6:5])
+                                    : open_refused & has_credit(distance[6:5]);
+    assign request_freed = grant[r] ? open_granted & has_credit(stepped_less[6:5])
+                                    : open_refused & has_credit(distance_less[6:5]);
     assign request_next  = stat_free[LANE] ? request_freed : request_kept;
 
     always_ff @(posedge clk) begin

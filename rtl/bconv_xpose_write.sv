@@ -25,7 +25,7 @@ module bconv_xpose_write (
   for (genvar i = 0; i < 8; i++) begin : g_parity
     logic [27:0] residue;
 
-    assign residue            = head_data[28*i+:28];
+    assign residue             = head_data[28*i+:28];
     assign words[WORD*i+:WORD] = {(^residue) ^ head_inject, residue};
   end
 

@@ -47,9 +47,9 @@ synth_all() {
 step model-test        python3 model/test_model.py
 step sched-unit        bash tests/bench/run_sched.sh
 
-# Sign-off of sources and bench, every level
+# Sign-off of sources, bench and mutants, every level
 for level in bconv_tile bconv_xpose bconv_lane; do
-  step "signoff-$level" signoff run "signoff/$level.toml" --only lock,design,bench --out "build/ci/signoff-$level"
+  step "signoff-$level" signoff run "signoff/$level.toml" --only lock,design,bench,mutants --out "build/ci/signoff-$level"
 done
 
 # Flow through global placement of the transpose partition
