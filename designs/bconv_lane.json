@@ -52,7 +52,15 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+case=workload"
+      "+case=workload",
+      "+case=backpressure",
+      "+case=reconfig",
+      "+case=reset",
+      "+case=small_s2t1",
+      "+case=small_s2t3",
+      "+case=port_s1t24",
+      "+case=parity",
+      "+case=config_inside"
     ],
     "instance": "dut.u_lane0"
   },

@@ -94,7 +94,6 @@ def main():
         level_bench = dict(tile_bench)
         level_bench["files"] = rest + ["tb/bconv_tile_tb.sv"]
         level_bench["instance"] = instance
-        level_bench["plusargs"] = ["+case=workload"]
         designs[level] = describe(level, own, level_bench, ["fakeram7_256x32"])
 
     for level, design in designs.items():
