@@ -36,7 +36,15 @@ cases:
 # ----------------------------------------------------------------------------
 
 include flow/flow.mk
--include model/murphi/model.mk
+-include flow/backend.mk
+include model/murphi/model.mk
+
+# ----------------------------------------------------------------------------
+# Own checks: scan shift, four-state reset, SLVT share, floorplan
+# ----------------------------------------------------------------------------
+
+include tests/own.mk
+-include tests/floorplan/checks.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -69,5 +69,28 @@ C4    Results in flight overflow a full result    high      ``res_ready`` stops 
       queue                                                 queue holds 4 of its 16 entries, which leaves room   bound derived in the specification,
                                                             for the 12 results still in flight.                  section 3.4
 C5    The top's IR-drop run has no load for the   medium    The top's IR run loads each partition's supply pins  top IR run at the first full pass
-      partitions' current                                   with that partition's power, SRAMs at 3 mW each.     pass; open)
+      partitions' current                                   with that partition's power, SRAMs at 3 mW each.     (open)
+====  ==========================================  ========  ===================================================  ==========================================
+
+3 Findings during implementation
+================================
+
+Later work on the model, the Murphi models and the benches showed the
+following faults in the plan as built.
+
+====  ==========================================  ========  ===================================================  ==========================================
+ID    Failing case                                Severity  Fix                                                  Covered by
+====  ==========================================  ========  ===================================================  ==========================================
+D1    A settings write realigns the ports before  high      The barrier also waits until no ``stat_free`` is     ``model/murphi/buffers.m`` (fails with
+      a late release is counted, giving a port              at a lane output or in the top's channel register.   the condition removed)
+      one credit too many (ring overrun)
+D2    With M = 2 one multiplier runs ahead, its   high      Open. M = 1 is built, where it cannot happen. The    model option ``hold_per_multiplier``;
+      queue passes 3 and ``res_ready`` holds the            fix is one ``res_ready`` per multiplier, holding      no bench case (M = 1)
+      whole lane, so the other multiplier never             only its own queue's producer.
+      delivers the beat that the top waits for
+      (S = 1, T = 24 stops after 2 beats)
+D3    The tile's four lanes get the same work     medium    None in the design: lanes in step never contest a    ``sched_directed_*``; unit bench of the
+      and release in the same cycles, so their              bank, which is the intended result. The policies     transpose partition with uneven releases
+      reads never contest a bank and both                   are told apart where releases differ.
+      policies give one trace on the workload
 ====  ==========================================  ========  ===================================================  ==========================================
