@@ -2,8 +2,9 @@
 # Makefile : build, test and sign off Trammel-BCONV
 # ============================================================================
 
-SHELL   := /bin/bash
-PYTHON  ?= python3
+SHELL       := /bin/bash
+PROJECT_DIR := $(CURDIR)
+PYTHON      ?= python3
 THREADS ?= 4
 LEVELS  := bconv_lane bconv_xpose bconv_tile
 
@@ -37,6 +38,7 @@ cases:
 
 include flow/flow.mk
 -include flow/backend.mk
+include flow/eco_trial.mk
 include model/murphi/model.mk
 
 # ----------------------------------------------------------------------------
@@ -44,7 +46,8 @@ include model/murphi/model.mk
 # ----------------------------------------------------------------------------
 
 include tests/own.mk
--include tests/floorplan/checks.mk
+include tests/floorplan/checks.mk
+include tests/sta/sta.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off

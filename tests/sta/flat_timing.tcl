@@ -1,0 +1,227 @@
+# ============================================================================
+# flat_timing.tcl : flat timing of the tile at one corner
+# ============================================================================
+
+set corner   $::env(FLAT_CORNER)
+set reports  $::env(FLAT_REPORTS)
+set platform $::env(FLOW_HOME)/platforms/asap7
+file mkdir $reports
+
+set failures {}
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+# The kit's output-port timing groups are harmless and fill the log.
+suppress_msg 1212
+foreach vt {LVT RVT SLVT} {
+  foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
+    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release.lib*]
+  }
+}
+read_liberty $platform/lib/NLDM/fakeram7_256x32.lib
+
+# ----------------------------------------------------------------------------
+# Netlists and link
+# ----------------------------------------------------------------------------
+foreach netlist $::env(FLAT_NETLISTS) {
+  read_verilog $netlist
+}
+
+if {[catch {link_design bconv_tile} message] || !$message} {
+  puts "FLAT $corner FAIL link of bconv_tile: $message"
+  exit 1
+}
+
+set partitions {u_xpose bconv_xpose u_lane0 bconv_lane u_lane1 bconv_lane u_lane2 bconv_lane u_lane3 bconv_lane}
+foreach {instance module} $partitions {
+  set cell [get_cells -quiet $instance]
+  if {[llength $cell] == 0} {
+    lappend failures "instance $instance is missing"
+  } elseif {[get_property $cell ref_name] ne $module || [llength [get_cells -quiet $instance/*]] == 0} {
+    lappend failures "instance $instance is not a linked $module"
+  }
+}
+
+# A partition whose module is missing is linked as an empty box, which
+# would leave its paths out of every figure below.
+if {[llength $failures] > 0} {
+  puts "FLAT $corner FAIL [join $failures {, }]"
+  exit 1
+}
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+# Pairs of instance path and SPEF file, with "-" for the top
+set spefs $::env(FLAT_SPEFS)
+foreach {instance spef} $spefs {
+  if {$instance eq "-"} {
+    read_spef $spef
+  } else {
+    read_spef -path $instance $spef
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+# With the trees built, the port budgets count from the mean arrival of the
+# flat design's registers.
+if {$::env(FLAT_PROPAGATED)} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(FLAT_SDC)
+if {$::env(FLAT_PROPAGATED)} {
+  set_propagated_clock [all_clocks]
+}
+
+# The SRAM has only a typical view, as in the partition's own constraints.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x32]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_256x32]
+
+# ----------------------------------------------------------------------------
+# Annotation and constraint checks
+# ----------------------------------------------------------------------------
+if {[llength $spefs] > 0} {
+  report_parasitic_annotation -report_unannotated > $reports/annotation.rpt
+  set text [read [set file [open $reports/annotation.rpt]]]
+  close $file
+  set unannotated 0
+  foreach line [lrange [split $text "\n"] 1 end] {
+    set name [string trim $line]
+    if {$name eq ""} {
+      continue
+    }
+
+    # A driver without loads (an unused SRAM bit or input) needs no parasitics
+    set driver [get_pins -quiet $name]
+    if {[llength $driver] == 0} {
+      set driver [get_ports -quiet $name]
+    }
+    if {[llength $driver] == 0 || [llength [get_fanout -from $driver -pin_levels 1 -flat]] > 1} {
+      incr unannotated
+    }
+  }
+  puts [format "FLAT %s %-24s %8d" $corner unannotated_drivers $unannotated]
+  if {$unannotated > 0 && $::env(FLAT_SPEF_EXPECTED)} {
+    lappend failures "$unannotated loaded drivers without parasitics"
+  }
+}
+
+# Other warnings of check_setup are listed but do not fail the run.
+check_setup -verbose > $reports/check_setup.rpt
+set file [open $reports/check_setup.rpt]
+foreach line [split [read $file] "\n"] {
+  if {[regexp {^Warning: (.*)} $line -> warning]} {
+    puts "FLAT $corner check_setup: $warning"
+  }
+}
+close $file
+
+check_setup -verbose -unconstrained_endpoints > $reports/unconstrained.rpt
+set text [read [set file [open $reports/unconstrained.rpt]]]
+close $file
+set unconstrained 0
+regexp {There (?:are|is) (\d+) unconstrained endpoint} $text -> unconstrained
+puts [format "FLAT %s %-24s %8d" $corner unconstrained_endpoints $unconstrained]
+if {$unconstrained > 0} {
+  lappend failures "$unconstrained unconstrained endpoints"
+}
+
+# ----------------------------------------------------------------------------
+# Worst slack
+# ----------------------------------------------------------------------------
+foreach {side label} {max setup min hold} {
+  set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+  set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
+  puts [format "FLAT %s %-24s %8.1f ps" $corner ${label}_wns $worst]
+  puts [format "FLAT %s %-24s %8.1f ps" $corner ${label}_tns $total]
+  if {$worst < 0} {
+    lappend failures [format "%s slack %.1f ps" $label $worst]
+  }
+}
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 1 > $reports/setup.rpt
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 1 > $reports/hold.rpt
+
+# ----------------------------------------------------------------------------
+# Paths across partition boundaries
+# ----------------------------------------------------------------------------
+# Register to register only, sorted by the level that holds each end. Port
+# paths are held to the port budgets, and the scan ports reach straight
+# into the partitions' chains.
+proc level_of {name} {
+  if {[string match u_xpose/* $name]} {
+    return xpose
+  }
+  if {[regexp {^u_lane[0-3]/} $name]} {
+    return lane
+  }
+  return top
+}
+
+set starts [dict create top {} xpose {} lane {}]
+set ends   [dict create top {} xpose {} lane {}]
+foreach pin [all_registers -clock_pins] {
+  dict lappend starts [level_of [get_full_name $pin]] $pin
+}
+foreach pin [all_registers -data_pins] {
+  dict lappend ends [level_of [get_full_name $pin]] $pin
+}
+
+set crossings {
+  top   xpose top->xpose
+  xpose top   xpose->top
+  xpose lane  xpose->top->lane
+  lane  top   lane->top
+  top   lane  top->lane
+  lane  xpose lane->top->xpose
+}
+
+puts [format "FLAT %s %-18s %9s %9s  %s" $corner crossing setup_ps hold_ps "worst setup path"]
+close [open $reports/crossings.rpt w]
+foreach {from to label} $crossings {
+  set figures {}
+  set route "no path"
+  foreach side {max min} {
+    if {[llength [dict get $starts $from]] == 0 || [llength [dict get $ends $to]] == 0} {
+      lappend figures "-"
+      continue
+    }
+    set found [find_timing_paths -from [dict get $starts $from] -to [dict get $ends $to] \
+      -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $found] == 0} {
+      lappend figures "-"
+      continue
+    }
+    set worst [lindex $found 0]
+    foreach path_end $found {
+      if {[$path_end slack] < [$worst slack]} {
+        set worst $path_end
+      }
+    }
+    set slack [sta::time_sta_ui [$worst slack]]
+    lappend figures [format "%.1f" $slack]
+    if {$slack < 0} {
+      lappend failures [format "%s %s slack %.1f ps" $label [expr {$side eq "max" ? "setup" : "hold"}] $slack]
+    }
+    if {$side eq "max"} {
+      set route "[get_full_name [[[$worst path] start_path] pin]] -> [get_full_name [[$worst path] pin]]"
+    }
+    report_checks -from [dict get $starts $from] -to [dict get $ends $to] \
+      -path_delay $side -fields {slew cap fanout} -digits 1 -format full_clock_expanded \
+      >> $reports/crossings.rpt
+  }
+  puts [format "FLAT %s %-18s %9s %9s  %s" $corner $label {*}$figures $route]
+}
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+if {[llength $failures] > 0} {
+  puts "FLAT $corner FAIL [join $failures {, }]"
+  exit 1
+}
+puts "FLAT $corner PASS"

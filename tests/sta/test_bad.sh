@@ -1,0 +1,58 @@
+#!/usr/bin/env bash
+# ============================================================================
+# test_bad.sh : flat timing and clock report against broken inputs
+# ============================================================================
+set -uo pipefail
+root=$(cd "$(dirname "$0")/../.." && pwd)
+cd "$root"
+
+bad=build/sta/bad
+mkdir -p $bad
+status=0
+
+# expect NAME PATTERN COMMAND...: the command must fail and print PATTERN
+expect() {
+  local name=$1
+  local pattern=$2
+  shift 2
+  "$@" > $bad/$name.log 2>&1
+  local result=$?
+  if [ $result -ne 0 ] && grep -q -E "$pattern" $bad/$name.log; then
+    echo "test_bad $name: PASS, caught: $(grep -m 1 -E "$pattern" $bad/$name.log)"
+  else
+    echo "test_bad $name: FAIL, not caught (exit $result), see $bad/$name.log"
+    status=1
+  fi
+}
+
+# ----------------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------------
+# The lane's netlist stands in for the transpose partition's, so that the
+# top's u_xpose has no module to link.
+lane=$(ls build/bconv_lane/6_final.v 2>/dev/null || true)
+if [ -z "$lane" ]; then
+  database=$(ls build/bconv_lane/[3-6]_*.odb 2>/dev/null | sort | tail -n 1)
+  lane=$bad/bconv_lane.v
+  STA_DB=$database STA_NETLIST=$lane openroad -threads 1 -no_init -no_splash -exit \
+    tests/sta/write_netlist.tcl > $bad/bconv_lane.log 2>&1
+fi
+expect partition_missing "^FLAT SS FAIL .*instance u_xpose" \
+  env FLAT_BUILD=$bad/partition_missing FLAT_NETLIST_bconv_xpose=$lane bash tests/sta/flat_timing.sh
+
+expect netlist_missing "^FLAT FAIL netlist of bconv_lane is missing" \
+  env FLAT_BUILD=$bad/netlist_missing FLAT_NETLIST_bconv_lane=$bad/none.v bash tests/sta/flat_timing.sh
+
+expect time_out "^FLAT SS FAIL time-out" \
+  env FLAT_BUILD=$bad/time_out FLAT_TIMEOUT=3 bash tests/sta/flat_timing.sh
+
+# ----------------------------------------------------------------------------
+# Clock report
+# ----------------------------------------------------------------------------
+expect port_skew "^CLOCK SS FAIL port register" \
+  env CLOCK_BUILD=$bad/port_skew CLOCK_PORT_LIMIT=1 bash tests/sta/clock_report.sh bconv_xpose
+
+expect clock_slew "^CLOCK TT FAIL clock pin slew" \
+  env CLOCK_BUILD=$bad/clock_slew CLOCK_SLEW_LIMIT=5 bash tests/sta/clock_report.sh bconv_xpose
+
+exit $status
