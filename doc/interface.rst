@@ -277,6 +277,7 @@ A port requests a read in cycle *t* when it is active, its buffer is full, it
 has not yet passed the end of that buffer since the buffer was last filled,
 and it has a credit.
 
+The transpose partition registers each configuration word once before use.
 A settings write (configuration space 0, address 0) realigns every port:
 buffer to ``oldest``, group 0, limb p, next index to the released count plus
 p. The barrier has emptied every buffer and delivered every release by then.
@@ -491,8 +492,9 @@ is high after edge *f* + 3, so the first input transfer can take place at edge
 copies a one-cycle pulse, and every register with a reset is cleared at the one
 edge at which stage 3 is low. Datapath registers (register-file data, queue
 data, pipeline data, moduli) have no reset. The SRAMs, the tables and the
-moduli are not cleared, so a reset is followed by configuration before new
-data. After reset S = 16 and T = 24, ``rot`` and ``oldest`` are 0, every
+moduli are not cleared, so data may follow a reset without configuration
+when the tables loaded before it and the reset settings apply. After reset
+S = 16 and T = 24, ``rot`` and ``oldest`` are 0, every
 buffer is empty and every port reads buffer 0, group 0, limb p, index p.
 
 7 Scheduler unit

@@ -225,6 +225,123 @@ class BankScheduler:
 
 
 # ----------------------------------------------------------------------------
+# Transpose partition at its ports
+# ----------------------------------------------------------------------------
+
+class Transpose:
+    """bconv_xpose seen at its ports; step() is one clock cycle.
+
+    The partition registers rst_n once more, so a reset low at the port in
+    cycle c clears every register at the end of cycle c + 1.  The settings
+    word is registered once on its way to the scheduler.
+    """
+
+    def __init__(self, oldest_first=False):
+        self.scheduler = BankScheduler(oldest_first)
+        self.banks = [[None] * 256 for _ in range(16)]
+        self.cycle = 0
+        self.reset_n = False
+        self.settings_valid = False
+        self.settings_s = 0
+        self.rd_data = [None] * 8
+        self.rd_limb = [None] * 8
+        self._reset_state()
+
+    def _reset_state(self):
+        self.scheduler.reset()
+        self.staging = collections.deque()
+        self.wr_ready = False
+        self.wr_idle = True
+        self.settings_valid = False
+        self.write_grant = None
+        self.write_drive = None
+        self.read_grant = []
+        self.read_drive = []
+        self.read_sram = []
+        self.rd_valid = 0
+
+    def outputs(self):
+        """wr_ready, wr_idle, rd_valid, held rd_data and rd_limb (None until loaded)."""
+        return self.wr_ready, self.wr_idle, self.rd_valid, list(self.rd_data), list(self.rd_limb)
+
+    def distances(self):
+        """Next index less released count of every active port."""
+        scheduler = self.scheduler
+        return [scheduler.base[r] + scheduler.limb[r] - scheduler.released[r >> 1]
+                for r in range(8)]
+
+    def step(self, rst_n, wr_beat=None, stat_free=0, cfg=None):
+        """wr_beat is (block, limb, group, inject, words) or None; cfg is
+        (space, address, data) or None.  Returns the indices of the words that
+        reach rd_ at the end of this cycle as {port: index}."""
+        reset = not self.reset_n
+        scheduler = self.scheduler
+
+        # SRAM accesses at the end of this cycle
+        if self.write_drive is not None:
+            block, limb, group, inject, words = self.write_drive
+            for i, value in enumerate(words):
+                bank = (2 * i + limb) & 15
+                self.banks[bank][(block << 7) | (group << 3) | i] = (
+                    (parity(value) ^ inject) << 28 | value)
+        sram = [(r, self.banks[bank][address], limb, index)
+                for r, bank, address, limb, index in self.read_drive]
+
+        # crossbar output registers load whatever the SRAM stage holds, even in reset
+        loaded = {}
+        for r, word, limb, index in self.read_sram:
+            self.rd_data[r] = word
+            self.rd_limb[r] = limb
+            loaded[r] = index
+
+        if reset:
+            self._reset_state()
+            self._finish(rst_n, cfg)
+            return {}
+
+        # scheduler
+        busy = bool(self.read_grant or self.read_drive or self.read_sram or self.rd_valid)
+        idle_next = scheduler.idle() and not self.staging and not busy
+        if self.staging:
+            head = self.staging[0]
+            wreq = (True, head[0], head[1])
+        else:
+            wreq = (False, 0, 0)
+        wpop, reads = scheduler.step(True, self.settings_valid, self.settings_s, wreq[0],
+                                     wreq[1], wreq[2], stat_free)
+
+        # pipeline registers
+        self.rd_valid = 0
+        for r, _, _, _ in self.read_sram:
+            self.rd_valid |= 1 << r
+        self.read_sram = sram
+        self.read_drive = self.read_grant
+        self.read_grant = list(reads)
+        self.write_drive = self.write_grant
+        self.write_grant = self.staging[0] if wpop else None
+
+        # staging
+        push = wr_beat is not None and self.wr_ready
+        if wpop:
+            self.staging.popleft()
+        if push:
+            self.staging.append(wr_beat)
+        if len(self.staging) > 2:
+            raise ModelError('write staging overflows at cycle %d' % self.cycle)
+        self.wr_ready = len(self.staging) != 2
+        self.wr_idle = idle_next
+        self._finish(rst_n, cfg)
+        return loaded
+
+    def _finish(self, rst_n, cfg):
+        if self.reset_n:
+            self.settings_valid = cfg is not None and cfg[0] == 0 and cfg[1] == 0
+        self.settings_s = cfg[2] & 0x1F if cfg is not None else 0
+        self.reset_n = bool(rst_n)
+        self.cycle += 1
+
+
+# ----------------------------------------------------------------------------
 # Lane partition
 # ----------------------------------------------------------------------------
 

@@ -13,12 +13,14 @@ import time
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from bconv_model import BankScheduler, ModelError, Tile
-from bconv_workload import (Constants, Driver, config_beat, constant_beats, measure,
-                            settings_beat, spread)
+from bconv_workload import (Constants, Driver, LaneRule, XposeDriver, config_beat,
+                            constant_beats, covering_moduli, measure, settings_beat,
+                            spread)
 
 COMMAND = 'python3 model/gen_cases.py'
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SEED = 20261225
+MODULI_SETS = 4
 
 
 def package_value(name, default):
@@ -133,7 +135,22 @@ def case_reconfig(options):
     case.blocks_of(2, 6, 8)
     driver.send([settings_beat(2, 2)])
     case.blocks_of(2, 2, 2)
-    case.info['workloads'] = 'S=4 T=6 3 blocks; S=6 T=8 2 blocks; S=2 T=2 2 blocks'
+
+    # Moduli sets that, with the workload's, show every descriptor bit both
+    # ways. S = 16 uses every source modulus and T = 24 every target one. The
+    # beats behind each configuration beat keep in_ready low, so a barrier that
+    # opens early shows at the port.
+    sets = covering_moduli(case.constants, MODULI_SETS)
+    for number, moduli in enumerate(sets):
+        constants = Constants(SEED + 1 + number, moduli)
+        driver.send(constant_beats(constants) + [settings_beat(16, 1)])
+        driver.send_block(case.rng, constants, 16, 1)
+        driver.send([settings_beat(1, 24)])
+        driver.send_block(case.rng, constants, 1, 24)
+        case.blocks += 2
+    case.info['workloads'] = ('S=4 T=6 3 blocks; S=6 T=8 2 blocks; S=2 T=2 2 blocks; '
+                              '%d moduli sets, S=16 T=1 and S=1 T=24 1 block each'
+                              % len(sets))
     case.finish()
     return case
 
@@ -156,6 +173,18 @@ def case_reset(options):
     driver.out_ready = lambda cycle: True
     first = driver.reset_in_traffic(3, lambda: (case.start(tables=False), case.blocks_of(2)))
     case.info['reset_2'] = 'cycle %d, 3 cycles' % first
+
+    # A one-cycle reset whose edge meets a release of lane 1 in the top's
+    # channel register. Data follow at the reset settings (S = 16, T = 24) with
+    # no settings write, because that write would realign the credits and hide
+    # a release counted across the reset.
+    restart_beats = driver.beats_seen
+    driver.run_until(lambda: driver.beats_seen >= restart_beats + 6 * 40)
+    first = driver.reset_at_release(1, lambda: case.blocks_of(1, 16, 24))
+    case.info['reset_3'] = 'cycle %d, 1 cycle, release of lane 1 in flight' % first
+    restart_beats = driver.beats_seen
+    driver.run_until(lambda: driver.beats_seen >= restart_beats + 3 * 24)
+    driver.reset_quiet(2, lambda: (case.start(tables=False), case.blocks_of(1)))
     case.finish()
     return case
 
@@ -284,6 +313,133 @@ def directed_trace(oldest_first):
 
 
 # ----------------------------------------------------------------------------
+# Transpose partition cases
+# ----------------------------------------------------------------------------
+
+def xpose_info(driver, extra):
+    scheduler = driver.model.scheduler
+    info = {'source': 'transpose model, lane stand-ins releasing unevenly'}
+    info.update(extra)
+    info.update({'cycles': len(driver.lines), 'words_read': driver.words_read,
+                 'bank_conflicts': scheduler.bank_conflicts,
+                 'write_blocked_reads': scheduler.write_blocked,
+                 'longest_wait': scheduler.longest_wait,
+                 'lowest_distance': driver.lowest_distance})
+    return info
+
+
+def case_xpose_drift(options):
+    """Lanes drift apart: contests, a lane a whole block ahead of another,
+    S of every low bit pattern, writes with gaps and in mixed order."""
+    driver = XposeDriver('xpose_drift-%d' % SEED, options.oldest_first)
+    driver.reset(4)
+    driver.run(3)
+    slow = LaneRule(every=9, probability=0.9)
+    phases = [
+        (3, (LaneRule(), LaneRule(every=2), slow, LaneRule(every=3, delay=4))),
+        (7, (slow, LaneRule(every=5), LaneRule(), LaneRule(every=2, probability=0.7))),
+        (6, (LaneRule(every=2, delay=3), slow, LaneRule(every=4), LaneRule())),
+        (13, (LaneRule(every=3), LaneRule(), LaneRule(every=2, delay=6), slow)),
+    ]
+    for s, rules in phases:
+        driver.settings(s)
+        driver.rules(*rules)
+        driver.gap = 0.25
+        first = driver.new_block(order='shuffle')
+        second = driver.new_block(order='shuffle')
+        driver.send(driver.interleave(first, second))
+        driver.send(driver.new_block(inject=0.05))
+        driver.send(driver.new_block())
+        driver.run_until(lambda: len(driver.source) < 16 * s)
+        driver.rules(*rules[1:], rules[0])
+        driver.drain()
+        driver.gap = 0.0
+    return driver, xpose_info(driver, {'phases': 'S=3, 7, 6, 13; 4 blocks each'})
+
+
+def case_xpose_credit(options):
+    """Releases ahead of arrivals, long holds of one lane, S = 1, 2, 5 and 16."""
+    driver = XposeDriver('xpose_credit-%d' % SEED, options.oldest_first)
+    driver.reset(4)
+    driver.run(3)
+
+    # after reset S = 16 with no settings write; every lane runs ahead
+    driver.rules(LaneRule(ahead=8), LaneRule(every=2, ahead=4), LaneRule(ahead=12),
+                 LaneRule(every=3, ahead=20))
+    for _ in range(3):
+        driver.send(driver.new_block())
+    driver.run_until(lambda: len(driver.source) < 64)
+    driver.rules(LaneRule(every=2, ahead=16), LaneRule(ahead=3), LaneRule(every=3, ahead=6),
+                 LaneRule(ahead=10))
+    driver.drain()
+
+    # one lane held for a long stretch while the others run on
+    driver.settings(5)
+    held = LaneRule(probability=0.0)
+    driver.rules(LaneRule(ahead=5), held, LaneRule(every=2), LaneRule(ahead=3))
+    for _ in range(4):
+        driver.send(driver.new_block())
+    driver.run(900)
+    driver.rules(LaneRule(), LaneRule(ahead=9), LaneRule(every=2, ahead=7), held)
+    driver.run(900)
+    driver.rules(LaneRule(), LaneRule(), LaneRule(every=2), LaneRule(ahead=3))
+    driver.drain()
+
+    # S = 1 leaves port 1 of every lane idle; table and other words are ignored
+    driver.settings(1, extra=[(1, 0, 5), (0, 1, 2)])
+    driver.rules(LaneRule(every=2, ahead=4), LaneRule(ahead=2), LaneRule(ahead=6),
+                 LaneRule(every=3, ahead=1))
+    driver.gap = 0.4
+    for _ in range(4):
+        driver.send(driver.new_block())
+    driver.drain()
+    driver.gap = 0.0
+    driver.settings(2)
+    driver.rules(LaneRule(ahead=2), LaneRule(every=4, ahead=7), LaneRule(ahead=5),
+                 LaneRule(every=2, ahead=11))
+    for _ in range(3):
+        driver.send(driver.new_block(order='shuffle'))
+    driver.drain()
+    return driver, xpose_info(driver, {'phases': 'S=16 ahead; S=5 lanes held; S=1; S=2'})
+
+
+def case_xpose_reset(options):
+    """Resets of one to three cycles in mid-traffic, while blocks are partly
+    written and reads are in every stage of the read pipeline."""
+    driver = XposeDriver('xpose_reset-%d' % SEED, options.oldest_first)
+    driver.reset(4)
+    driver.run(3)
+    rules = (LaneRule(), LaneRule(every=2), LaneRule(every=3, probability=0.8), LaneRule())
+    lengths = (1, 1, 2, 1, 3, 1, 1, 2)
+    for number, length in enumerate(lengths):
+        s = 16 if number % 2 == 0 else (4, 9, 11, 4)[number // 2]
+        if s != 16:
+            driver.settings(s)
+        driver.rules(*rules)
+        driver.gap = 0.2 if number % 3 else 0.0
+        for _ in range(3):
+            driver.send(driver.new_block())
+        target = driver.rng.randrange(16 * s + 40, 16 * s * 2 + 200)
+        driver.run_until(lambda: driver.words_read >= target and driver.source)
+        driver.run(driver.rng.randrange(4))
+        driver.words_read = 0
+        driver.reset(length)
+        rules = rules[1:] + rules[:1]
+    driver.gap = 0.0
+    driver.send(driver.new_block())
+    driver.send(driver.new_block())
+    driver.drain()
+    return driver, xpose_info(driver, {'resets': ' '.join(str(n) for n in lengths)})
+
+
+XPOSE_CASES = [
+    ('xpose_drift', case_xpose_drift),
+    ('xpose_credit', case_xpose_credit),
+    ('xpose_reset', case_xpose_reset),
+]
+
+
+# ----------------------------------------------------------------------------
 # Files
 # ----------------------------------------------------------------------------
 
@@ -359,6 +515,18 @@ def main():
                 write_info(path + '.info', info)
             same = [a[7:] for a in traces['rot']] == [b[7:] for b in traces['oldest']]
             print('  sched_workload traces %s' % ('identical' if same else 'differ'))
+
+    for name, build in XPOSE_CASES:
+        if options.only and name not in options.only:
+            continue
+        began = time.time()
+        driver, info = build(options)
+        base = os.path.join(options.out, name)
+        with open(base + '.vec', 'w') as handle:
+            handle.write(driver.vector_text())
+        write_info(base + '.info', info)
+        print('%-14s %6d cycles %6.1f s' % (name, info['cycles'], time.time() - began),
+              flush=True)
 
     if not options.only or 'sched_directed' in options.only:
         traces = {}

@@ -12,9 +12,10 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from bconv_model import (BankScheduler, ModelError, Tile, decode_digits,
                          montgomery_step, reduce)
-from bconv_workload import (Constants, Driver, constant_beats, digit_word,
+from bconv_workload import (Constants, Driver, LaneRule, XposeDriver, bit_values,
+                            constant_beats, covering_moduli, digit_word,
                             modulus_candidates, settings_beat, signed_digits,
-                            steady_period)
+                            steady_period, word_fields)
 from gen_cases import directed_trace, package_value
 
 PACKAGE_M = package_value('LANE_MULTIPLIERS', 2)
@@ -39,6 +40,20 @@ class Arithmetic(unittest.TestCase):
         constants = Constants(7)
         chosen = constants.source + constants.target
         self.assertEqual(len(set(chosen)), 40)
+
+    def test_covering_moduli(self):
+        constants = Constants(7)
+        sets = covering_moduli(constants, 4)
+        seen = [set(bit_values(word_fields(word)))
+                for word in constants.source_words + constants.target_words]
+        for moduli in sets:
+            self.assertEqual(len(moduli), 40)
+            for address, (q, word) in enumerate(moduli):
+                k = (q - 1) >> 17
+                self.assertEqual(sum(-(1 << p) if sign else 1 << p
+                                     for sign, p in decode_digits(word)), k)
+                seen[address] |= bit_values(word_fields(word))
+        self.assertTrue(all(len(values) == 48 for values in seen))
 
     def test_signed_digits(self):
         for k in range(1, 1 << 12):
@@ -169,6 +184,19 @@ class Scheduler(unittest.TestCase):
         oldest, _ = directed_trace(True)
         self.assertEqual(len(rotation), len(oldest))
         self.assertNotEqual([e[7:] for e in rotation], [e[7:] for e in oldest])
+
+    def test_transpose_reads_every_word_once(self):
+        driver = XposeDriver(5)
+        driver.reset(3)
+        driver.settings(3)
+        driver.rules(LaneRule(), LaneRule(every=3), LaneRule(every=2, ahead=4), LaneRule())
+        driver.gap = 0.3
+        for _ in range(3):
+            driver.send(driver.new_block(order='shuffle'))
+        driver.drain()
+        self.assertEqual(driver.words_read, 3 * 128 * 3)
+        self.assertLess(driver.lowest_distance, 0)
+        self.assertGreater(driver.model.scheduler.bank_conflicts, 0)
 
     def test_grants_are_conflict_free(self):
         for oldest_first in (False, True):

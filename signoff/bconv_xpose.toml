@@ -26,3 +26,9 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
+
+[[extra_bench]]
+top       = "bconv_xpose_tb"
+files     = ["tb/bconv_xpose_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+case=xpose_drift", "+case=xpose_credit", "+case=xpose_reset"]
