@@ -283,6 +283,98 @@ every port           shift  4.0 ns       4.0 ns
 Every stream port is registered at the tile's edge, and there is no
 combinational path from an input to an output.
 
+6 Floorplan
+===========
+
+6.1 Utilization
+---------------
+
+The utilization targets are placement densities of the logic: standard-cell
+area (fill, taps and decap left out) over core area less macro area, on the
+placed netlist with scan. Sign-off's ``utilisation_pct`` and OpenROAD's
+``-utilization`` count the macros too and are not this figure. Each
+partition's core is sized from its synthesised cell area, and the die height
+is fixed to suit the tile's rows. The outlines of the placed run (runs table,
+run ``place-1``) are given in the following table.
+
+=============  ========  ===========  ============  ==========  ===================
+Level          Target    Cell area    Macro area    Die         Utilization (place)
+=============  ========  ===========  ============  ==========  ===================
+bconv_lane     54%       3,232 um2    702 um2       99.8 x 69.1 53.7%
+bconv_xpose    46%       1,651 um2    5,618 um2     70.0 x 133.9 46.7%
+bconv_tile     none      1,761 um2    36,963 um2    299.2 x 149.6 24.1%
+=============  ========  ===========  ============  ==========  ===================
+
+6.2 Tile
+--------
+
+ASAP7 M7 runs north-south. Over the transpose partition (M1 to M6) the top
+can route only on M7, so no east-west bus of the top can cross it. The
+transpose partition therefore stands beside the stream pins, and the lanes'
+buses come back through channels beside and below them, as the following
+sketch shows.
+
+::
+
+    north +----+---------+---+-----------+---+-----------+
+          |    |         |   |  lane 0   |   |  lane 1   |
+          | W  |  xpose  | A +-----------+ B +-----------+
+          |    |         |   |  lane 2   |   |  lane 3   |
+          |    +---------+---+-----------+---+-----------+
+          |    |             south channel               |
+    south +----+-----------------------------------------+
+
+The die is twice as wide as tall. Its height is the two stacked lanes and the
+south channel; its width then leaves the same width for the west strip W and
+channels A and B. The regions are given in the following table.
+
+=================  ==========================================================  ==========
+Region             Contents                                                    Width
+=================  ==========================================================  ==========
+west strip W       input queue, tag decoding, stream port registers            9.5 um
+channel A          read channel registers of lanes 0 and 2, configuration      9.5 um
+channel B          read channel registers of lanes 1 and 3                     9.5 um
+south channel      result queues, output sequencer, error flag, reset, scan    10.3 um
+=================  ==========================================================  ==========
+
+Every channel is at most 12 um wide. The stream pins are on the west edge,
+and ``clk``, ``rst_n``, ``err_parity`` and the scan ports on the south edge.
+The chip reserves a third of the M7 tracks for the inter-tile bus: the top
+has routing blockages on M7 over the whole die, 4 um wide in every 12 um, and
+no tile wire, strap or pin lies in a band.
+
+6.3 Partitions
+--------------
+
+The lane's two table SRAMs stand side by side near the middle of the lane,
+with their pins facing the datapath; stacked they would need 84 um of a
+69 um lane. The lane's pins are all on its west edge, facing its channel.
+
+The transpose partition holds its sixteen banks in six columns, three facing
+pairs. In each pair the west column faces east and the east column west, and
+the crossbar and the macro-drive registers sit in the channel between them.
+The middle pair holds two banks a column at the north and south edges, and
+the scheduler sits between them, with the spare cells for the ECO. The write
+side's pins face west and the read ports east.
+
+Every macro has a keep-out of 1.08 um. The routing layers are M1 to M5 in
+the lanes, M1 to M6 in the transpose partition and M1 to M7 in the top.
+
+7 Power
+=======
+
+Each partition has M1 and M2 rails and straps up to its top layer (M5 in the
+lanes, M5 and M6 in the transpose partition), where its supply pins are. The
+top adds M6 straps over the lanes and M7 straps outside the reserved bands,
+and brings its supply pins out on M7 for the chip's M8 grid. The static IR
+limit of 3% per rail is shared out as 1.5% for the top and 1.5% for each
+partition, because the drops add. Each SRAM counts at 3 mW, and in the top's
+run every partition's supply pins carry that partition's own power.
+
+The Vt mix is LVT first (flops and clock buffers), with SLVT at most 35% of
+the cells at each level. The placed run has 7.8% SLVT in the lane, 8.1% in
+the transpose partition and 4.9% in the top's own cells.
+
 8 Test
 ======
 

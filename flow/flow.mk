@@ -41,8 +41,8 @@ empty :=
 space := $(empty) $(empty)
 script = $(subst $(space),_,$(wordlist 3,9,$(subst _, ,$(1)))).tcl
 
-# $(call stage,LEVEL,STAGE[,ENV]): one OpenROAD session, which reads the
-# database of the stage before and saves its own
+# $(call stage,LEVEL,STAGE,ENV,LOG_SUFFIX,PREVIOUS): one OpenROAD session,
+# which reads the database of stage PREVIOUS and saves its own
 stage = cd $(PROJECT_DIR) && mkdir -p $(BUILD_DIR)/$(1)/logs && \
   env LEVEL=$(1) STAGE=$(2) PREVIOUS=$(5) PROJECT_DIR=$(PROJECT_DIR) BUILD_DIR=$(BUILD_DIR) \
   FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) QT_QPA_PLATFORM=offscreen $(3) \

@@ -13,7 +13,7 @@ set macro_libs [list $platform/lib/NLDM/fakeram7_256x32.lib]
 # top's macro origins, the width that the utilization gives leaves the top's
 # channels within 12 um.
 set target_utilization 0.54
-set die_height         84.24
+set die_height         69.12
 set core_margin        0.54
 
 # The placer packs the logic a little above the utilization target, so
@@ -26,3 +26,4 @@ set placement_growth   1.00
 # ----------------------------------------------------------------------------
 set pin_layer   M4
 set scan_chains 3
+set scan_edge   west

@@ -30,8 +30,11 @@ set_io_pin_constraint -pin_names [port_names {in_valid in_ready in_data*}] \
   -region left:$middle-$die_height -group -order
 set_io_pin_constraint -pin_names [port_names {out_valid out_ready out_data*}] \
   -region left:0-$middle -group -order
+
+# South pins are free along the edge, so that each partition's scan pair
+# lands below its own partition.
 set_io_pin_constraint -pin_names [port_names {clk rst_n err_parity scan_*}] \
-  -region bottom:* -group -order
+  -region bottom:*
 
 place_pins -hor_layers $pin_layer -ver_layers M5 -min_distance 0.096
 

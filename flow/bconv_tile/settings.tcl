@@ -30,3 +30,4 @@ set band_offset 8.0
 # ----------------------------------------------------------------------------
 set pin_layer   M4
 set scan_chains 2
+set scan_edge   south

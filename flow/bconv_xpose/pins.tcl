@@ -23,13 +23,13 @@ proc port_names {patterns} {
 # ----------------------------------------------------------------------------
 # The write beat comes from the top's west strip. Read ports, lane status and
 # configuration face channel A and the lanes. Clock, reset and scan come from
-# the south channel. Groups run south to north, and west to east.
+# the south channel. Groups run south to north.
 set_io_pin_constraint -pin_names [port_names {wr_valid wr_ready wr_idle wr_block wr_inject wr_limb* wr_group* wr_data*}] \
   -region left:* -group -order
 set_io_pin_constraint -pin_names [port_names {rd_valid* rd_limb* rd_data* stat_free* cfg_*}] \
   -region right:* -group -order
 set_io_pin_constraint -pin_names [port_names {clk rst_n err_parity scan_*}] \
-  -region bottom:* -group -order
+  -region bottom:*
 
 place_pins -hor_layers $pin_layer -ver_layers M5 -min_distance 0.096
 

@@ -24,6 +24,7 @@ set placement_growth   1.10
 # ----------------------------------------------------------------------------
 set pin_layer   M4
 set scan_chains 2
+set scan_edge   south
 
 # Spare cells for the scheduler's ECO, about twice its 60 gates and 4 flops
 set spare_cells {

@@ -27,13 +27,10 @@ foreach lib $macro_libs {
 # ----------------------------------------------------------------------------
 # Stage databases
 # ----------------------------------------------------------------------------
-# The flow leaves scan_en free, so that repair buffers its fan-out and the
-# shift paths are timed too. The modes hold it by case analysis.
 proc load_stage {} {
   global build project level platform
   read_db $build/$::env(PREVIOUS).odb
   read_sdc $project/constraints/$level.func.sdc
-  unset_case_analysis [get_ports scan_en]
   source $platform/setRC.tcl
   set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
 }

@@ -5,9 +5,6 @@
 source $::env(PROJECT_DIR)/flow/scripts/open.tcl
 load_stage
 
-# Reports are of the functional mode, as its constraints are written.
-set_case_analysis 0 [get_ports scan_en]
-
 set reports $build/reports
 file mkdir $reports
 estimate_parasitics -placement
@@ -70,7 +67,7 @@ puts [exec cat $reports/summary.txt]
 # Picture
 # ----------------------------------------------------------------------------
 # Supply nets are hidden, so that the cells and macros show.
-save_image -width 1600 \
+save_image -width 800 \
   -display_option {{Nets/Power} false} \
   -display_option {{Nets/Ground} false} \
   $reports/$level.png

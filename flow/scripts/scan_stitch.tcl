@@ -43,28 +43,57 @@ proc sweep {net} {
 # ----------------------------------------------------------------------------
 # Order
 # ----------------------------------------------------------------------------
-# Flops are taken in bands of 40 rows, west to east and back, and the path is
-# cut into chains of equal length.
-set band [expr {40 * 270}]
+# Each chain starts and ends at the edge that holds the scan pins, so that
+# neither scan_in nor scan_out crosses the block. Coordinates are turned so
+# that "along" runs away from that edge and "across" runs beside it. The
+# flops are cut across into chains of equal length. Each chain goes out on
+# its first half and comes back on its second, each half in strips 5.4 um
+# wide, taken back and forth.
+proc along_across {x y} {
+  global scan_edge
+  switch $scan_edge {
+    west  { return [list $x $y] }
+    south { return [list $y $x] }
+  }
+}
+
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
-    lassign [$inst getLocation] x y
-    set row [expr {$y / $band}]
-    set key [expr {$row % 2 ? -$x : $x}]
-    lappend flops [list $row $key $inst]
+    lappend flops [list {*}[along_across {*}[$inst getLocation]] $inst]
   }
 }
-set flops [lsort -integer -index 0 [lsort -integer -index 1 $flops]]
+set flops [lsort -integer -index 1 $flops]
 set count [llength $flops]
+
+set strip 5400
+proc strip_order {half direction} {
+  global strip
+  set keyed {}
+  foreach flop $half {
+    lassign $flop along across inst
+    set column [expr {$along / $strip}]
+    set key [expr {$column % 2 ? -$across : $across}]
+    lappend keyed [list [expr {$direction * $column}] [expr {$direction * $key}] $inst]
+  }
+  set sorted [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
+  return [lmap entry $sorted {lindex $entry 2}]
+}
+
+set chains {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set first  [expr {$chain * $count / $scan_chains}]
+  set last   [expr {($chain + 1) * $count / $scan_chains - 1}]
+  set middle [expr {($first + $last + 1) / 2}]
+  set out  [strip_order [lrange $flops $first [expr {$middle - 1}]] 1]
+  set back [strip_order [lrange $flops $middle $last] -1]
+  lappend chains [concat $out $back]
+}
 
 # ----------------------------------------------------------------------------
 # Stitching
 # ----------------------------------------------------------------------------
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set first [expr {$chain * $count / $scan_chains}]
-  set last  [expr {($chain + 1) * $count / $scan_chains - 1}]
-
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   set net [$scan_in getNet]
   if {$net eq "NULL"} {
@@ -72,8 +101,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     $scan_in connect $net
   }
 
-  foreach entry [lrange $flops $first $last] {
-    set flop [lindex $entry 2]
+  foreach flop [lindex $chains $chain] {
     [$flop findITerm SI] connect $net
     set output [$flop findITerm QN]
     set net [$output getNet]
@@ -90,7 +118,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   if {$old ne "NULL"} {
     sweep $old
   }
-  puts "chain $chain: [expr {$last - $first + 1}] flops"
+  puts "chain $chain: [llength [lindex $chains $chain]] flops"
 }
 
 save_stage
