@@ -30,9 +30,10 @@ module bconv_tile_channel (
   end
 
   // Read words, loaded only with their valid
+  // Bit 0 of a port's limb is its parity, so only bits 3:1 are registered
   for (genvar p = 0; p < 2; p++) begin : g_port
     logic [28:0] word;
-    logic [3:0]  limb;
+    logic [3:1]  limb;
 
     bconv_clock_gate u_gate (
       .clk       (clk),
@@ -43,11 +44,11 @@ module bconv_tile_channel (
 
     always_ff @(posedge port_clk[p]) begin
       word <= xpose_rd_data[29*p +: 29];
-      limb <= xpose_rd_limb[4*p +: 4];
+      limb <= xpose_rd_limb[4*p+1 +: 3];
     end
 
     assign lane_rd_data[29*p +: 29] = word;
-    assign lane_rd_limb[4*p +: 4] = limb;
+    assign lane_rd_limb[4*p +: 4] = {limb, 1'(p)};
   end
 
 endmodule
