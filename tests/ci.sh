@@ -49,7 +49,7 @@ step sched-unit        bash tests/bench/run_sched.sh
 
 # Sign-off of sources, bench and mutants, every level
 for level in bconv_tile bconv_xpose bconv_lane; do
-  step "signoff-$level" signoff run "signoff/$level.toml" --only lock,design,bench,mutants --out "build/ci/signoff-$level"
+  step "signoff-$level" signoff run "signoff/$level.toml" --only lock,design,bench,coverage,mutants --out "build/ci/signoff-$level"
 done
 
 # Flow through global placement of the transpose partition

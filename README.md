@@ -7,15 +7,58 @@ moduli, in ASAP7 at 1.0 GHz. The tile is a top (`bconv_tile`) with one
 transpose partition (`bconv_xpose`, 16 SRAM banks and the bank scheduler) and
 four identical lane partitions (`bconv_lane`, two table SRAMs each).
 
-![Placed tile](runs/bconv_tile_place.png)
+![Placed tile: transpose partition west, four lanes east, M7 bands](runs/placement/bconv_tile.png)
 
 ## Targets and results
 
-STATUS_TABLE
+Each figure names the run that made it (`runs/runs.rst`). The design is
+**not signed off**: no level has been routed and run through `signoff run`
+in full yet.
+
+| Target | Requirement | Measured | Run |
+|---|---|---|---|
+| Core clock, setup at SS | 1,000 ps, WNS >= 0 | placed, ideal clocks: lane +126.6 ps, xpose +97.3 ps, tile +24.8 ps | place-2 |
+| Hold at SS and FF | >= 0 | not yet measured with a clock tree | - |
+| Scheduler loop | closed at 1.0 GHz, room for the ECO | 322 ps slack (base), 334 ps (oldest first) | place-2, eco-trial |
+| Grant trace against the model | cycle for cycle | 52,078 of 52,078 cycles, both policies | sched unit bench |
+| Granted read to lane input register | within 6 cycles | 5 cycles | tile bench, every case |
+| Sustained workload (S = 16, T = 24) | at most 51 tile cycles per coefficient (locked goal, two multipliers) | 100 with one multiplier a lane (open, see status) | workload case |
+| Lane period | (S + S T) / M plus stalls | within 0.4% for every S and T at M = 1 | doc/period_table.rst |
+| Cells (estimate 126,000) | lane 24,000, xpose 19,000, top 11,000 | lane 21,898, xpose 14,305, top 13,079; 114,976 placed in all | place-2 |
+| SRAMs | 24 | 24 (16 banks, 2 tables in each of 4 lanes) | place-2 |
+| Utilization (cells over core less macros) | lanes 54%, xpose 46% | 53.7%, 46.7% | place-2 |
+| Top channels | at most 12 um | 9.5 um (W, A, B), 10.3 um (south) | place-2 |
+| Outline | 2:1 | 299.16 x 149.58 um | place-2 |
+| SLVT share | at most 35% at each level | lane 7.8%, xpose 8.1%, top 4.9% | place-2 |
+| Scan | 16 chains, balanced | lane 3 x 1,284, xpose 1,045 / 1,046, top 1,498 / 1,498; each shifts in simulation | place-2 |
+| Static IR drop | 1.5% per level (3% in all) | not yet run | - |
+| DRC, LVS, antennas | clean | not yet run | - |
+| Functional ECO | oldest block first on the routed partition | not yet done | - |
+
 
 ## Status
 
-STATUS_TEXT
+Closed:
+- specification, interface, design review, cycle-exact model, and the RTL of
+  every level at full size;
+- the tile bench (nine cases, cycle by cycle against the model and checked by
+  its own arithmetic), the scheduler's grant-trace bench (both policies) and a
+  unit bench of the transpose partition; coverage and mutants pass at every
+  level (`signoff run --only lock,design,bench,coverage,mutants`);
+- synthesis, floorplan, power grid, scan and placement of every level, with
+  positive setup slack at SS after placement.
+
+Open:
+- `bconv_tile:goals:bench_cycles_per_coefficient` (in `signoff/pending`): the
+  plan's rule set one multiplier a lane (22,008 cells against 37,198 for two),
+  which halves throughput; the locked goal of 51 was written for two.
+- Clock trees, routing, GDS, views, IR drop, DRC and LVS of every level, and
+  full sign-off runs.
+- With two multipliers a lane, one `res_ready` for both can deadlock (review
+  finding D2); one multiplier is built.
+- The functional ECO (oldest block first) on the routed transpose partition.
+- RTL freeze is not declared.
+
 
 ## Tools
 
