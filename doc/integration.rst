@@ -14,16 +14,16 @@ gate-level netlist, SPEF and SDC by mode. The views are built by ``make``
 from the repository and are not committed. They are listed in the following
 table, for each level (``bconv_lane``, ``bconv_xpose``, ``bconv_tile``).
 
-==============================  ============================================
-File                            Contents
-==============================  ============================================
-build/LEVEL/6_final.gds         layout, streamed with the platform's map
-build/LEVEL/6_final.v           netlist with scan and clock tree
-build/LEVEL/LEVEL.lef           abstract (partitions and tile)
-build/LEVEL/LEVEL_CORNER.lib    timing view, one corner per session
-build/LEVEL/6_final_CORNER.spef parasitics
-constraints/LEVEL.MODE.sdc      constraints, modes func and shift
-==============================  ============================================
+===============================  ========================================
+File                             Contents
+===============================  ========================================
+build/LEVEL/6_final.gds          layout, streamed with the platform's map
+build/LEVEL/6_final.v            netlist with scan and clock tree
+build/LEVEL/LEVEL.lef            abstract (partitions and tile)
+build/LEVEL/LEVEL_CORNER.lib     timing view, one corner per session
+build/LEVEL/6_final_CORNER.spef  parasitics
+constraints/LEVEL.MODE.sdc       constraints, modes func and shift
+===============================  ========================================
 
 The timing views are written from the placed or routed database without
 ``set_driving_cell`` on the clock, so that the clock port's driver is not

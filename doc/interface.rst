@@ -23,9 +23,9 @@ cycle in which valid and ready are both high. All reset is synchronous.
 
 The following symbols are used throughout.
 
-======  ==============================================================
+======  ======================================================================
 Symbol  Meaning
-======  ==============================================================
+======  ======================================================================
 S       source limbs, 1 to 16 (settings word)
 T       target limbs, 1 to 24 (settings word)
 M       product multipliers per lane, parameter ``LANE_MULTIPLIERS``, 1 or 2
@@ -38,29 +38,29 @@ m       coefficient group of a block, 0 to 31; lane k holds coefficient 4m + k
 c       coefficient of a block, 0 to 127
 l, i    source limb, 0 to S - 1
 j       target limb, 0 to T - 1
-======  ==============================================================
+======  ======================================================================
 
 2 Top ports
 ===========
 
 The ports of ``bconv_tile`` are listed in the following table.
 
-===============  =====  =====  ======================================================
-Port             Dir    Width  Function
-===============  =====  =====  ======================================================
-clk              in     1      core clock, 1.000 ns
-rst_n            in     1      synchronous reset, active low
-in_valid         in     1      input beat valid
-in_ready         out    1      input beat accepted (register output)
-in_data          in     256    input beat: eight words and a tag
-out_valid        out    1      output beat valid (register output)
-out_ready        in     1      output beat accepted
-out_data         out    144    output beat: four residues and an address
-err_parity       out    1      sticky parity error (register output)
-scan_en          in     1      scan shift enable
-scan_in          in     16     scan chain inputs
-scan_out         out    16     scan chain outputs
-===============  =====  =====  ======================================================
+==========  ===  =====  =========================================
+Port        Dir  Width  Function
+==========  ===  =====  =========================================
+clk         in   1      core clock, 1.000 ns
+rst_n       in   1      synchronous reset, active low
+in_valid    in   1      input beat valid
+in_ready    out  1      input beat accepted (register output)
+in_data     in   256    input beat: eight words and a tag
+out_valid   out  1      output beat valid (register output)
+out_ready   in   1      output beat accepted
+out_data    out  144    output beat: four residues and an address
+err_parity  out  1      sticky parity error (register output)
+scan_en     in   1      scan shift enable
+scan_in     in   16     scan chain inputs
+scan_out    out  16     scan chain outputs
+==========  ===  =====  =========================================
 
 2.1 Input beat
 --------------
@@ -69,29 +69,29 @@ Word *w* (0 to 7) of a beat is ``in_data[28w+27:28w]``. The tag is
 ``in_data[255:224]``, and its bits 31:30 give the kind: 0 for a data beat, 1
 for a configuration beat. The fields of a data beat's tag are the following.
 
-=========  ===============================================
-Tag bits   Field
-=========  ===============================================
-31:30      kind = 0
-29         block buffer b
-28:25      limb l
-24:21      coefficient group g
-20         inject
-19:0       ignored
-=========  ===============================================
+========  ===================
+Tag bits  Field
+========  ===================
+31:30     kind = 0
+29        block buffer b
+28:25     limb l
+24:21     coefficient group g
+20        inject
+19:0      ignored
+========  ===================
 
 The fields of a configuration beat's tag are the following.
 
-=========  ===============================================
-Tag bits   Field
-=========  ===============================================
-31:30      kind = 1
-29:27      space
-26         inject
-25:18      first address a
-17:15      word count minus 1
-14:0       ignored
-=========  ===============================================
+========  ==================
+Tag bits  Field
+========  ==================
+31:30     kind = 1
+29:27     space
+26        inject
+25:18     first address a
+17:15     word count minus 1
+14:0      ignored
+========  ==================
 
 Kinds 2 and 3 are reserved. Such a beat is accepted and dropped.
 
@@ -103,18 +103,18 @@ A configuration beat writes words 0 to count - 1 to addresses a to a + count - 1
 of one space, broadcast to every lane. With inject set, the parity of table
 words is written inverted. The spaces are the following.
 
-=====  ====================  ===========================================
-Space  Contents              Word format
-=====  ====================  ===========================================
-0      settings              [4:0] S, [12:8] T; address 0 only
-1      table 0 (256 words)   [27:0] constant
-2      table 1 (256 words)   [27:0] constant
-3      source moduli q_i     [27:0] q, address i = 0 to 15
-4      source digits         four digits, address i = 0 to 15
-5      target moduli p_j     [27:0] p, address j = 0 to 23
-6      target digits         four digits, address j = 0 to 23
-7      reserved              dropped
-=====  ====================  ===========================================
+=====  ===================  =================================
+Space  Contents             Word format
+=====  ===================  =================================
+0      settings             [4:0] S, [12:8] T; address 0 only
+1      table 0 (256 words)  [27:0] constant
+2      table 1 (256 words)  [27:0] constant
+3      source moduli q_i    [27:0] q, address i = 0 to 15
+4      source digits        four digits, address i = 0 to 15
+5      target moduli p_j    [27:0] p, address j = 0 to 23
+6      target digits        four digits, address j = 0 to 23
+7      reserved             dropped
+=====  ===================  =================================
 
 A digit word holds four signed digits, digit *d* in bits ``[6d+5:6d]`` as
 {valid, sign, position[3:0]}. The digits give k = sum of (-1)^sign 2^position
@@ -129,14 +129,14 @@ An output beat carries target limb j of coefficient group m of one block:
 ``out_data[28k+27:28k]`` is the residue of coefficient 4m + k, for k = 0 to 3.
 ``out_data[143:112]`` is the scratchpad address, laid out as follows.
 
-=========  ==================
-Bits       Field
-=========  ==================
-4:0        group m
-9:5        target limb j
-10         block buffer b
-31:11      zero
-=========  ==================
+=====  ==============
+Bits   Field
+=====  ==============
+4:0    group m
+9:5    target limb j
+10     block buffer b
+31:11  zero
+=====  ==============
 
 Beats leave in the order of blocks, then groups, then targets: for every
 block, m = 0 to 31 and, for each m, j = 0 to T - 1.
@@ -193,33 +193,33 @@ case. The compiler must place configuration beats between blocks.
 The ports of ``bconv_xpose`` are listed in the following table. Every output is
 a register output.
 
-==================  =====  =====  ===============================================
-Port                Dir    Width  Function
-==================  =====  =====  ===============================================
-clk                 in     1      core clock
-rst_n               in     1      reset from the top's second stage
-wr_valid            in     1      write beat valid
-wr_ready            out    1      write staging can take a beat
-wr_data             in     224    eight residues, word i in [28i+27:28i]
-wr_limb             in     4      limb l
-wr_group            in     4      coefficient group g
-wr_block            in     1      block buffer b
-wr_inject           in     1      write inverted parity
-wr_idle             out    1      no block resident, staging and read pipeline empty
-rd_valid            out    8      read port r carries a word
-rd_data             out    232    word of port r in [29r+28:29r]: {parity, residue}
-rd_limb             out    32     limb of port r in [4r+3:4r]
-stat_free           in     4      lane k released one register-file entry
-cfg_valid           in     1      configuration word valid
-cfg_space           in     3      space
-cfg_addr            in     8      address
-cfg_data            in     28     word
-cfg_inject          in     1      inject
-err_parity          out    1      unused by this partition, driven low
-scan_en             in     1      scan shift enable
-scan_in             in     2      scan chain inputs
-scan_out            out    2      scan chain outputs
-==================  =====  =====  ===============================================
+==========  ===  =====  ==================================================
+Port        Dir  Width  Function
+==========  ===  =====  ==================================================
+clk         in   1      core clock
+rst_n       in   1      reset from the top's second stage
+wr_valid    in   1      write beat valid
+wr_ready    out  1      write staging can take a beat
+wr_data     in   224    eight residues, word i in [28i+27:28i]
+wr_limb     in   4      limb l
+wr_group    in   4      coefficient group g
+wr_block    in   1      block buffer b
+wr_inject   in   1      write inverted parity
+wr_idle     out  1      no block resident, staging and read pipeline empty
+rd_valid    out  8      read port r carries a word
+rd_data     out  232    word of port r in [29r+28:29r]: {parity, residue}
+rd_limb     out  32     limb of port r in [4r+3:4r]
+stat_free   in   4      lane k released one register-file entry
+cfg_valid   in   1      configuration word valid
+cfg_space   in   3      space
+cfg_addr    in   8      address
+cfg_data    in   28     word
+cfg_inject  in   1      inject
+err_parity  out  1      unused by this partition, driven low
+scan_en     in   1      scan shift enable
+scan_in     in   2      scan chain inputs
+scan_out    out  2      scan chain outputs
+==========  ===  =====  ==================================================
 
 4.2 Banks and the bank map
 --------------------------
@@ -313,16 +313,16 @@ grants of ports r = 0 to 7 (eight bits).
 A read granted in cycle *t* passes the following registers, and the word is in
 the lane's input register in cycle *t* + 6.
 
-=======  ===========================================  =====================
-Loaded   Register                                     Level
-=======  ===========================================  =====================
-end *t*  grant registers (central)                    bconv_xpose
-end t+1  macro-drive registers beside each bank       bconv_xpose
-end t+2  SRAM read (address sampled)                  bconv_xpose
-end t+3  crossbar output register, ``rd_`` outputs    bconv_xpose
-end t+4  read channel register                        bconv_tile
-end t+5  lane input register                          bconv_lane
-=======  ===========================================  =====================
+=======  =========================================  ===========
+Loaded   Register                                   Level
+=======  =========================================  ===========
+end *t*  grant registers (central)                  bconv_xpose
+end t+1  macro-drive registers beside each bank     bconv_xpose
+end t+2  SRAM read (address sampled)                bconv_xpose
+end t+3  crossbar output register, ``rd_`` outputs  bconv_xpose
+end t+4  read channel register                      bconv_tile
+end t+5  lane input register                        bconv_lane
+=======  =========================================  ===========
 
 ``rd_valid[r]`` is high in cycle *t* + 4 for a read granted in cycle *t*. A
 write granted in cycle *t* is written to its banks at the end of cycle *t* + 2.
@@ -338,30 +338,30 @@ before a write of the same word returns the old word.
 The ports of ``bconv_lane`` are listed in the following table. Every output is
 a register output.
 
-==============  =====  =======  =================================================
-Port            Dir    Width    Function
-==============  =====  =======  =================================================
-clk             in     1        core clock
-rst_n           in     1        reset from the top's second stage
-rd_valid        in     2        port p carries a word
-rd_data         in     58       word of port p in [29p+28:29p]: {parity, residue}
-rd_limb         in     8        limb of port p in [4p+3:4p]
-stat_free       out    1        one register-file entry released
-cfg_valid       in     1        configuration word valid
-cfg_space       in     3        space
-cfg_addr        in     8        address
-cfg_data        in     28       word
-cfg_inject      in     1        inject
-res_valid       out    M        result slot p valid
-res_data        out    28 M     result of slot p in [28p+27:28p]
-res_target      out    5 M      target limb of slot p in [5p+4:5p]
-res_ready       in     1        issue allowed (stop-issue)
-res_idle        out    1        nothing held or in flight
-err_parity      out    1        parity error seen (one-cycle pulse)
-scan_en         in     1        scan shift enable
-scan_in         in     3        scan chain inputs
-scan_out        out    3        scan chain outputs
-==============  =====  =======  =================================================
+==========  ===  =====  =================================================
+Port        Dir  Width  Function
+==========  ===  =====  =================================================
+clk         in   1      core clock
+rst_n       in   1      reset from the top's second stage
+rd_valid    in   2      port p carries a word
+rd_data     in   58     word of port p in [29p+28:29p]: {parity, residue}
+rd_limb     in   8      limb of port p in [4p+3:4p]
+stat_free   out  1      one register-file entry released
+cfg_valid   in   1      configuration word valid
+cfg_space   in   3      space
+cfg_addr    in   8      address
+cfg_data    in   28     word
+cfg_inject  in   1      inject
+res_valid   out  M      result slot p valid
+res_data    out  28 M   result of slot p in [28p+27:28p]
+res_target  out  5 M    target limb of slot p in [5p+4:5p]
+res_ready   in   1      issue allowed (stop-issue)
+res_idle    out  1      nothing held or in flight
+err_parity  out  1      parity error seen (one-cycle pulse)
+scan_en     in   1      scan shift enable
+scan_in     in   3      scan chain inputs
+scan_out    out  3      scan chain outputs
+==========  ===  =====  =================================================
 
 5.2 Register file
 -----------------
@@ -449,17 +449,17 @@ changes.
 
 The top registers the partitions' signals as follows.
 
-==================  =============================================================
-Signal              Path in the top
-==================  =============================================================
-rd_ (8 ports)       one register stage (read channel), xpose to lane port p = r mod 2
-stat_free           one register stage, lane k to ``stat_free[k]`` of the xpose
-res_                none: into the result queues directly
-res_ready           a register (section 6.1)
-cfg_                the configuration serializer's registers, to every partition
-err_parity          ORed into the sticky ``err_parity`` register
-wr_                 none: from the input queue head
-==================  =============================================================
+=================  =================================================================
+Signal             Path in the top
+=================  =================================================================
+``rd_`` (8 ports)  one register stage (read channel), xpose to lane port p = r mod 2
+stat_free          one register stage, lane k to ``stat_free[k]`` of the xpose
+``res_``           none: into the result queues directly
+res_ready          a register (section 6.1)
+``cfg_``           the configuration serializer's registers, to every partition
+err_parity         ORed into the sticky ``err_parity`` register
+``wr_``            none: from the input queue head
+=================  =================================================================
 
 A release at the end of cycle *u* therefore raises ``stat_free`` of the lane
 in cycle *u* + 1 and of the xpose in cycle *u* + 2; the xpose counts it at the
@@ -506,25 +506,25 @@ compared with the model in a unit test. Its policy is the parameter
 from ``bconv_pkg::SCHED_OLDEST_FIRST``. Its ports are listed in the following
 table.
 
-==============  =====  =====  =========================================================
-Port            Dir    Width  Function
-==============  =====  =====  =========================================================
-clk             in     1      core clock
-rst_n           in     1      partition reset (stage 3), active low
-settings_valid  in     1      settings write: new S, realign the ports
-settings_s      in     5      S
-wreq_valid      in     1      the write staging has a head beat
-wreq_block      in     1      its block buffer
-wreq_limb       in     4      its limb
-wpop            out    1      the head is granted in this cycle (combinational)
-stat_free       in     4      lane k released one entry (counted at the end of the cycle)
-wgrant          out    1      grant register: write granted in the previous cycle
-rgrant          out    8      grant registers: read of port r granted in the previous cycle
-rbank           out    32     bank of port r's grant in [4r+3:4r]
-raddr           out    64     address of port r's grant in [8r+7:8r]
-rlimb           out    32     limb of port r's grant in [4r+3:4r]
-idle            out    1      both buffers empty
-==============  =====  =====  =========================================================
+==============  ===  =====  =============================================================
+Port            Dir  Width  Function
+==============  ===  =====  =============================================================
+clk             in   1      core clock
+rst_n           in   1      partition reset (stage 3), active low
+settings_valid  in   1      settings write: new S, realign the ports
+settings_s      in   5      S
+wreq_valid      in   1      the write staging has a head beat
+wreq_block      in   1      its block buffer
+wreq_limb       in   4      its limb
+wpop            out  1      the head is granted in this cycle (combinational)
+stat_free       in   4      lane k released one entry (counted at the end of the cycle)
+wgrant          out  1      grant register: write granted in the previous cycle
+rgrant          out  8      grant registers: read of port r granted in the previous cycle
+rbank           out  32     bank of port r's grant in [4r+3:4r]
+raddr           out  64     address of port r's grant in [8r+7:8r]
+rlimb           out  32     limb of port r's grant in [4r+3:4r]
+idle            out  1      both buffers empty
+==============  ===  =====  =============================================================
 
 The trace line of cycle *t* is {``wgrant``, ``rgrant``} as seen in cycle
 *t* + 1, which is the decision of cycle *t*.

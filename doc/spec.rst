@@ -19,13 +19,13 @@ units, and each tile faces one scratchpad.
 
 The tile is built as three levels, listed in the following table.
 
-===================  ==========  =============  ===============  ======================
-Level                Module      Instances      Cells (plan)     SRAMs
-===================  ==========  =============  ===============  ======================
-top                  bconv_tile  1              11,000 own       none of its own
-transpose partition  bconv_xpose u_xpose        19,000           16 x fakeram7_256x32
-lane partition       bconv_lane  u_lane0 to 3   24,000 each      2 x fakeram7_256x32
-===================  ==========  =============  ===============  ======================
+===================  ===========  ============  ============  ====================
+Level                Module       Instances     Cells (plan)  SRAMs
+===================  ===========  ============  ============  ====================
+top                  bconv_tile   1             11,000 own    none of its own
+transpose partition  bconv_xpose  u_xpose       19,000        16 x fakeram7_256x32
+lane partition       bconv_lane   u_lane0 to 3  24,000 each   2 x fakeram7_256x32
+===================  ===========  ============  ============  ====================
 
 The partitions are hardened once and placed as macros in the top; the four
 lanes share one layout. Ports, registers and cycle timing are given in the
@@ -91,12 +91,12 @@ Each product is below 2^56 and a sum of sixteen is below 2^60. A table word is
 {parity, 28-bit constant}, with even parity over the 29 bits. Table t holds
 the following words, 208 at S = 16 and T = 24, whatever M is.
 
-=====================  ==========================================
-Address                Word
-=====================  ==========================================
-i (0 to 15)            W_i, in both tables
-16 + 16 (j >> 1) + i   C_ij, in table j mod 2
-=====================  ==========================================
+====================  ======================
+Address               Word
+====================  ======================
+i (0 to 15)           W_i, in both tables
+16 + 16 (j >> 1) + i  C_ij, in table j mod 2
+====================  ======================
 
 With M = 2, multiplier p reads only table p. With M = 1 the multiplier reads
 the table that holds its current word. M = 3 would need a third table in each
@@ -121,21 +121,21 @@ scaling products to the multipliers is given in the interface document
 (section 5.3). It balances the two multipliers to within one product per
 coefficient, as the following table shows for M = 2.
 
-==========  ======================================  ======================================
-T           Multiplier 0                            Multiplier 1
-==========  ======================================  ======================================
-odd         S (T + 1) / 2 cross                     S (T - 1) / 2 cross, S scaling
-even        S T / 2 cross, ceil(S / 2) scaling      S T / 2 cross, floor(S / 2) scaling
-==========  ======================================  ======================================
+====  ==================================  ===================================
+T     Multiplier 0                        Multiplier 1
+====  ==================================  ===================================
+odd   S (T + 1) / 2 cross                 S (T - 1) / 2 cross, S scaling
+even  S T / 2 cross, ceil(S / 2) scaling  S T / 2 cross, floor(S / 2) scaling
+====  ==================================  ===================================
 
 3.2 Multiplier pipeline
 -----------------------
 
 A product issued in cycle u passes the following registers. L is 11.
 
-=============  =========================================================
+=============  ====================================================
 Loaded         Register
-=============  =========================================================
+=============  ====================================================
 end of u       issue register (table address, operand entry, flags)
 end of u + 1   operand register; the table SRAM samples the address
 end of u + 2   table data register; table parity is checked
@@ -147,7 +147,7 @@ end of u + 7   first step resolved in its low 17 bits
 end of u + 8   second step, m k and the shifted sum
 end of u + 9   z and z - q in carry-save form
 end of u + 10  result register, z or z - q (cycle u + 11)
-=============  =========================================================
+=============  ====================================================
 
 A scaling product is reduced with its source modulus and written back into its
 entry at the end of cycle u + 11. A cross product with i = 0 starts the
@@ -252,12 +252,12 @@ the two policies grant differently.
 There is one clock, ``clk``, and no asynchronous input. The constraint modes
 are listed in the following table.
 
-======  =========  ==============================================
-Mode    Period     Case analysis
-======  =========  ==============================================
-func    1.000 ns   ``scan_en`` = 0
-shift   10.0 ns    ``scan_en`` = 1 (100 MHz scan shift)
-======  =========  ==============================================
+=====  ========  ====================================
+Mode   Period    Case analysis
+=====  ========  ====================================
+func   1.000 ns  ``scan_en`` = 0
+shift  10.0 ns   ``scan_en`` = 1 (100 MHz scan shift)
+=====  ========  ====================================
 
 The 1.000 ns period is an eighth of the HBM3E stacks' 8.0 Gb/s pin rate. Setup
 is closed at the SS corner (0.63 V, 100 C) and hold at SS and FF, with 30 ps of
@@ -271,14 +271,14 @@ The budgets of the top's ports are stated in the following table. They count
 from the mean clock arrival at the port registers. Minimum delays are 0, every
 input is driven by BUFx2_ASAP7_75t_R and every output drives 10 fF.
 
-===================  =====  ===========  ============
-Ports                Mode   Input delay  Output delay
-===================  =====  ===========  ============
-in_*, out_*          func   450 ps       500 ps
-err_parity           func                350 ps
-other ports          func   500 ps       500 ps
-every port           shift  4.0 ns       4.0 ns
-===================  =====  ===========  ============
+===========  =====  ===========  ============
+Ports        Mode   Input delay  Output delay
+===========  =====  ===========  ============
+in_*, out_*  func   450 ps       500 ps
+err_parity   func   350 ps
+other ports  func   500 ps       500 ps
+every port   shift  4.0 ns       4.0 ns
+===========  =====  ===========  ============
 
 Every stream port is registered at the tile's edge, and there is no
 combinational path from an input to an output.
@@ -295,15 +295,15 @@ placed netlist with scan. Sign-off's ``utilisation_pct`` and OpenROAD's
 ``-utilization`` count the macros too and are not this figure. Each
 partition's core is sized from its synthesised cell area, and the die height
 is fixed to suit the tile's rows. The outlines of the placed run (runs table,
-run ``place-1``) are given in the following table.
+run ``place-2``) are given in the following table.
 
-=============  ========  ===========  ============  ==========  ===================
-Level          Target    Cell area    Macro area    Die         Utilization (place)
-=============  ========  ===========  ============  ==========  ===================
-bconv_lane     54%       3,232 um2    702 um2       99.8 x 69.1 53.7%
-bconv_xpose    46%       1,651 um2    5,618 um2     70.0 x 133.9 46.7%
-bconv_tile     none      1,761 um2    36,963 um2    299.2 x 149.6 24.1%
-=============  ========  ===========  ============  ==========  ===================
+===========  ======  =========  ==========  =============  ===========
+Level        Target  Cell area  Macro area  Die (um)       Utilization
+===========  ======  =========  ==========  =============  ===========
+bconv_lane   54%     3,232 um2  702 um2     99.8 x 69.1    53.7%
+bconv_xpose  46%     1,651 um2  5,618 um2   70.0 x 133.9   46.7%
+bconv_tile   none    1,761 um2  36,963 um2  299.2 x 149.6  24.1%
+===========  ======  =========  ==========  =============  ===========
 
 6.2 Tile
 --------
@@ -328,14 +328,14 @@ The die is twice as wide as tall. Its height is the two stacked lanes and the
 south channel; its width then leaves the same width for the west strip W and
 channels A and B. The regions are given in the following table.
 
-=================  ==========================================================  ==========
-Region             Contents                                                    Width
-=================  ==========================================================  ==========
-west strip W       input queue, tag decoding, stream port registers            9.5 um
-channel A          read channel registers of lanes 0 and 2, configuration      9.5 um
-channel B          read channel registers of lanes 1 and 3                     9.5 um
-south channel      result queues, output sequencer, error flag, reset, scan    10.3 um
-=================  ==========================================================  ==========
+=============  ========================================================  =======
+Region         Contents                                                  Width
+=============  ========================================================  =======
+west strip W   input queue, tag decoding, stream port registers          9.5 um
+channel A      read channel registers of lanes 0 and 2, configuration    9.5 um
+channel B      read channel registers of lanes 1 and 3                   9.5 um
+south channel  result queues, output sequencer, error flag, reset, scan  10.3 um
+=============  ========================================================  =======
 
 Every channel is at most 12 um wide. The stream pins are on the west edge,
 and ``clk``, ``rst_n``, ``err_parity`` and the scan ports on the south edge.
@@ -381,16 +381,16 @@ the transpose partition and 4.9% in the top's own cells.
 The design has full scan with sixteen chains, shifted at 100 MHz. The chains
 are listed in the following table.
 
-=========  ================  =========================
-Chains     Level             Ports of the level
-=========  ================  =========================
-0, 1       bconv_tile        its own registers
-2, 3       bconv_xpose       scan_in[1:0], scan_out[1:0]
-4 to 6     bconv_lane u_lane0 scan_in[2:0], scan_out[2:0]
-7 to 9     u_lane1
-10 to 12   u_lane2
-13 to 15   u_lane3
-=========  ================  =========================
+========  ===========  ========  ===========================
+Chains    Level        Instance  Ports of the level
+========  ===========  ========  ===========================
+0, 1      bconv_tile             its own registers
+2, 3      bconv_xpose  u_xpose   scan_in[1:0], scan_out[1:0]
+4 to 6    bconv_lane   u_lane0   scan_in[2:0], scan_out[2:0]
+7 to 9    bconv_lane   u_lane1   scan_in[2:0], scan_out[2:0]
+10 to 12  bconv_lane   u_lane2   scan_in[2:0], scan_out[2:0]
+13 to 15  bconv_lane   u_lane3   scan_in[2:0], scan_out[2:0]
+========  ===========  ========  ===========================
 
 Scan ports are declared in each level's RTL, and the top connects each
 partition chain straight to its own top-level pair. The scan flop is SDFH,

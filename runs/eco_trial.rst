@@ -2,9 +2,9 @@
 .. eco_trial.rst : scheduler loop with oldest block first, placed
 .. ===========================================================================
 
-=====================================
+======================================
 Run record: ECO trial of the scheduler
-=====================================
+======================================
 
 The ECO revision adds the oldest-block rule inside the scheduler's one-cycle
 loop, where the floorplan, clock tree and grid are frozen. Before freeze, the
@@ -16,12 +16,12 @@ parasitics, ideal clocks, derates and 30 ps of uncertainty.
 
 The figures are given in the following table.
 
-====================  ==========  ===========  ===========  ============
-Revision              Cells       Loop arrival Loop slack   Partition WNS
-====================  ==========  ===========  ===========  ============
-base (rotation)       14,305      618.8 ps     322.0 ps     97.3 ps
-trial (oldest first)  14,330      600.5 ps     334.4 ps     113.2 ps
-====================  ==========  ===========  ===========  ============
+====================  ======  =======================  =============  ========
+Revision              Cells   Loop arrival Loop slack  Partition WNS
+====================  ======  =======================  =============  ========
+base (rotation)       14,305  618.8 ps                 322.0 ps       97.3 ps
+trial (oldest first)  14,330  600.5 ps                 334.4 ps       113.2 ps
+====================  ======  =======================  =============  ========
 
 The rule adds 25 cells and no register, and the loop's depth does not grow:
 both worst paths run from a port's registered bank vector through the
