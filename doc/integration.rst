@@ -47,8 +47,9 @@ edge; no tile wire, strap or pin lies in a band.
 The tile's supply pins are its M7 straps, outside the reserved bands. The
 chip's M8 straps cross them and feed the tile there. The tile's static IR
 drop (1.5% in the top, 1.5% in each partition) is counted from those
-crossings, with the chip's M8 straps assumed 24 um apart (every second
-M7 strap pair).
+crossings. The chip's M8 straps are taken to run east-west, VDD and VSS
+alternating every 12 um, so each net is fed every 24 um along each of its M7
+straps (``signoff/make_power_sources.py`` writes the points).
 
 4 Clock and reset
 =================

@@ -2,7 +2,7 @@
 # bconv_tile.toml : sign-off configuration of the tile
 # ============================================================================
 
-include = "signoff/bconv_tile.limits.toml"
+include = ["signoff/bconv_tile.limits.toml", "signoff/bconv_tile_power.toml"]
 design  = "designs/bconv_tile.json"
 
 [files]

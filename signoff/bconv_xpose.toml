@@ -32,3 +32,34 @@ top       = "bconv_xpose_tb"
 files     = ["tb/bconv_xpose_tb.sv"]
 timescale = "1ns/1ps"
 plusargs  = ["+case=xpose_drift", "+case=xpose_credit", "+case=xpose_reset"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# Every input is launched by a register of the top: the input queue head in
+# the west strip (wr_), the stat_free channel register, the configuration
+# serializer (cfg_) and the reset's second stage. The top's 0.50 ns covers
+# that register's clock-to-output and the wire along its channel, and leaves
+# the partition half the cycle.
+# Every output is a register of the partition. The crossbar output register
+# (rd_, loaded at t+3 for a read granted at t) feeds the top's read channel
+# register at t+4 across channel A, and wr_ready, wr_idle and err_parity feed
+# the queue pop, the barrier and the sticky flag. The top gets 0.60 ns and
+# the partition 0.40 ns for its clock-to-output and the wire to the pin.
+[[timing.port]]
+name  = "*"
+modes = ["func"]
+input_ns  = [0.0, 0.50]
+output_ns = [0.0, 0.60]
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# Shift at 100 MHz leaves each side 4.0 ns of the 10 ns, as at the tile's
+# own ports.
+[[timing.port]]
+name  = "*"
+modes = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 10
