@@ -139,8 +139,8 @@ following faults in the plan as built.
    * - D2
      - With M = 2 one multiplier runs ahead, its queue passes 3 and ``res_ready`` holds the whole lane, so the other multiplier never delivers the beat that the top waits for (S = 1, T = 24 stops after 2 beats)
      - high
-     - Open. M = 1 is built, where it cannot happen. The fix is one ``res_ready`` per multiplier, holding only its own queue's producer.
-     - model option ``hold_per_multiplier``; no bench case (M = 1)
+     - ``res_ready`` has one bit per multiplier, and queue (k, p) holds only multiplier p of lane k.
+     - tile bench at M = 2 on model cases S = 1, T = 24 and S = 2, T = 3 (the old RTL stops at cycles 655 and 675, the new one passes); every M = 1 case unchanged
    * - D3
      - The tile's four lanes get the same work and release in the same cycles, so their reads never contest a bank and both policies give one trace on the workload
      - medium

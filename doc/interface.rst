@@ -355,7 +355,7 @@ cfg_inject  in   1      inject
 res_valid   out  M      result slot p valid
 res_data    out  28 M   result of slot p in [28p+27:28p]
 res_target  out  5 M    target limb of slot p in [5p+4:5p]
-res_ready   in   1      issue allowed (stop-issue)
+res_ready   in   M      multiplier p may issue (stop-issue)
 res_idle    out  1      nothing held or in flight
 err_parity  out  1      parity error seen (one-cycle pulse)
 scan_en     in   1      scan shift enable
@@ -393,7 +393,7 @@ M = 1; with M = 2 it goes to multiplier 1 when T is odd, and to multiplier
 i mod 2 when T is even. Each multiplier scales its limbs in register-file
 order.
 
-In every cycle in which the lane is not held, each multiplier issues one
+In every cycle in which the multiplier is not held, each multiplier issues one
 product: a scaling product if its next one has arrived, else its next cross
 product if that product's y_i has been written. A scaled value issued in cycle
 *u* is written at the end of cycle *u* + L and can be read by a cross product
@@ -415,9 +415,11 @@ A cross product issued in cycle *u* with i = S - 1 gives a result in cycle
 *u* + L: ``res_valid[p]`` is high for one cycle with the residue and target.
 Scaling products give no ``res_`` output.
 
-The lane samples ``res_ready`` at the end of every cycle. When the sampled
-value is low, the lane issues no product and therefore makes no release; the
-products already issued complete.
+The lane samples ``res_ready`` at the end of every cycle. When bit p of the
+sampled value is low, multiplier p issues no product in the next cycle, neither
+a scaling product nor a cross product. The other multiplier is not held.
+Releases follow from the products issued (section 5.4), and products already
+issued complete.
 
 5.6 Parity
 ----------
@@ -433,9 +435,11 @@ the cycle after the check.
 ----------------------------------
 
 The top holds one result queue of 16 entries for each lane and multiplier.
-``res_ready`` to lane k is a register, high in cycle *t* + 1 when every queue of
-lane k holds at most 3 entries at the end of cycle *t*. The bound is derived in
-the specification (section 5.3).
+Bit p of ``res_ready`` to lane k is a register, high in cycle *t* + 1 when
+queue (k, p) holds at most 3 entries at the end of cycle *t*. A full queue holds
+only the multiplier that fills it. Holding the whole lane would deadlock at
+M = 2, because the next beat can be owed by the other multiplier. The bound is
+derived in the specification (section 3.4).
 
 The output sequencer holds block b, group m and target j, all 0 after reset. In
 each cycle in which the head of queue (k, j mod M) is present for all four

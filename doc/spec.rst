@@ -180,13 +180,18 @@ period.
 3.4 Result queues
 -----------------
 
-Each result queue of the top has 16 entries, and ``res_ready`` is high only
-while every queue of the lane holds at most 3. The bound is derived as
+Each result queue of the top has 16 entries, and bit p of a lane's
+``res_ready`` is high only while queue (k, p) holds at most 3, so that a
+multiplier is held only by its own queue. The bound is derived as
 follows. Suppose a queue holds 3 at the end of cycle c and 4 at the end of
 c + 1. ``res_ready`` is then low in cycle c + 2, the lane samples it at the
 end of c + 2 and issues nothing from c + 3. Products issued up to c + 2 give
-results up to cycle c + 13, one per cycle per multiplier at most, which is 12
+results up to cycle c + 13, one per cycle at most into the queue, which is 12
 more results: 4 + 12 = 16 entries.
+
+A hold of the whole lane from any of its queues would deadlock at M = 2: one
+multiplier can run ahead and fill its queue while the next output beat is
+owed by the other, which the hold then stops too.
 
 4 Transpose partition
 =====================

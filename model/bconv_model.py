@@ -537,7 +537,7 @@ class Tile:
     """bconv_tile seen at its ports; step() is one clock cycle."""
 
     def __init__(self, multipliers=2, oldest_first=False, trace=False, fault=None,
-                 hold_per_multiplier=False):
+                 hold_per_multiplier=True):
         if multipliers not in (1, 2):
             raise ModelError('LANE_MULTIPLIERS must be 1 or 2')
         if fault is None:
@@ -727,9 +727,8 @@ class Tile:
         for k, lane in enumerate(self.lanes):
             lane.enabled = self.res_ready[k]
             ready = [len(q) <= READY_LIMIT for q in queues[k]]
-            # hold_per_multiplier is not the interface: it lets each queue hold
-            # only its own multiplier, which removes the stall of a lane whose
-            # other multiplier owes the next beat
+            # hold_per_multiplier=False is the former rule, one res_ready for the
+            # whole lane, kept to show its deadlock at M = 2
             if not self.hold_per_multiplier:
                 ready = [all(ready)] * self.m
             self.res_ready[k] = ready

@@ -50,13 +50,13 @@ class TileCase:
         self.m = options.multipliers
         self.tile = Tile(options.multipliers, options.oldest_first,
                          trace=options.trace_tile == name,
-                         hold_per_multiplier=options.hold_per_multiplier)
+                         hold_per_multiplier=not options.hold_per_lane)
         self.driver = Driver(self.tile)
         self.rng = random.Random('%s-%d' % (name, SEED))
         self.constants = Constants(SEED)
         self.info = {'S': s, 'T': t, 'M': self.m,
                      'policy': 'oldest_first' if options.oldest_first else 'rotation',
-                     'hold': 'per_multiplier' if options.hold_per_multiplier else 'lane'}
+                     'hold': 'lane' if options.hold_per_lane or self.m == 1 else 'per_multiplier'}
         self.blocks = 0
 
     def start(self, s=None, t=None, tables=True):
@@ -464,8 +464,8 @@ def main():
                         default=package_value('LANE_MULTIPLIERS', 2))
     parser.add_argument('--oldest-first', type=int,
                         default=package_value('SCHED_OLDEST_FIRST', 0))
-    parser.add_argument('--hold-per-multiplier', action='store_true',
-                        help='res_ready per result queue instead of per lane')
+    parser.add_argument('--hold-per-lane', action='store_true',
+                        help='one res_ready for the whole lane (former rule)')
     parser.add_argument('--only', nargs='*')
     parser.add_argument('--trace-tile', default='workload')
     options = parser.parse_args()

@@ -19,7 +19,7 @@ module bconv_lane #(
   output logic [MULTIPLIERS-1:0]        res_valid,
   output logic [28*MULTIPLIERS-1:0]     res_data,
   output logic [5*MULTIPLIERS-1:0]      res_target,
-  input  logic                          res_ready,
+  input  logic [MULTIPLIERS-1:0]        res_ready,
   output logic                          res_idle,
   output logic                          err_parity,
   input  logic                          scan_en,
@@ -102,12 +102,14 @@ module bconv_lane #(
   // Issue permission
   // ==========================================================================
 
-  logic ready_q;
-  logic allow;
+  // Each multiplier is held by its own result queue only. A shared hold deadlocks
+  // at M = 2 when one queue fills while the other multiplier owes the next beat.
+  logic [M-1:0] ready_q;
+  logic [M-1:0] allow;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      ready_q <= 1'b0;
+      ready_q <= '0;
     end else begin
       ready_q <= res_ready;
     end
@@ -115,7 +117,7 @@ module bconv_lane #(
 
   // No issue while the pointers realign, because they still follow the old S and T
   // while the settings registers already hold the new ones
-  assign allow = ready_q & ~realign;
+  assign allow = ready_q & {M{~realign}};
 
   // ==========================================================================
   // Input registers and arrival tracking
@@ -211,7 +213,7 @@ module bconv_lane #(
       .released           (released),
       .source_count       (source_count),
       .target_count       (target_count),
-      .allow              (allow),
+      .allow              (allow[number]),
       .arrived_generation (arrived_generation),
       .scaled_generation  (scaled_generation),
       .has_targets        (has_targets[number]),

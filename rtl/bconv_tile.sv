@@ -192,7 +192,7 @@ module bconv_tile (
 
   logic [LANES-1:0][M-1:0]    lane_res_valid;
   logic [LANES-1:0][28*M-1:0] lane_res_data;
-  logic [LANES-1:0]           lane_res_ready;
+  logic [LANES-1:0][M-1:0]    lane_res_ready;
   logic [LANES-1:0]           lane_err_parity;
 
   bconv_lane u_lane0 (
@@ -316,12 +316,12 @@ module bconv_tile (
       );
     end
 
-    // Hold the lane once any of its queues passes the limit
+    // Hold a multiplier once its own queue passes the limit
     always_ff @(posedge clk) begin
       if (!reset_n) begin
-        lane_res_ready[k] <= 1'b1;
+        lane_res_ready[k] <= '1;
       end else begin
-        lane_res_ready[k] <= &queue_within_limit[k*M +: M];
+        lane_res_ready[k] <= queue_within_limit[k*M +: M];
       end
     end
   end

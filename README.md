@@ -54,8 +54,6 @@ Open:
   which halves throughput; the locked goal of 51 was written for two.
 - Clock trees, routing, GDS, views, IR drop, DRC and LVS of every level, and
   full sign-off runs.
-- With two multipliers a lane, one `res_ready` for both can deadlock (review
-  finding D2); one multiplier is built.
 - The functional ECO (oldest block first) on the routed transpose partition.
 - RTL freeze is not declared.
 
