@@ -413,3 +413,38 @@ revision's netlist is synthesised from the same RTL with the parameter set, and
 its changed cone is copied into the routed database. From the first floorplan
 the scheduler region keeps spare gates and flops, placed after global
 placement with their inputs tied.
+
+10 Verification
+===============
+
+The cycle-exact model (``model/bconv_model.py``) gives every output beat's
+cycle and value, the scheduler's grant trace for every cycle and the stall
+counts, under both scheduler policies. It computes every result with the
+hardware's reduction and checks it against the plain modular formula. It
+writes the vector cases of the benches (``model/gen_cases.py``).
+
+The benches and what they cover are listed in the following table.
+
+==========================  ==================================================================
+Bench                       Cases
+==========================  ==================================================================
+tile (tb/bconv_tile_tb.sv)  workload, backpressure, reconfig, reset, small_s2t1, small_s2t3,
+                            port_s1t24, parity, config_inside
+scheduler unit              sched_workload_rot, sched_workload_oldest, sched_directed_rot,
+                            sched_directed_oldest
+transpose partition unit    xpose_drift, xpose_credit, xpose_reset
+==========================  ==================================================================
+
+The tile bench compares every port in every cycle with the model and checks
+every output beat with its own arithmetic from section 2. The sustained
+workload (S = 16, T = 24) prints the tile's cycles per coefficient in steady
+state and gives the activity for power. The scheduler bench compares the
+grant trace cycle by cycle. The transpose partition's bench drives lanes that
+release unevenly, so that reads contest banks and the two policies differ,
+which never happens in the tile.
+
+The project's own checks are the scan shift through every chain, a
+four-state simulation in which no control output is unknown after reset, the
+SLVT share, the floorplan and scan check, the scheduler loop's slack, and
+flat timing across the hierarchy. Two Murphi models check the block-buffer
+protocol (``make model``).
