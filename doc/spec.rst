@@ -351,13 +351,16 @@ no tile wire, strap or pin lies in a band.
 6.3 Partitions
 --------------
 
-The lane's two table SRAMs stand side by side near the middle of the lane,
-with their pins facing the datapath; stacked they would need 84 um of a
-69 um lane. The lane's pins are all on its west edge, facing its channel.
+The lane's two table SRAMs stand side by side at the east end of the lane,
+both facing west, where the one multiplier's datapath lies; stacked they
+would need 84 um of a 69 um lane. The lane's pins are all on its west edge,
+facing its channel.
 
 The transpose partition holds its sixteen banks in six columns, three facing
 pairs. In each pair the west column faces east and the east column west, and
-the crossbar and the macro-drive registers sit in the channel between them.
+the macro-drive registers sit in the channel between them. The read
+crossbar joins banks of both columns and sits beside its output registers
+at the east edge and in the open middle of the second pair.
 The middle pair holds two banks a column at the north and south edges, and
 the scheduler sits between them, with the spare cells for the ECO. The write
 side's pins face west and the read ports east.

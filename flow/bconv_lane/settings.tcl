@@ -21,6 +21,9 @@ set core_margin        0.54
 set placement_density  0.64
 set placement_growth   1.00
 
+# Highest routing and supply layer of the level
+set top_layer M5
+
 # ----------------------------------------------------------------------------
 # Pins and test
 # ----------------------------------------------------------------------------

@@ -25,6 +25,9 @@ set band_pitch  12.0
 set band_width  4.0
 set band_offset 8.0
 
+# Highest routing and supply layer of the level
+set top_layer M7
+
 # ----------------------------------------------------------------------------
 # Pins and test
 # ----------------------------------------------------------------------------

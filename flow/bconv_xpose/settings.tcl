@@ -17,7 +17,10 @@ set core_margin        0.54
 # The placer packs the logic a little above the utilization target, so
 # that repair has room where the cells are dense.
 set placement_density  0.56
-set placement_growth   1.10
+set placement_growth   1.04
+
+# Highest routing and supply layer of the level
+set top_layer M6
 
 # ----------------------------------------------------------------------------
 # Pins and test

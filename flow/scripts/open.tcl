@@ -33,9 +33,24 @@ proc load_stage {} {
   read_sdc $project/constraints/$level.func.sdc
   source $platform/setRC.tcl
   set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
+
+  # M1 carries only cell pins and rails. The netlist has no tracks before
+  # the floorplan stage makes them.
+  global top_layer
+  if {[llength [[ord::get_db_block] getTrackGrids]]} {
+    set_routing_layers -signal M2-$top_layer
+  }
 }
 
+# Every stage that adds cells (taps, spares, ties, buffers) leaves their
+# supply pins open, so they are connected before each save. The spares are
+# dont_touch and were connected when they were made, so the warning that
+# global_connect skips them is dropped.
 proc save_stage {} {
   global build
+  suppress_message ODB 383
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
   write_db $build/$::env(STAGE).odb
 }

@@ -22,7 +22,8 @@ check_setup -verbose > $reports/check_setup.rpt
 # ----------------------------------------------------------------------------
 # Cells and utilization
 # ----------------------------------------------------------------------------
-# Utilization is standard-cell area over core area less macro area.
+# Utilization is standard-cell area over core area less macro area, with
+# tap cells left out as the floorplan check does.
 set block [ord::get_db_block]
 set core  [$block getCoreArea]
 set core_area [expr {[$core dx] * [$core dy] / 1e6}]
@@ -38,7 +39,9 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
     continue
   }
-  set cell_area [expr {$cell_area + $area}]
+  if {[$master getType] ni {CORE_WELLTAP ENDCAP}} {
+    set cell_area [expr {$cell_area + $area}]
+  }
   incr cells
   if {[string match SDFH* [$master getName]]} {
     incr flops

@@ -47,6 +47,7 @@ dict for {master count} $spare_cells {
 }
 set columns [expr {int(ceil(sqrt($total)))}]
 set index 0
+set spares {}
 dict for {master_name count} $spare_cells {
   set master [$db findMaster $master_name]
   for {set n 0} {$n < $count} {incr n} {
@@ -60,14 +61,23 @@ dict for {master_name count} $spare_cells {
     set y [expr {$y_low + ($y_high - $y_low) * ($index / $columns) / $columns}]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
-    # Flops stay free, because a dont_touch flop stops the tree builder.
-    if {![string match SDF* $master_name]} {
-      $inst setDoNotTouch 1
-    }
+    lappend spares $inst
     incr index
   }
 }
-$tie setDoNotTouch 1
 puts "spare cells: $index"
+
+# ----------------------------------------------------------------------------
+# Supply, then dont_touch
+# ----------------------------------------------------------------------------
+# global_connect skips dont_touch cells, so the spares are connected first.
+# Flops stay free, because a dont_touch flop stops the tree builder.
+global_connect
+foreach inst $spares {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+$tie setDoNotTouch 1
 
 save_stage

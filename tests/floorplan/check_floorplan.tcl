@@ -477,9 +477,11 @@ measure "macro orientation" {
     [expr {[llength $problems] ? [short_list $problems] : "pin edges face free core ([join $summary {, }])"}]
 }
 
-# A macro whose pins are on one edge must have most of the cells it connects
-# to on that side of its middle. Clock, reset and other nets of wide fanout
-# are left out, because their cells lie everywhere.
+# A macro whose pins are on one edge must have most of the cells that drive
+# its inputs (its drive registers) on that side of its middle. Read data are
+# left out, because the read crossbar joins banks that face each other and
+# belongs beside its output registers. Clock, reset and other nets of wide
+# fanout are left out, because their cells lie everywhere.
 set local_fanout 16
 measure "macro logic side" {
   set problems {}
@@ -500,7 +502,13 @@ measure "macro logic side" {
       if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > $local_fanout} {
         continue
       }
+      if {![$iterm isInputSignal]} {
+        continue
+      }
       foreach other [$net getITerms] {
+        if {![$other isOutputSignal]} {
+          continue
+        }
         set cell [$other getInst]
         if {$cell eq $inst || [[$cell getMaster] isBlock] || [$cell getPlacementStatus] in {NONE UNPLACED}} {
           continue
@@ -528,7 +536,7 @@ measure "macro logic side" {
     error "no macro with its pins on one edge"
   }
   pass_if {![llength $problems]} "macro logic side" \
-    [format "%d of %d macros have most cells on their pin side (worst %.0f %%)%s" \
+    [format "%d of %d macros have most input drivers on their pin side (worst %.0f %%)%s" \
       [expr {$judged - [llength $problems]}] $judged $worst \
       [expr {[llength $problems] ? ": [short_list $problems]" : ""}]]
 }

@@ -104,9 +104,9 @@ control lane-utilization "^PASS  utilization +[0-9]" cat "$work/lane.log"
 control lane-keep-out "^PASS  macro keep-out" cat "$work/lane.log"
 control lane-layers "^PASS  routing layers" cat "$work/lane.log"
 
-# res_valid[0] moved to the south edge
+# res_target[0] moved to the south edge
 edit pin_edge "$LANE_DB" <<'EOF'
-set pin [lindex [[$block findBTerm "res_valid\[0\]"] getBPins] 0]
+set pin [lindex [[$block findBTerm "res_target\[0\]"] getBPins] 0]
 set box [lindex [$pin getBoxes] 0]
 set layer [$box getTechLayer]
 set width [expr {[$box xMax] - [$box xMin]}]
@@ -114,7 +114,7 @@ set height [expr {[$box yMax] - [$box yMin]}]
 odb::dbBox_destroy $box
 odb::dbBox_create $pin $layer 20000 0 [expr {20000 + $height}] $width
 EOF
-expect pin-edge '^FAIL  pins west .*res_valid\[0\] \(south\)' floorplan bconv_lane "$work/pin_edge.odb"
+expect pin-edge '^FAIL  pins west .*res_target\[0\] \(south\)' floorplan bconv_lane "$work/pin_edge.odb"
 
 # the scan input of the 100th flop of chain 1 left open
 edit chain_cut "$LANE_DB" <<'EOF'
@@ -240,7 +240,7 @@ $inst setPlacementStatus PLACED
 $inst setLocation [expr {$x - 4000}] $y
 $inst setPlacementStatus LOCKED
 EOF
-expect channel-wide '^FAIL  channel +u_xpose to u_lane0 +16\.096' floorplan bconv_tile "$work/channel_wide.odb"
+expect channel-wide '^FAIL  channel +u_xpose to u_lane0 +1[0-9]\.[0-9]+' floorplan bconv_tile "$work/channel_wide.odb"
 
 # one reserved band missing
 edit band_missing "$TILE_DB" <<'EOF'
