@@ -17,20 +17,20 @@ in full yet.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1,000 ps, WNS >= 0 | placed, ideal clocks: lane +126.6 ps, xpose +97.3 ps, tile +24.8 ps | place-2 |
+| Core clock, setup at SS | 1,000 ps, WNS >= 0 | placed, ideal clocks: lane +132.2 ps, xpose +115.4 ps, tile +57.1 ps | place-3 |
 | Hold at SS and FF | >= 0 | not yet measured with a clock tree | - |
-| Scheduler loop | closed at 1.0 GHz, room for the ECO | 322 ps slack (base), 334 ps (oldest first) | place-2, eco-trial |
+| Scheduler loop | closed at 1.0 GHz, room for the ECO | 302 ps slack (base, place-3), 334 ps with oldest first (eco-trial) | place-3, eco-trial |
 | Grant trace against the model | cycle for cycle | 52,078 of 52,078 cycles, both policies | sched unit bench |
 | Granted read to lane input register | within 6 cycles | 5 cycles | tile bench, every case |
 | Sustained workload (S = 16, T = 24) | at most 51 tile cycles per coefficient (locked goal, two multipliers) | 100 with one multiplier a lane (open, see status) | workload case |
 | Lane period | (S + S T) / M plus stalls | within 0.4% for every S and T at M = 1 | doc/period_table.rst |
-| Cells (estimate 126,000) | lane 24,000, xpose 19,000, top 11,000 | lane 21,898, xpose 14,305, top 13,079; 114,976 placed in all | place-2 |
-| SRAMs | 24 | 24 (16 banks, 2 tables in each of 4 lanes) | place-2 |
-| Utilization (cells over core less macros) | lanes 54%, xpose 46% | 53.7%, 46.7% | place-2 |
-| Top channels | at most 12 um | 9.5 um (W, A, B), 10.3 um (south) | place-2 |
-| Outline | 2:1 | 299.16 x 149.58 um | place-2 |
-| SLVT share | at most 35% at each level | lane 7.8%, xpose 8.1%, top 4.9% | place-2 |
-| Scan | 16 chains, balanced | lane 3 x 1,284, xpose 1,045 / 1,046, top 1,498 / 1,498; each shifts in simulation | place-2 |
+| Cells (estimate 126,000) | lane 24,000, xpose 19,000, top 11,000 | lane 22,044, xpose 14,316, top 13,035; 115,527 placed in all | place-3 |
+| SRAMs | 24 | 24 (16 banks, 2 tables in each of 4 lanes) | place-3 |
+| Utilization (cells over core less macros) | lanes 54%, xpose 46% | 53.2%, 45.7% | place-3 |
+| Top channels | at most 12 um | 9.94 um (W, A, B), 10.26 um (south) | place-3 |
+| Outline | 2:1 | 299.16 x 149.58 um | place-3 |
+| SLVT share | at most 35% at each level | lane 7.7%, xpose 8.1%, top 4.6% | place-3 |
+| Scan | 16 chains, balanced | lane 3 x 1,284, xpose 1,045 / 1,046, top 1,494 / 1,494; each shifts in simulation | place-3 |
 | Static IR drop | 1.5% per level (3% in all) | not yet run | - |
 | DRC, LVS, antennas | clean | not yet run | - |
 | Functional ECO | oldest block first on the routed partition | not yet done | - |
@@ -46,7 +46,12 @@ Closed:
   unit bench of the transpose partition; coverage and mutants pass at every
   level (`signoff run --only lock,design,bench,coverage,mutants`);
 - synthesis, floorplan, power grid, scan and placement of every level, with
-  positive setup slack at SS after placement.
+  positive setup slack at SS after placement; the floorplan and scan check
+  and `signoff run --early` pass at every level.
+
+**RTL freeze** is declared at commit b651d68 (coverage 90% of lines and
+branches, mutants caught at every level; `runs/rtl_freeze.rst`). After it an
+RTL change needs a reason from a report, a review or a failing test.
 
 Open:
 - `bconv_tile:goals:bench_cycles_per_coefficient` (in `signoff/pending`): the
@@ -55,7 +60,6 @@ Open:
 - Clock trees, routing, GDS, views, IR drop, DRC and LVS of every level, and
   full sign-off runs.
 - The functional ECO (oldest block first) on the routed transpose partition.
-- RTL freeze is not declared.
 
 
 ## Tools
