@@ -1,0 +1,66 @@
+# ============================================================================
+# backend.mk : clock tree, routing, final layout and views per level
+# ============================================================================
+
+ifndef FLOORPLAN_STAGES
+include $(dir $(lastword $(MAKEFILE_LIST)))flow.mk
+endif
+
+BACKEND = $(MAKE) -f $(PROJECT_DIR)/flow/backend.mk
+
+# One level routes on 8 threads, two side by side on 4 each.
+ROUTE_THREADS ?= 8
+
+# Timing corners of the views, and the kit's name for each
+VIEW_CORNERS = slow typical fast
+KIT_CORNER_slow    = SS
+KIT_CORNER_typical = TT
+KIT_CORNER_fast    = FF
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+# Each target restarts from the database of the stage before. A missing
+# database is built by the target that makes it.
+define backend_rules
+
+.PHONY: cts-$(1) route-$(1) route-stages-$(1) finish-$(1) views-$(1)
+
+cts-$(1): | $(BUILD_DIR)/$(1)/3_6_repair_timing.odb
+	$(call stage,$(1),4_1_cts,,,3_6_repair_timing)
+
+$(BUILD_DIR)/$(1)/4_1_cts.odb:
+	$(BACKEND) cts-$(1)
+
+# The stage commands take their thread count when the rules are read, so the
+# routing stages run in a make of their own.
+route-$(1): | $(BUILD_DIR)/$(1)/4_1_cts.odb
+	$(BACKEND) THREADS=$(ROUTE_THREADS) route-stages-$(1)
+
+route-stages-$(1):
+	$(call stage,$(1),5_1_global_route,,,4_1_cts)
+	$(call stage,$(1),5_2_detail_route,,,5_1_global_route)
+
+$(BUILD_DIR)/$(1)/5_2_detail_route.odb:
+	$(BACKEND) route-$(1)
+
+finish-$(1): | $(BUILD_DIR)/$(1)/5_2_detail_route.odb
+	$(call stage,$(1),6_1_finish,,,5_2_detail_route)
+
+$(BUILD_DIR)/$(1)/6_final.odb:
+	$(BACKEND) finish-$(1)
+
+views-$(1): | $(BUILD_DIR)/$(1)/6_final.odb
+	$(foreach c,$(VIEW_CORNERS),$(call stage,$(1),6_2_views,CORNERS=$(c),_$(KIT_CORNER_$(c)),6_final) && ) true
+	$(call stage,$(1),6_3_abstract,,,6_final)
+	cp $(PROJECT_DIR)/constraints/$(1).func.sdc $(PROJECT_DIR)/constraints/$(1).shift.sdc $(BUILD_DIR)/$(1)/
+
+$(BUILD_DIR)/$(1)/$(1).shift.sdc:
+	$(BACKEND) views-$(1)
+
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call backend_rules,$(level))))
+
+# The top's tree and layout need the partitions' routed views and GDS.
+cts-bconv_tile: | $(foreach p,$(PARTITIONS),$(BUILD_DIR)/$(p)/$(p).shift.sdc)

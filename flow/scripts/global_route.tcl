@@ -1,0 +1,59 @@
+# ============================================================================
+# global_route.tcl : global route on the level's layers, repair, antennas
+# ============================================================================
+
+source $::env(PROJECT_DIR)/flow/scripts/corners.tcl
+set ::clock_tree_built 1
+load_stage
+set_propagated_clock [all_clocks]
+
+set reports $build/reports
+file mkdir $reports
+
+# ----------------------------------------------------------------------------
+# Capacity
+# ----------------------------------------------------------------------------
+# The read crossbar fills the transpose partition's channels between its bank
+# columns. At the platform's derating of a quarter of the tracks its global
+# route overflowed (11,431 over 3,129 gcells), so there the global router
+# is given nearly every track and the detailed router settles the rest.
+set adjustment [dict get {bconv_lane 0.25 bconv_xpose 0.05 bconv_tile 0.25} $level]
+set_global_routing_layer_adjustment M2-$top_layer $adjustment
+
+# ----------------------------------------------------------------------------
+# Route
+# ----------------------------------------------------------------------------
+# An overflow stops the flow here, with its database kept for inspection.
+pin_access
+if {[catch {global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose} message]} {
+  write_db $build/5_1_global_route_failed.odb
+  error "global route overflowed, see $reports/5_1_congestion.rpt: $message"
+}
+
+# ----------------------------------------------------------------------------
+# Repair on routed parasitics
+# ----------------------------------------------------------------------------
+estimate_parasitics -global_routing
+report_stage _routed
+
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 5
+
+global_route -start_incremental
+detailed_placement -max_displacement {100 100}
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+if {[check_antennas]} {
+  repair_antennas -iterations 5
+  check_placement -verbose
+}
+check_antennas -report_file $reports/5_1_antennas.rpt
+
+estimate_parasitics -global_routing
+report_stage
+
+save_stage

@@ -1,0 +1,53 @@
+# ============================================================================
+# views.tcl : Liberty and SPEF of a routed level per corner
+# ============================================================================
+
+# One corner is loaded a session, because with several the fast view gets
+# the slow corner's clock-to-output.
+source $::env(PROJECT_DIR)/flow/scripts/corners.tcl
+set kit [dict get $kit_corners $corners]
+read_db $build/$::env(PREVIOUS).odb
+source $platform/setRC.tcl
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+# ASAP7 has one set of extraction rules, so the corners differ in their cells.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/${level}_$kit.spef
+
+# ----------------------------------------------------------------------------
+# Constraints without the port driver
+# ----------------------------------------------------------------------------
+# write_timing_model would count the driving cell into every arc of the
+# view, and the top would read hold from it about 25 ps too good.
+set file [open $project/constraints/$level.func.sdc]
+set lines [split [read $file] "\n"]
+close $file
+set views_sdc $build/${level}_views.sdc
+set file [open $views_sdc w]
+foreach line $lines {
+  if {![string match "set_driving_cell *" $line]} {
+    puts $file $line
+  }
+}
+close $file
+
+set ::clock_tree_built 1
+read_sdc $views_sdc
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Timing view
+# ----------------------------------------------------------------------------
+write_timing_model -library_name ${level}_$kit -cell_name $level $build/${level}_$kit.lib
+
+# ----------------------------------------------------------------------------
+# Routed timing at this corner
+# ----------------------------------------------------------------------------
+read_sdc $project/constraints/$level.func.sdc
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+report_stage _$kit
