@@ -23,7 +23,7 @@ passed=0
 failed=0
 
 # ----------------------------------------------------------------------------
-# Helpers
+# Common steps
 # ----------------------------------------------------------------------------
 # edit NAME SOURCE: applies the Tcl on stdin to a copy of SOURCE, saved as
 # $work/NAME.odb
