@@ -535,10 +535,16 @@ measure "macro logic side" {
   if {!$judged} {
     error "no macro with its pins on one edge"
   }
-  pass_if {![llength $problems]} "macro logic side" \
+  # Before legalization and repair the drive registers still move, so the
+  # side is reported there and judged on the placed database.
+  set judged_problems $problems
+  if {$global_only} {
+    set judged_problems {}
+  }
+  pass_if {![llength $judged_problems]} "macro logic side" \
     [format "%d of %d macros have most input drivers on their pin side (worst %.0f %%)%s" \
       [expr {$judged - [llength $problems]}] $judged $worst \
-      [expr {[llength $problems] ? ": [short_list $problems]" : ""}]]
+      [expr {[llength $problems] ? ": [short_list $problems]" : ""}][expr {$global_only ? ", not judged before legalization" : ""}]]
 }
 
 # ----------------------------------------------------------------------------
