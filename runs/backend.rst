@@ -50,8 +50,27 @@ route was worse than after extraction. Detailed routing took 36 minutes.
 The lane of ``place-3`` (run ``route-2``) built a tree with a latency of
 266 ps at SS and a spread of 38 ps; hold repair added 2,169 buffers on 2,017
 endpoints (mostly scan shift paths and input ports), which took the lane from
-21,622 to 24,209 cells. Its setup slack after the tree is +128 ps at SS and
-its hold slack +7.9 ps at FF.
+21,622 to 24,209 cells. It was routed, finished and streamed to GDS, and
+``signoff run signoff/bconv_lane.toml`` then passed 26 checks and failed one
+(``runs/route/bconv_lane_signoff.txt``, picture ``runs/route/bconv_lane.png``):
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   FAIL  ir           1 of 2 items passed
+           fail drop/VSS: 1.8889 % (at most 1.5), 13.2 mV at
+           g_multiplier[0].u_mult.u_reduce.first_rows[8]$_DFF_P_ (97.065, 22.68)
+   SIGNOFF FAIL bconv_lane (not signed off): 26 passed; failed: ir
+
+Its figures are setup slack +122.5 ps and hold slack +6.1 ps over every mode
+and corner, 21.3 mW on the sustained workload (SRAMs at 3 mW each, an
+estimate on their typical-only model), and 3,565 um2 of cells. The drop is on
+the M1 and M2 rails, which carry the current up to 2.7 um to the M5 straps
+(5.4 um apart) over a lane whose east half holds the reducers. The next run
+halves the strap pitch.
 
 2 Transpose partition
 =====================

@@ -12,19 +12,23 @@ tree the clocks are ideal and hold is not judged. Area is standard-cell area
 without fill, taps or macros. The records beside this file explain the runs
 that decided something.
 
-=========  ===========  =========  ========  ========  ====  ========  ===  ======  ==========  =============================
-Run        Level        Stage      WNS (ps)  TNS (ps)  Hold  Overflow  DRC  Cells   Area (um2)  Record
-=========  ===========  =========  ========  ========  ====  ========  ===  ======  ==========  =============================
-synth-m    bconv_lane   synthesis                                           22,008  3,654       lane_multipliers.rst (M = 1)
-synth-m    bconv_lane   synthesis                                           37,198  5,541       lane_multipliers.rst (M = 2)
-place-1    bconv_lane   placement  -3.7      -7.1      n/a                  37,131  5,164       placement.rst (M = 2)
-place-1    bconv_xpose  placement  +119.3    0         n/a                  15,339  1,695       placement.rst
-place-1    bconv_tile   placement  -76.9     -813.1    n/a                  20,012  2,932       placement.rst (M = 2)
-place-2    bconv_lane   placement  +126.6    0         n/a                  21,898  3,232       placement.rst
-place-2    bconv_xpose  placement  +97.3     0         n/a                  14,305  1,651       placement.rst
-place-2    bconv_tile   placement  +24.8     0         n/a                  13,079  1,761       placement.rst
-eco-trial  bconv_xpose  placement  +113.2    0         n/a                  14,330  1,657       eco_trial.rst
-place-3    bconv_lane   placement  +132.2    0         n/a                  22,044  3,202       placement.rst, rtl_freeze.rst
-place-3    bconv_xpose  placement  +115.4    0         n/a                  14,316  1,538       placement.rst, rtl_freeze.rst
-place-3    bconv_tile   placement  +57.1     0         n/a                  13,035  1,659       placement.rst, rtl_freeze.rst
-=========  ===========  =========  ========  ========  ====  ========  ===  ======  ==========  =============================
+=========  ===========  ==============  ========  ========  =========  ==============  ==============  ======  ==========  ====================================
+Run        Level        Stage           WNS (ps)  TNS (ps)  Hold (ps)  Overflow        DRC             Cells   Area (um2)  Record
+=========  ===========  ==============  ========  ========  =========  ==============  ==============  ======  ==========  ====================================
+synth-m    bconv_lane   synthesis                                                                      22,008  3,654       lane_multipliers.rst (M = 1)
+synth-m    bconv_lane   synthesis                                                                      37,198  5,541       lane_multipliers.rst (M = 2)
+place-1    bconv_lane   placement       -3.7      -7.1      n/a                                        37,131  5,164       placement.rst (M = 2)
+place-1    bconv_xpose  placement       +119.3    0         n/a                                        15,339  1,695       placement.rst
+place-1    bconv_tile   placement       -76.9     -813.1    n/a                                        20,012  2,932       placement.rst (M = 2)
+place-2    bconv_lane   placement       +126.6    0         n/a                                        21,898  3,232       placement.rst
+place-2    bconv_xpose  placement       +97.3     0         n/a                                        14,305  1,651       placement.rst
+place-2    bconv_tile   placement       +24.8     0         n/a                                        13,079  1,761       placement.rst
+eco-trial  bconv_xpose  placement       +113.2    0         n/a                                        14,330  1,657       eco_trial.rst
+place-3    bconv_lane   placement       +132.2    0         n/a                                        22,044  3,202       placement.rst, rtl_freeze.rst
+place-3    bconv_xpose  placement       +115.4    0         n/a                                        14,316  1,538       placement.rst, rtl_freeze.rst
+place-3    bconv_tile   placement       +57.1     0         n/a                                        13,035  1,659       placement.rst, rtl_freeze.rst
+route-1    bconv_lane   GDS (place-2)   +91.5     0         -13.9      0               0               40,150              backend.rst (flow's own timing)
+route-1    bconv_xpose  detailed route                                 11,431 at 0.25  4               13,530              backend.rst (stopped)
+route-2    bconv_lane   GDS, signoff    +122.5    0         +6.1       0               0 (stock only)  24,264  3,565       backend.rst; signoff: IR 1.89% fails
+route-2    bconv_xpose  clock tree                          -138.8                                                         backend.rst (DPL-0036)
+=========  ===========  ==============  ========  ========  =========  ==============  ==============  ======  ==========  ====================================
