@@ -9,16 +9,19 @@ four identical lane partitions (`bconv_lane`, two table SRAMs each).
 
 ![Placed tile: transpose partition west, four lanes east, M7 bands](runs/placement/bconv_tile.png)
 
+The routed lane is in `runs/route/bconv_lane.png`.
+
 ## Targets and results
 
 Each figure names the run that made it (`runs/runs.rst`). The design is
-**not signed off**: no level has been routed and run through `signoff run`
-in full yet.
+**not signed off**: the lane has been routed and run through `signoff run`
+(26 checks pass, IR drop fails), and the transpose partition and the top
+are not routed yet.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Core clock, setup at SS | 1,000 ps, WNS >= 0 | placed, ideal clocks: lane +132.2 ps, xpose +115.4 ps, tile +57.1 ps | place-3 |
-| Hold at SS and FF | >= 0 | not yet measured with a clock tree | - |
+| Hold at SS and FF | >= 0 | lane +6.1 ps over every mode and corner (sign-off); xpose and tile not routed | route-2 |
 | Scheduler loop | closed at 1.0 GHz, room for the ECO | 302 ps slack (base, place-3), 334 ps with oldest first (eco-trial) | place-3, eco-trial |
 | Grant trace against the model | cycle for cycle | 52,078 of 52,078 cycles, both policies | sched unit bench |
 | Granted read to lane input register | within 6 cycles | 5 cycles | tile bench, every case |
@@ -31,8 +34,8 @@ in full yet.
 | Outline | 2:1 | 299.16 x 149.58 um | place-3 |
 | SLVT share | at most 35% at each level | lane 7.7%, xpose 8.1%, top 4.6% | place-3 |
 | Scan | 16 chains, balanced | lane 3 x 1,284, xpose 1,045 / 1,046, top 1,494 / 1,494; each shifts in simulation | place-3 |
-| Static IR drop | 1.5% per level (3% in all) | not yet run | - |
-| DRC, LVS, antennas | clean | not yet run | - |
+| Static IR drop | 1.5% per level (3% in all) | lane VSS 1.89% (fails), VDD within; xpose and tile not run | route-2 |
+| DRC, LVS, antennas | clean | lane clean (no marker beyond a stock block's; ASAP7 has no antenna rules); xpose and tile not run | route-2 |
 | Functional ECO | oldest block first on the routed partition | not yet done | - |
 
 
@@ -47,7 +50,9 @@ Closed:
   level (`signoff run --only lock,design,bench,coverage,mutants`);
 - synthesis, floorplan, power grid, scan and placement of every level, with
   positive setup slack at SS after placement; the floorplan and scan check
-  and `signoff run --early` pass at every level.
+  and `signoff run --early` pass at every level;
+- clock tree, routing, GDS and views of the lane, with every sign-off check
+  but IR drop passing (`runs/backend.rst`).
 
 **RTL freeze** is declared at commit b651d68 (coverage 90% of lines and
 branches, mutants caught at every level; `runs/rtl_freeze.rst`). After it an
@@ -57,8 +62,14 @@ Open:
 - `bconv_tile:goals:bench_cycles_per_coefficient` (in `signoff/pending`): the
   plan's rule set one multiplier a lane (22,008 cells against 37,198 for two),
   which halves throughput; the locked goal of 51 was written for two.
-- Clock trees, routing, GDS, views, IR drop, DRC and LVS of every level, and
-  full sign-off runs.
+- `bconv_lane:ir:drop/VSS` (in `signoff/pending`): 1.89% against 1.5% on
+  the routed lane; the M5 straps are 5.4 um apart.
+- The transpose partition's clock tree: its gated branches come out late
+  (141 ps of spread), hold repair adds 2,199 buffers in the bank channels and
+  legalization fails (`runs/backend.rst`); its earlier routing attempt also
+  overflowed those channels. The top waits for its routed views.
+- Full sign-off runs of the transpose partition and the top; flat timing on
+  routed netlists.
 - The functional ECO (oldest block first) on the routed transpose partition.
 
 
