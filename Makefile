@@ -53,10 +53,35 @@ include tests/sta/sta.mk
 # Sign-off
 # ----------------------------------------------------------------------------
 
+# Every level from a clean checkout to GDS and views, then the sign-off
+# command and the project's own checks. Partitions first: the top is placed
+# and built against their routed views.
+PARTITION_LEVELS := bconv_lane bconv_xpose
+
+signoff: handoff
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --out build/signoff/$$level || status=1; \
+	done; \
+	$(MAKE) own-checks flat-timing sched-loop check-floorplan-bconv_lane \
+	  check-floorplan-bconv_xpose check-floorplan-bconv_tile || status=1; \
+	exit $${status:-0}
+
+handoff:
+	for level in $(PARTITION_LEVELS); do \
+	  $(MAKE) synth-$$level floorplan-$$level place-$$level abstract-$$level \
+	    cts-$$level route-$$level finish-$$level views-$$level || exit 1; \
+	done
+	$(MAKE) synth-bconv_tile floorplan-bconv_tile place-bconv_tile \
+	  cts-bconv_tile route-bconv_tile finish-bconv_tile views-bconv_tile
+
 early: $(addprefix early-,$(LEVELS))
 
+EARLY_INPUT_bconv_lane  = build/bconv_lane/3_6_repair_timing.odb
+EARLY_INPUT_bconv_xpose = build/bconv_xpose/3_6_repair_timing.odb
+EARLY_INPUT_bconv_tile  = build/bconv_tile/3_6_repair_timing.odb
+
 early-%:
-	signoff run signoff/$*.toml --early $(EARLY_INPUT_$*)
+	signoff run signoff/$*.toml --early $(EARLY_INPUT_$*) --out build/signoff/$*.early
 
 clean:
 	rm -rf build/*

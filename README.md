@@ -89,6 +89,10 @@ counts as signed off. `make model` also needs Debian's `rumur`.
 | `make test` | model self-test, scheduler unit bench, tile bench |
 | `make cases` | regenerates the vector cases in `tests/cases/` from the model |
 | `make synth-LEVEL`, `floorplan-LEVEL`, `place-LEVEL` | one stage of one level (`bconv_lane`, `bconv_xpose`, `bconv_tile`) |
+| `make cts-LEVEL`, `route-LEVEL`, `finish-LEVEL`, `views-LEVEL` | clock tree, routing, GDS and hand-off views of one level |
+| `make handoff` | every level from synthesis to GDS, LEF, Liberty, netlist, SPEF and SDC |
+| `make signoff` | `make handoff`, then `signoff run` on every level and the project's own checks (hours; outside CI) |
+| `make own-checks`, `flat-timing`, `sched-loop`, `check-floorplan-LEVEL` | scan shift, four-state reset and SLVT share; flat timing across the hierarchy; scheduler-loop slack; floorplan and scan targets |
 | `make model` | the Murphi models of the block-buffer protocol (outside CI) |
 
 `build/` holds every generated file and is never committed.
