@@ -67,10 +67,15 @@ endpoints (mostly scan shift paths and input ports), which took the lane from
 
 Its figures are setup slack +122.5 ps and hold slack +6.1 ps over every mode
 and corner, 21.3 mW on the sustained workload (SRAMs at 3 mW each, an
-estimate on their typical-only model), and 3,565 um2 of cells. The drop is on
-the M1 and M2 rails, which carry the current up to 2.7 um to the M5 straps
-(5.4 um apart) over a lane whose east half holds the reducers. The next run
-halves the strap pitch.
+estimate on their typical-only model), and 3,565 um2 of cells.
+
+The drop was first taken for the M1 and M2 rails between M5 straps 5.4 um
+apart. A run with the straps at half the pitch (``route-3``, in a scratch
+copy, not landed) moved it only from 1.89% to 1.86%, at the same place, and
+added one M4 spacing marker beside a strap. The worst point (x 97 um) lies in
+the strip between the tables and the lane's east edge, where the reducers
+sit; the straps there stop at the tables' keep-out. The next run adds straps
+over that strip and feeds it from both sides of the tables.
 
 2 Transpose partition
 =====================

@@ -12,9 +12,9 @@ tree the clocks are ideal and hold is not judged. Area is standard-cell area
 without fill, taps or macros. The records beside this file explain the runs
 that decided something.
 
-=========  ===========  ==============  ========  ========  =========  ==============  ==============  ======  ==========  ====================================
+=========  ===========  ==============  ========  ========  =========  ==============  ==============  ======  ==========  ======================================================
 Run        Level        Stage           WNS (ps)  TNS (ps)  Hold (ps)  Overflow        DRC             Cells   Area (um2)  Record
-=========  ===========  ==============  ========  ========  =========  ==============  ==============  ======  ==========  ====================================
+=========  ===========  ==============  ========  ========  =========  ==============  ==============  ======  ==========  ======================================================
 synth-m    bconv_lane   synthesis                                                                      22,008  3,654       lane_multipliers.rst (M = 1)
 synth-m    bconv_lane   synthesis                                                                      37,198  5,541       lane_multipliers.rst (M = 2)
 place-1    bconv_lane   placement       -3.7      -7.1      n/a                                        37,131  5,164       placement.rst (M = 2)
@@ -31,4 +31,5 @@ route-1    bconv_lane   GDS (place-2)   +91.5     0         -13.9      0        
 route-1    bconv_xpose  detailed route                                 11,431 at 0.25  4               13,530              backend.rst (stopped)
 route-2    bconv_lane   GDS, signoff    +122.5    0         +6.1       0               0 (stock only)  24,264  3,565       backend.rst; signoff: IR 1.89% fails
 route-2    bconv_xpose  clock tree                          -138.8                                                         backend.rst (DPL-0036)
-=========  ===========  ==============  ========  ========  =========  ==============  ==============  ======  ==========  ====================================
+route-3    bconv_lane   GDS, signoff                                   0               2 (M4)                              backend.rst (strap pitch halved, IR 1.86%, not landed)
+=========  ===========  ==============  ========  ========  =========  ==============  ==============  ======  ==========  ======================================================

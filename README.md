@@ -63,7 +63,8 @@ Open:
   plan's rule set one multiplier a lane (22,008 cells against 37,198 for two),
   which halves throughput; the locked goal of 51 was written for two.
 - `bconv_lane:ir:drop/VSS` (in `signoff/pending`): 1.89% against 1.5% on
-  the routed lane; the M5 straps are 5.4 um apart.
+  the routed lane, in the strip between the tables and the east edge, where
+  the M5 straps stop at the tables' keep-out.
 - The transpose partition's clock tree: its gated branches come out late
   (141 ps of spread), hold repair adds 2,199 buffers in the bank channels and
   legalization fails (`runs/backend.rst`); its earlier routing attempt also
