@@ -27,7 +27,8 @@ define backend_rules
 .PHONY: cts-$(1) route-$(1) route-stages-$(1) finish-$(1) views-$(1)
 
 cts-$(1): | $(BUILD_DIR)/$(1)/3_6_repair_timing.odb
-	$(call stage,$(1),4_1_cts,,,3_6_repair_timing)
+	$(call stage,$(1),4_0_clock_tree,,,3_6_repair_timing)
+	$(call stage,$(1),4_1_cts,,,4_0_clock_tree)
 
 $(BUILD_DIR)/$(1)/4_1_cts.odb:
 	$(BACKEND) cts-$(1)

@@ -21,6 +21,9 @@ set core_margin        0.54
 set placement_density  0.64
 set placement_growth   1.00
 
+# Rows stop this far from each macro
+set macro_halo 1.08
+
 # Highest routing and supply layer of the level
 set top_layer M5
 

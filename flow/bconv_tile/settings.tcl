@@ -25,6 +25,9 @@ set band_pitch  12.0
 set band_width  4.0
 set band_offset 8.0
 
+# Rows stop this far from each macro
+set macro_halo 1.08
+
 # Highest routing and supply layer of the level
 set top_layer M7
 

@@ -25,7 +25,11 @@ add_pdn_connect -grid core -layers {M5 M6}
 # ----------------------------------------------------------------------------
 # Banks: their M4 supply bars join the M5 straps that cross them
 # ----------------------------------------------------------------------------
-define_pdn_grid -name banks -macro -cells fakeram7_256x32 -halo {1.08 1.08 1.08 1.08}
+# The grid's halo is half the rows' halo in y, so that the rail at the
+# edge of the last row keeps its vias. With both equal, pdngen dropped them
+# along the macros' south edges, and the cells there drew their current
+# through 20 um of M1 and M2 rail.
+define_pdn_grid -name banks -macro -cells fakeram7_256x32 -halo {0.54 0.27}
 add_pdn_connect -grid banks -layers {M4 M5}
 
 pdngen

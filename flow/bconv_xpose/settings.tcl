@@ -19,6 +19,12 @@ set core_margin        0.54
 set placement_density  0.56
 set placement_growth   1.04
 
+# Rows stop 0.54 um from each bank (two rows). With the platform's 1.08 um
+# the halos took 1.7 of the 3.5 thousand um2 beside the banks, the logic
+# stood at about 76% in what was left, and global routing overflowed over
+# the west column.
+set macro_halo 0.54
+
 # Highest routing and supply layer of the level
 set top_layer M6
 

@@ -44,12 +44,23 @@ set top_layer [dict get {bconv_lane M5 bconv_xpose M6 bconv_tile M7} $level]
 # Stage databases
 # ----------------------------------------------------------------------------
 # scan_en stays free, as in placement, so that shift paths get hold repair.
+# Its setup paths are left out: in the functional mode it is held at 0, and
+# in the shift mode the period is 10 ns. Timed at 1 GHz from the top's
+# register, it would miss the clock gates' test enables by over 600 ps, and
+# repair would spend buffers and clones on paths that sign-off never times
+# at that period. This exception is the flow's only; the mode constraints
+# have none.
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
+}
+
 # Clock wires are estimated on M5 in place of the platform's narrow default.
 proc load_stage {} {
   global build project level platform
   read_db $build/$::env(PREVIOUS).odb
   read_sdc $project/constraints/$level.func.sdc
-  unset_case_analysis [get_ports scan_en]
+  free_scan_enable
   source $platform/setRC.tcl
   set_wire_rc -clock -layer M5
   set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
@@ -66,7 +77,7 @@ proc constrain_built_tree {} {
   global project level
   set ::clock_tree_built 1
   read_sdc $project/constraints/$level.func.sdc
-  unset_case_analysis [get_ports scan_en]
+  free_scan_enable
   set_propagated_clock [all_clocks]
 }
 

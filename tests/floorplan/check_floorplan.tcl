@@ -31,7 +31,6 @@ if {![dict exists $targets $level]} {
 }
 set target [dict get $targets $level]
 set utilization_tolerance 3.0
-set keepout        1.08
 set balance_limit  10.0
 set channel_limit  12.0
 set band_pitch_um  12.0
@@ -119,6 +118,7 @@ proc short_list {names} {
 # ----------------------------------------------------------------------------
 measure "settings file" {
   source $project/flow/$level/settings.tcl
+  set keepout $macro_halo
   result PASS "settings file" "flow/$level/settings.tcl"
 }
 

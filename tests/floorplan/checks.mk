@@ -38,12 +38,14 @@ CI_STITCHED = $(BUILD_DIR)/bconv_xpose/3_2_scan_stitch.odb
 # ----------------------------------------------------------------------------
 # Floorplan and scan check of each level
 # ----------------------------------------------------------------------------
-# The newest database from global placement on is taken, unless DATABASE is
-# given. One that is not yet legalized and repaired is checked as such.
+# The newest database of placement is taken, unless DATABASE is given,
+# because the specification counts utilization on the placed netlist with
+# scan, before the clock tree and hold repair. One that is not yet legalized
+# and repaired is checked as such.
 define floorplan_rules
 
 check-floorplan-$(1):
-	@database=$$$${DATABASE:-$$$$(ls -t $(BUILD_DIR)/$(1)/[3-6]_*.odb 2>/dev/null | head -n 1)}; \
+	@database=$$$${DATABASE:-$$$$(ls -t $(BUILD_DIR)/$(1)/3_*.odb 2>/dev/null | head -n 1)}; \
 	case $$$$(basename "$$$$database") in 3_[1-3]_*) global=1 ;; *) global=0 ;; esac; \
 	$$(call floorplan_check,$(1),$$$$database,GLOBAL_PLACEMENT=$$$$global)
 
