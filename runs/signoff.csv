@@ -4,15 +4,15 @@ bconv_lane,bench_cycles_per_coefficient,100
 bconv_lane,bench_period_port_s1t24,25
 bconv_lane,bench_period_small_s2t1,3.98
 bconv_lane,bench_period_small_s2t3,8
-bconv_lane,cell_area_um2,3564.75
+bconv_lane,cell_area_um2,3532.19
 bconv_lane,core_area_um2,6716.36
 bconv_lane,die_area_um2,6897.62
 bconv_lane,excepted_endpoints,0
 bconv_lane,exceptions,2
-bconv_lane,hold_slack_ns,0.006137
+bconv_lane,hold_slack_ns,0.006087
 bconv_lane,period_ns,1
-bconv_lane,power_mw,21.2559
-bconv_lane,setup_slack_ns,0.122483
+bconv_lane,power_mw,21.2755
+bconv_lane,setup_slack_ns,0.123993
 bconv_lane,synth_cells,21600
 bconv_lane,timed_endpoints,15870
-bconv_lane,wire_length_um,111468
+bconv_lane,wire_length_um,109218
