@@ -39,6 +39,7 @@ cases:
 include flow/flow.mk
 -include flow/backend.mk
 include flow/eco_trial.mk
+include flow/eco.mk
 include model/murphi/model.mk
 
 # ----------------------------------------------------------------------------

@@ -2,7 +2,8 @@
 # ============================================================================
 # make_designs.py : writes the design descriptions of every level
 # ============================================================================
-"""Writes designs/NAME.json for bconv_tile, bconv_xpose and bconv_lane.
+"""Writes designs/NAME.json for bconv_tile, bconv_xpose, bconv_xpose_eco and
+bconv_lane.
 
 The file lists follow rtl/ by module prefix, so that a new module file lands
 in its level's description.  Run from the repository root:
@@ -27,6 +28,8 @@ CASES = [
 ]
 
 SHARED = ["rtl/bconv_sram_256x32.sv", "rtl/bconv_clock_gate.sv"]
+
+ECO_RTL = "build/bconv_xpose_eco/rtl/"
 
 LEVEL_PREFIXES = {
     "bconv_lane": ["bconv_lane", "bconv_mult", "bconv_accum", "bconv_reduce"],
@@ -95,6 +98,15 @@ def main():
         level_bench["files"] = rest + ["tb/bconv_tile_tb.sv"]
         level_bench["instance"] = instance
         designs[level] = describe(level, own, level_bench, ["fakeram7_256x32"])
+
+    # The ECO revision reads the RTL copy that make patches for it
+    # (make eco-rtl), so its package sets oldest block first.
+    eco = json.loads(json.dumps(designs["bconv_xpose"]))
+    eco["files"] = [ECO_RTL + Path(f).name for f in eco["files"]]
+    eco["bench"]["files"] = [
+        ECO_RTL + Path(f).name if f.startswith("rtl/") else f for f in eco["bench"]["files"]
+    ]
+    designs["bconv_xpose_eco"] = eco
 
     for level, design in designs.items():
         path = ROOT / "designs" / f"{level}.json"

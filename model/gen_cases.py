@@ -516,16 +516,25 @@ def main():
             same = [a[7:] for a in traces['rot']] == [b[7:] for b in traces['oldest']]
             print('  sched_workload traces %s' % ('identical' if same else 'differ'))
 
-    for name, build in XPOSE_CASES:
+    # The transpose partition's cases also run under oldest block first, for
+    # the ECO revision's bench.
+    xpose_runs = [(name, build, options) for name, build in XPOSE_CASES]
+    if not options.oldest_first:
+        oldest = argparse.Namespace(**vars(options))
+        oldest.oldest_first = 1
+        xpose_runs += [(name + '_oldest', build, oldest) for name, build in XPOSE_CASES]
+    for name, build, policy in xpose_runs:
         if options.only and name not in options.only:
             continue
         began = time.time()
-        driver, info = build(options)
+        driver, info = build(policy)
+        if name.endswith('_oldest'):
+            info['policy'] = 'oldest_first'
         base = os.path.join(options.out, name)
         with open(base + '.vec', 'w') as handle:
             handle.write(driver.vector_text())
         write_info(base + '.info', info)
-        print('%-14s %6d cycles %6.1f s' % (name, info['cycles'], time.time() - began),
+        print('%-20s %6d cycles %6.1f s' % (name, info['cycles'], time.time() - began),
               flush=True)
 
     if not options.only or 'sched_directed' in options.only:

@@ -1,0 +1,88 @@
+# ============================================================================
+# eco.mk : oldest-first ECO on the routed transpose partition
+# ============================================================================
+
+PROJECT_DIR ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME   ?= /opt/orfs/flow
+BUILD_DIR   ?= $(PROJECT_DIR)/build
+THREADS     ?= 4
+PYTHON      ?= python3
+
+ECO_BASE  = $(BUILD_DIR)/bconv_xpose
+ECO_DIR   = $(BUILD_DIR)/bconv_xpose_eco
+ECO_LEVEL = $(ECO_DIR)/bconv_xpose
+ECO_WORK  = $(BUILD_DIR)/eco_work
+
+# $(call eco_session,SCRIPT,LOG,ENV): one OpenROAD session on the ECO revision
+eco_session = cd $(PROJECT_DIR) && mkdir -p $(ECO_LEVEL)/logs $(ECO_WORK) && \
+  env LEVEL=bconv_xpose PROJECT_DIR=$(PROJECT_DIR) BUILD_DIR=$(ECO_DIR) FLOW_HOME=$(FLOW_HOME) \
+  THREADS=$(THREADS) ECO_WORK=$(ECO_WORK) QT_QPA_PLATFORM=offscreen $(3) \
+  openroad -threads $(THREADS) -no_init -no_splash -exit $(PROJECT_DIR)/flow/eco/$(1) \
+  > $(ECO_LEVEL)/logs/$(2).log 2>&1 || { tail -n 20 $(ECO_LEVEL)/logs/$(2).log; exit 1; }
+
+.PHONY: eco-bconv_xpose eco-rtl eco-synth eco-compare eco-patch eco-route eco-views \
+  eco-prove eco-timing eco-signoff
+
+eco-bconv_xpose: eco-views eco-prove eco-timing
+
+# ----------------------------------------------------------------------------
+# RTL and netlist of the ECO revision
+# ----------------------------------------------------------------------------
+eco-rtl:
+	rm -rf $(ECO_DIR)/rtl
+	mkdir -p $(ECO_DIR)/rtl
+	cp $(PROJECT_DIR)/rtl/*.sv $(ECO_DIR)/rtl/
+	patch -s -d $(ECO_DIR) -p1 < $(PROJECT_DIR)/flow/eco/oldest_first.patch
+
+eco-synth: eco-rtl
+	$(MAKE) -f $(PROJECT_DIR)/flow/flow.mk synth-bconv_xpose BUILD_DIR=$(ECO_DIR) \
+	  RTL_FILES="$$(ls $(ECO_DIR)/rtl/*.sv | tr '\n' ' ')"
+
+# Registers and outputs whose next value differs between the revisions
+eco-compare: eco-synth
+	mkdir -p $(ECO_WORK)
+	cd $(PROJECT_DIR) && $(PYTHON) flow/eco/prove.py --gold $(ECO_BASE)/1_synth.v \
+	  --gate $(ECO_LEVEL)/1_synth.v --work $(ECO_WORK)/compare --list $(ECO_WORK)/differing.txt
+
+# ----------------------------------------------------------------------------
+# Patch of the routed database
+# ----------------------------------------------------------------------------
+# The patched netlist must equal the ECO netlist before any routing.
+eco-patch: eco-compare | $(ECO_BASE)/6_final.odb
+	$(call eco_session,netlist.tcl,eco_netlist,ECO_BASE=$(ECO_BASE)/6_final.odb)
+	cd $(PROJECT_DIR) && $(PYTHON) flow/eco/eco_patch.py --rule oldest_first \
+	  --base $(ECO_WORK)/base.v --eco $(ECO_LEVEL)/1_synth.v \
+	  --places $(ECO_WORK)/base_places.txt --tcl $(ECO_WORK)/patch.tcl \
+	  --summary $(ECO_WORK)/patch.json --verilog $(ECO_WORK)/patched.v \
+	  > $(ECO_WORK)/patch.log
+	tail -n 4 $(ECO_WORK)/patch.log
+	cd $(PROJECT_DIR) && $(PYTHON) flow/eco/prove.py --gold $(ECO_WORK)/patched.v \
+	  --gate $(ECO_LEVEL)/1_synth.v --work $(ECO_WORK)/prove_patch
+
+eco-route: eco-patch
+	$(call eco_session,eco.tcl,eco_route,ECO_BASE=$(ECO_BASE)/6_final.odb)
+	grep -E 'router_markers|touched nets' $(ECO_LEVEL)/logs/eco_route.log
+
+# The stock finish and views stages run on the patched database.
+eco-views: eco-route
+	$(MAKE) -f $(PROJECT_DIR)/flow/backend.mk finish-bconv_xpose views-bconv_xpose \
+	  BUILD_DIR=$(ECO_DIR) THREADS=$(THREADS)
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+eco-prove: eco-views
+	cd $(PROJECT_DIR) && $(PYTHON) flow/eco/prove.py --gold $(ECO_LEVEL)/6_final.v \
+	  --gate $(ECO_LEVEL)/1_synth.v --work $(ECO_WORK)/prove_final
+
+# Routed slack of both revisions, one corner a session
+eco-timing: eco-views
+	for corner in slow fast; do \
+	  $(call eco_session,timing.tcl,eco_timing_base_$$corner,CORNERS=$$corner TIMING_NAME=base TIMING_DB=$(ECO_BASE)/6_final.odb) && \
+	  $(call eco_session,timing.tcl,eco_timing_eco_$$corner,CORNERS=$$corner TIMING_NAME=eco TIMING_DB=$(ECO_LEVEL)/6_final.odb) || exit 1; \
+	done
+	cat $(ECO_WORK)/timing_*_SS.txt $(ECO_WORK)/timing_*_FF.txt
+
+eco-signoff:
+	cd $(PROJECT_DIR) && signoff run signoff/bconv_xpose_eco.toml \
+	  -D base=$(patsubst $(PROJECT_DIR)/%,%,$(ECO_BASE)) --out build/signoff/bconv_xpose_eco
