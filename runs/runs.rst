@@ -32,4 +32,11 @@ route-1    bconv_xpose  detailed route                                 11,431 at
 route-2    bconv_lane   GDS, signoff    +122.5    0         +6.1       0               0 (stock only)  24,264  3,565       backend.rst; signoff: IR 1.89% fails
 route-2    bconv_xpose  clock tree                          -138.8                                                         backend.rst (DPL-0036)
 route-3    bconv_lane   GDS, signoff                                   0               2 (M4)                              backend.rst (strap pitch halved, IR 1.86%, not landed)
+place-4    bconv_lane   placement       +132.2    0         n/a                                        22,044  3,202       backend.rst (grid vias at the halo edge)
+place-4    bconv_xpose  placement       +101.4    0         n/a                                        14,238  1,535       backend.rst (bank halo 0.54 um)
+route-4    bconv_lane   GDS, signoff    +124.0    0         +6.1       0               0               24,121  3,532       backend.rst; SIGNOFF PASS
+route-4    bconv_xpose  detailed route  +51.8     0         -0.3       0 at 0.05       5 (M2)          12,067              backend.rst (SRAM tree of its own)
+tile-1     bconv_tile   global route    +10.8     0         -26.8      11,275 at 0.25                  16,154              backend.rst (scratch, not landed)
+route-5    bconv_xpose  GDS, signoff    +17.1     0         -1.3       0 at 0.05       1 (M4)          12,071  1,711       backend.rst; SIGNOFF OPEN
+eco        bconv_xpose  GDS, signoff    +34.0     0         +1.8       0               4 (M2)                              eco.rst (base of route-4); signoff fails
 =========  ===========  ==============  ========  ========  =========  ==============  ==============  ======  ==========  ======================================================

@@ -27,6 +27,24 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
 
+# ----------------------------------------------------------------------------
+# Ports that the partition leaves constant or unread
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["err_parity"]
+reason = "parity is checked in the lanes; the port exists for the common configuration interface and is driven low (interface section 4.1)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["rd_limb[0]", "rd_limb[4]", "rd_limb[8]", "rd_limb[12]", "rd_limb[16]", "rd_limb[20]", "rd_limb[24]", "rd_limb[28]"]
+reason = "read port p reads only limbs of parity p, so bit 0 of each port's limb is that port's parity"
+
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_data[5]", "cfg_data[6]", "cfg_data[7]", "cfg_data[8]", "cfg_data[9]", "cfg_data[10]", "cfg_data[11]", "cfg_data[12]", "cfg_data[13]", "cfg_data[14]", "cfg_data[15]", "cfg_data[16]", "cfg_data[17]", "cfg_data[18]", "cfg_data[19]", "cfg_data[20]", "cfg_data[21]", "cfg_data[22]", "cfg_data[23]", "cfg_data[24]", "cfg_data[25]", "cfg_data[26]", "cfg_data[27]", "cfg_inject"]
+reason = "the configuration bus is shared with the lanes; the partition keeps only S (cfg_data[4:0]) and has no table to inject into"
+
 [[extra_bench]]
 top       = "bconv_xpose_tb"
 files     = ["tb/bconv_xpose_tb.sv"]

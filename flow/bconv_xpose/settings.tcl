@@ -25,6 +25,11 @@ set placement_growth   1.04
 # the west column.
 set macro_halo 0.54
 
+# The router lands M2 vias on the M3 track next to a bank's side, 13 nm from
+# the bank's M2 obstruction, and could not clear five of them in 64
+# iterations. That track is blocked along both sides of every bank.
+set side_track_blockage M3
+
 # Highest routing and supply layer of the level
 set top_layer M6
 

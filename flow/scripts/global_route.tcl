@@ -21,6 +21,24 @@ set adjustment [dict get {bconv_lane 0.25 bconv_xpose 0.05 bconv_tile 0.25} $lev
 set_global_routing_layer_adjustment M2-$top_layer $adjustment
 
 # ----------------------------------------------------------------------------
+# Tracks beside the macros' sides
+# ----------------------------------------------------------------------------
+if {[info exists side_track_blockage]} {
+  set layer [[ord::get_db_tech] findLayer $side_track_blockage]
+  set pitch [$layer getPitch]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    odb::dbObstruction_create [ord::get_db_block] $layer \
+      [expr {[$box xMin] - $pitch}] [$box yMin] [$box xMin] [$box yMax]
+    odb::dbObstruction_create [ord::get_db_block] $layer \
+      [$box xMax] [$box yMin] [expr {[$box xMax] + $pitch}] [$box yMax]
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Route
 # ----------------------------------------------------------------------------
 # An overflow stops the flow here, with its database kept for inspection.

@@ -9,34 +9,37 @@ four identical lane partitions (`bconv_lane`, two table SRAMs each).
 
 ![Placed tile: transpose partition west, four lanes east, M7 bands](runs/placement/bconv_tile.png)
 
-The routed lane is in `runs/route/bconv_lane.png`.
+The routed lane is in `runs/route/bconv_lane.png` and the routed transpose
+partition in `runs/route/bconv_xpose.png`.
 
 ## Targets and results
 
 Each figure names the run that made it (`runs/runs.rst`). The design is
-**not signed off**: the lane has been routed and run through `signoff run`
-(26 checks pass, IR drop fails), and the transpose partition and the top
-are not routed yet.
+**not signed off**. The lane passes sign-off (`SIGNOFF PASS`, run
+`route-4`). The transpose partition is routed to GDS (run `route-5`) but
+fails sign-off on a few items, and the top is placed but not routed, because
+global routing overflows over the transpose partition (`runs/backend.rst`).
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1,000 ps, WNS >= 0 | placed, ideal clocks: lane +132.2 ps, xpose +115.4 ps, tile +57.1 ps | place-3 |
-| Hold at SS and FF | >= 0 | lane +6.1 ps over every mode and corner (sign-off); xpose and tile not routed | route-2 |
-| Scheduler loop | closed at 1.0 GHz, room for the ECO | 302 ps slack (base, place-3), 334 ps with oldest first (eco-trial) | place-3, eco-trial |
+| Core clock, setup at SS | 1,000 ps, WNS >= 0 | lane +124.0 ps (sign-off); xpose +17.1 ps (sign-off; an input port, wr_data to the staging register); tile +57.1 ps placed, ideal clocks | route-4, route-5, place-3 |
+| Hold at SS and FF | >= 0 | lane +6.1 ps over every mode and corner (sign-off); xpose -1.3 ps at FF on 2 of 4,833 endpoints (scan shift); tile not routed | route-4, route-5 |
+| Scheduler loop | closed at 1.0 GHz, room for the ECO | 302 ps slack (base, place-3); routed: 456.8 ps base, 377.8 ps with oldest first | place-3, eco |
 | Grant trace against the model | cycle for cycle | 52,078 of 52,078 cycles, both policies | sched unit bench |
 | Granted read to lane input register | within 6 cycles | 5 cycles | tile bench, every case |
 | Sustained workload (S = 16, T = 24) | at most 51 tile cycles per coefficient (locked goal, two multipliers) | 100 with one multiplier a lane (open, see status) | workload case |
 | Lane period | (S + S T) / M plus stalls | within 0.4% for every S and T at M = 1 | doc/period_table.rst |
-| Cells (estimate 126,000) | lane 24,000, xpose 19,000, top 11,000 | lane 22,044, xpose 14,316, top 13,035; 115,527 placed in all | place-3 |
+| Cells (estimate 126,000) | lane 24,000, xpose 19,000, top 11,000 | placed: lane 22,044, xpose 14,238, top 13,035; routed: lane 24,121, xpose 12,071 | place-3/4, route-4/5 |
 | SRAMs | 24 | 24 (16 banks, 2 tables in each of 4 lanes) | place-3 |
-| Utilization (cells over core less macros) | lanes 54%, xpose 46% | 53.2%, 45.7% | place-3 |
+| Utilization (cells over core less macros) | lanes 54%, xpose 46% | 53.2%, 45.6% | place-4 |
 | Top channels | at most 12 um | 9.94 um (W, A, B), 10.26 um (south) | place-3 |
 | Outline | 2:1 | 299.16 x 149.58 um | place-3 |
-| SLVT share | at most 35% at each level | lane 7.7%, xpose 8.1%, top 4.6% | place-3 |
+| SLVT share | at most 35% at each level | lane 7.7%, xpose 8.2%, top 4.6% | place-4 |
 | Scan | 16 chains, balanced | lane 3 x 1,284, xpose 1,045 / 1,046, top 1,494 / 1,494; each shifts in simulation | place-3 |
-| Static IR drop | 1.5% per level (3% in all) | lane VSS 1.89% (fails), VDD within; xpose and tile not run | route-2 |
-| DRC, LVS, antennas | clean | lane clean (no marker beyond a stock block's; ASAP7 has no antenna rules); xpose and tile not run | route-2 |
-| Functional ECO | oldest block first on the routed partition | not yet done | - |
+| Static IR drop | 1.5% per level (3% in all) | lane 0.47% (3.3 mV, estimate: SRAMs at 3 mW on a typical-only model); xpose 0.57% (4.0 mV, estimate); top not routed | route-4, route-5 |
+| Power, sustained workload | reported | lane 21.3 mW (estimate, same model); xpose 95.6 mW, of which 93.1 mW in the 16 SRAMs (estimate, same model) | route-4, route-5 |
+| DRC, LVS, antennas | clean | lane clean (ASAP7 has no antenna rules); xpose DRC clean; one router marker (M4 at bank 12) and one short (scan_in[1] pin on a VSS strap) | route-4, route-5 |
+| Functional ECO | oldest block first on the routed partition | patch of 90 new cells and 42 spares, proved equal to the ECO netlist; made on the base of route-4 | eco |
 
 
 ## Status
@@ -46,33 +49,38 @@ Closed:
   every level at full size;
 - the tile bench (nine cases, cycle by cycle against the model and checked by
   its own arithmetic), the scheduler's grant-trace bench (both policies) and a
-  unit bench of the transpose partition; coverage and mutants pass at every
-  level (`signoff run --only lock,design,bench,coverage,mutants`);
+  unit bench of the transpose partition with cases for both policies;
+  coverage and mutants pass at every level;
 - synthesis, floorplan, power grid, scan and placement of every level, with
   positive setup slack at SS after placement; the floorplan and scan check
   and `signoff run --early` pass at every level;
-- clock tree, routing, GDS and views of the lane, with every sign-off check
-  but IR drop passing (`runs/backend.rst`).
+- the lane: clock tree, routing, GDS, views and `SIGNOFF PASS`
+  (`runs/route/bconv_lane_signoff.txt`, recorded in `runs/signoff.csv`);
+- the transpose partition's clock tree (SRAMs on a tree of their own, 42 ps
+  of spread at SS), routing to GDS and views;
+- the functional ECO flow (`make eco-bconv_xpose`, `runs/eco.rst`).
 
 **RTL freeze** is declared at commit b651d68 (coverage 90% of lines and
 branches, mutants caught at every level; `runs/rtl_freeze.rst`). After it an
-RTL change needs a reason from a report, a review or a failing test.
+RTL change needs a reason from a report, a review or a failing test. No RTL
+has changed since.
 
-Open:
-- `bconv_tile:goals:bench_cycles_per_coefficient` (in `signoff/pending`): the
-  plan's rule set one multiplier a lane (22,008 cells against 37,198 for two),
-  which halves throughput; the locked goal of 51 was written for two.
-- `bconv_lane:ir:drop/VSS` (in `signoff/pending`): 1.89% against 1.5% on
-  the routed lane, in the strip between the tables and the east edge, where
-  the M5 straps stop at the tables' keep-out.
-- The transpose partition's clock tree: its gated branches come out late
-  (141 ps of spread), hold repair adds 2,199 buffers in the bank channels and
-  legalization fails (`runs/backend.rst`); its earlier routing attempt also
-  overflowed those channels. The top waits for its routed views.
-- Full sign-off runs of the transpose partition and the top; flat timing on
-  routed netlists.
-- The functional ECO (oldest block first) on the routed transpose partition.
-
+Open (each in `signoff/pending` where sign-off judges it):
+- `bconv_tile:goals:bench_cycles_per_coefficient`: the plan's rule set one
+  multiplier a lane (22,008 cells against 37,198 for two), which halves
+  throughput; the locked goal of 51 was written for two.
+- The transpose partition's sign-off: `SIGNOFF OPEN`, 23 checks pass (`runs/route/bconv_xpose_signoff.txt`,
+  recorded in `runs/signoff.csv`). Open: hold at FF by 1.3 ps on two scan
+  shift endpoints, slew over 0.32 ns on 9 pins at SS and 44 at FF (the spare
+  flops' tied inputs among them), one M4 router marker beside bank 12, and a
+  short of the `scan_in[1]` pin to a VSS strap, because the pins are placed
+  before the grid. Each needs a small ECO on the routed database.
+- The top: global routing overflows over the transpose partition, where the
+  top has no horizontal layer, because top logic that talks to both sides
+  sits on both sides (`runs/backend.rst`, section 3). Its clock tree, routing,
+  sign-off, top IR drop and the flat timing of the routed tile wait for it.
+- The ECO must run again on the final base database, and the ECO revision
+  needs its own sign-off pass.
 
 ## Tools
 
@@ -93,6 +101,7 @@ counts as signed off. `make model` also needs Debian's `rumur`.
 | `make cts-LEVEL`, `route-LEVEL`, `finish-LEVEL`, `views-LEVEL` | clock tree, routing, GDS and hand-off views of one level |
 | `make handoff` | every level from synthesis to GDS, LEF, Liberty, netlist, SPEF and SDC |
 | `make signoff` | `make handoff`, then `signoff run` on every level and the project's own checks (hours; outside CI) |
+| `make eco-bconv_xpose`, `eco-signoff` | the functional ECO on the routed transpose partition, and its sign-off |
 | `make own-checks`, `flat-timing`, `sched-loop`, `check-floorplan-LEVEL` | scan shift, four-state reset and SLVT share; flat timing across the hierarchy; scheduler-loop slack; floorplan and scan targets |
 | `make model` | the Murphi models of the block-buffer protocol (outside CI) |
 
