@@ -146,3 +146,23 @@ following faults in the plan as built.
      - medium
      - None in the design: lanes in step never contest a bank, which is the intended result. The policies are told apart where releases differ.
      - ``sched_directed_*``; unit bench of the transpose partition with uneven releases
+   * - D4
+     - SRAM clock pins (25 fF) hung on the register tree's delay chain made the transpose partition's ungated registers about 100 ps late, and hold repair then could not legalize
+     - high
+     - The SRAMs get a clock tree of their own, tapped at the root, clocked ahead of the registers that feed them
+     - clock report of each stage; sign-off ``clocks`` and ``slack`` on the routed partition
+   * - D5
+     - Rows cut 1.08 um around each bank left the transpose partition's logic at about 76% beside the banks, and global routing overflowed
+     - high
+     - Bank halo of 0.54 um, and the M3 track beside each bank's sides blocked
+     - global route overflow; floorplan check ``macro keep-out`` reads the level's halo
+   * - D6
+     - The power grid's macro halo equalled the rows' cut, so the rail along a macro's south edge lost its vias
+     - medium
+     - The grid's halo is half the rows' cut in y
+     - sign-off ``ir`` of the lane (0.47%)
+   * - D7
+     - The top has no horizontal layer over the transpose partition, so a top net between its west and east sides must use the south channel; placed freely, top logic sits on both sides and global routing overflows
+     - high
+     - Open: top logic placed by side, crossing nets registered on each side and routed along the south channel
+     - global route of the top

@@ -412,10 +412,13 @@ integrated clock gates behind a wrapper, and their test enable is ``scan_en``.
 The functional ECO changes the scheduler's lane priority from rotation to
 oldest block first on the routed transpose partition. Both revisions ship. The
 rule is the parameter ``OLDEST_FIRST`` of ``bconv_sched``, so the ECO
-revision's netlist is synthesised from the same RTL with the parameter set, and
-its changed cone is copied into the routed database. From the first floorplan
-the scheduler region keeps spare gates and flops, placed after global
-placement with their inputs tied.
+revision's netlist is synthesised from the same RTL with the parameter set.
+The routed database is then patched at each read port's grant: the nets that
+carry the old grant are driven by a new grant built from nets that the base
+netlist already has, the patch is proved equal to the ECO netlist, and only
+the touched nets are routed again. From the first floorplan the scheduler
+region keeps spare gates and flops, placed after global placement with their
+inputs tied, and the patch uses them first.
 
 10 Verification
 ===============
