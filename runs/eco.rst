@@ -176,16 +176,37 @@ four M2 markers above and a short of ``scan_in[1]`` to VSS on M5 at
 (0.828, 0.044) um, whose wires are the same in the base DEF. The record
 check needs a row in ``runs/signoff.csv``, which only ``--record`` writes.
 
-6 Open items
+6 Run on the final base
+=======================
+
+``make eco-bconv_xpose`` then ran on the finished base of ``route-5``
+(``build/bconv_xpose/6_final.odb``), with the same patch: 232 points
+differ, the patched netlist and the final layout's netlist prove equal to
+the ECO netlist (3,107 of 3,107 points each), 331 touched nets were routed
+again, and the detailed route ended with one marker, the base's own beside
+bank 12. The loop keeps 377.8 ps of setup slack at SS (456.8 ps in the base).
+``signoff run signoff/bconv_xpose_eco.toml --record`` gave the following
+(recorded in ``runs/signoff.csv``):
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed, 40 s
+   OPEN  slack        34 of 36 items passed, 40 s
+   OPEN  lvs          6 of 7 items passed, 51 s
+   OPEN  routing      4 of 6 items passed, 101 s
+   SIGNOFF OPEN bconv_xpose_eco (not signed off): 25 passed; open: routing, lvs, slack, electrical; not applicable: antenna, rebuilt, levels, faults, record
+
+Every open item is the base revision's (``signoff/pending``): the hold miss
+of 4.7 ps at FF on the same two scan shift endpoints, the slews of the
+base's buffers, the marker beside bank 12 and the short of ``scan_in[1]``.
+The constant and unread ports are now allowed with their reasons, so the
+structure check passes.
+
+7 Open items
 ============
 
-* The ECO ran on a finish of the base's detailed route in
-  ``build/eco_work/base``, not on ``build/bconv_xpose/6_final.odb``, which
-  did not exist. ``make eco-bconv_xpose`` must run again once the base is
-  finished, and the frozen list must be compared with the removed cells that
-  it reports.
-* The base revision's structure, slew, routing and short failures above
-  stand in the ECO revision too, and must be fixed in the base.
+* The base revision's slew, hold, routing and short items above stand in
+  the ECO revision too, and must be fixed in the base.
 * One register (``request`` of port 5) takes the ECO netlist's cone of
   25 cells, because no group of base nets carries its old grant alone.
 * The retry of the detailed route on DRT-1231 is written but was not needed

@@ -39,4 +39,5 @@ route-4    bconv_xpose  detailed route  +51.8     0         -0.3       0 at 0.05
 tile-1     bconv_tile   global route    +10.8     0         -26.8      11,275 at 0.25                  16,154              backend.rst (scratch, not landed)
 route-5    bconv_xpose  GDS, signoff    +17.1     0         -1.3       0 at 0.05       1 (M4)          12,071  1,711       backend.rst; SIGNOFF OPEN
 eco        bconv_xpose  GDS, signoff    +34.0     0         +1.8       0               4 (M2)                              eco.rst (base of route-4); signoff fails
+eco-2      bconv_xpose  GDS, signoff    +19.1     0         -4.7       0               1 (M4)          11,926  1,694       eco.rst (base of route-5); SIGNOFF OPEN
 =========  ===========  ==============  ========  ========  =========  ==============  ==============  ======  ==========  ======================================================

@@ -39,7 +39,7 @@ global routing overflows over the transpose partition (`runs/backend.rst`).
 | Static IR drop | 1.5% per level (3% in all) | lane 0.47% (3.3 mV, estimate: SRAMs at 3 mW on a typical-only model); xpose 0.57% (4.0 mV, estimate); top not routed | route-4, route-5 |
 | Power, sustained workload | reported | lane 21.3 mW (estimate, same model); xpose 95.6 mW, of which 93.1 mW in the 16 SRAMs (estimate, same model) | route-4, route-5 |
 | DRC, LVS, antennas | clean | lane clean (ASAP7 has no antenna rules); xpose DRC clean; one router marker (M4 at bank 12) and one short (scan_in[1] pin on a VSS strap) | route-4, route-5 |
-| Functional ECO | oldest block first on the routed partition | patch of 90 new cells and 42 spares, proved equal to the ECO netlist; made on the base of route-4 | eco |
+| Functional ECO | oldest block first on the routed partition | patch of 90 new cells and 42 spares on the routed base of route-5, proved equal to the ECO netlist; sign-off 25 checks pass, the open ones are the base's | eco-2 |
 
 
 ## Status
@@ -79,8 +79,8 @@ Open (each in `signoff/pending` where sign-off judges it):
   top has no horizontal layer, because top logic that talks to both sides
   sits on both sides (`runs/backend.rst`, section 3). Its clock tree, routing,
   sign-off, top IR drop and the flat timing of the routed tile wait for it.
-- The ECO must run again on the final base database, and the ECO revision
-  needs its own sign-off pass.
+- The ECO revision (run `eco-2`, `SIGNOFF OPEN`) carries the base
+  revision's open items, and passes once they are fixed in the base.
 
 ## Tools
 
