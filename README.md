@@ -17,14 +17,14 @@ partition in `runs/route/bconv_xpose.png`.
 Each figure names the run that made it (`runs/runs.rst`). The design is
 **not signed off**. The lane passes sign-off (`SIGNOFF PASS`, run
 `route-4`). The transpose partition is routed to GDS (run `route-5`) but
-fails sign-off on a few items, and the top is placed but not routed, because
+is not signed off (four checks open), and the top is placed but not routed, because
 global routing overflows over the transpose partition (`runs/backend.rst`).
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Core clock, setup at SS | 1,000 ps, WNS >= 0 | lane +124.0 ps (sign-off); xpose +17.1 ps (sign-off; an input port, wr_data to the staging register); tile +57.1 ps placed, ideal clocks | route-4, route-5, place-3 |
 | Hold at SS and FF | >= 0 | lane +6.1 ps over every mode and corner (sign-off); xpose -1.3 ps at FF on 2 of 4,833 endpoints (scan shift); tile not routed | route-4, route-5 |
-| Scheduler loop | closed at 1.0 GHz, room for the ECO | 302 ps slack (base, place-3); routed: 456.8 ps base, 377.8 ps with oldest first | place-3, eco |
+| Scheduler loop | closed at 1.0 GHz, room for the ECO | 302 ps slack (base, place-3); routed: 456.8 ps base, 377.8 ps with oldest first | place-3, eco-2 |
 | Grant trace against the model | cycle for cycle | 52,078 of 52,078 cycles, both policies | sched unit bench |
 | Granted read to lane input register | within 6 cycles | 5 cycles | tile bench, every case |
 | Sustained workload (S = 16, T = 24) | at most 51 tile cycles per coefficient (locked goal, two multipliers) | 100 with one multiplier a lane (open, see status) | workload case |
