@@ -162,6 +162,12 @@ detailed router on this database left markers in every scratch attempt, so
 the next run should give the pins the straps' places before the grid and
 add hold and slew margin at the tree.
 
+The project's floorplan check (``make check-floorplan-bconv_xpose``) fails
+one item on the placed database of ``place-4``: bank 11 has 7% of its input
+drivers on its pin side, because its drivers sit in the open
+scheduler region behind it. The middle banks of columns 1 and 4 could face
+that region in the next floorplan.
+
 3 Tile
 ======
 
@@ -186,6 +192,9 @@ Its figures at SS are given in the following table.
      - +10.8 / -26.8 ps; -14.9 ps
    * - Global route at 0.25 derating
      - 11,275 overflows (M2 6,240, M4 4,135, M6 887)
+
+The congestion excerpt is ``runs/route/bconv_tile_trial_congestion.txt``
+and the placed picture ``runs/placement/bconv_tile_trial.png``.
 
 The top's registers are delayed to the partitions' insertion delay, which
 their views give, but the gated groups come out between 553 and 681 ps, and

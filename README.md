@@ -79,6 +79,9 @@ Open (each in `signoff/pending` where sign-off judges it):
   top has no horizontal layer, because top logic that talks to both sides
   sits on both sides (`runs/backend.rst`, section 3). Its clock tree, routing,
   sign-off, top IR drop and the flat timing of the routed tile wait for it.
+- The project's floorplan check fails its macro-side item on the placed
+  transpose partition (`place-4`): bank 11 has 7% of its input drivers on its
+  pin side (`runs/backend.rst`, section 2.2).
 - The ECO revision (run `eco-2`, `SIGNOFF OPEN`) carries the base
   revision's open items, and passes once they are fixed in the base.
 
