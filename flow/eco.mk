@@ -58,6 +58,8 @@ eco-patch: eco-compare | $(ECO_BASE)/6_final.odb
 	tail -n 4 $(ECO_WORK)/patch.log
 	cd $(PROJECT_DIR) && $(PYTHON) flow/eco/prove.py --gold $(ECO_WORK)/patched.v \
 	  --gate $(ECO_LEVEL)/1_synth.v --work $(ECO_WORK)/prove_patch
+	cd $(PROJECT_DIR) && $(PYTHON) flow/eco/frozen_except.py --summary $(ECO_WORK)/patch.json \
+	  --toml signoff/bconv_xpose_eco.toml
 
 eco-route: eco-patch
 	$(call eco_session,eco.tcl,eco_route,ECO_BASE=$(ECO_BASE)/6_final.odb)

@@ -37,6 +37,9 @@ PLACE_STAGES     = 3_1_global_place 3_2_scan_stitch 3_4_resize 3_5_detail_place 
 # Spare cells go only in the transpose partition, around its scheduler.
 PLACE_STAGES_bconv_xpose = $(sort $(PLACE_STAGES) 3_3_spares)
 
+# Top nets across the transpose partition are led through the south channel.
+PLACE_STAGES_bconv_tile = $(sort $(PLACE_STAGES) 3_3_crossings)
+
 empty :=
 space := $(empty) $(empty)
 script = $(subst $(space),_,$(wordlist 3,9,$(subst _, ,$(1)))).tcl

@@ -14,8 +14,9 @@ set block [ord::get_db_block]
 # Two stacked lanes stand on the south channel, and the die is twice as wide
 # as tall. The west strip, channel A and channel B share what is left of the
 # width, so a wider south channel widens them too. The south channel is the
-# widest, on the 2.16 um grid of the lanes' origins, that keeps every channel
-# within its limit.
+# widest, on the 2.16 um grid of the lanes' origins, that keeps the three
+# within their limit if shared equally. The west strip then takes
+# west_strip_width of it, and channels A and B the rest (macros.tcl).
 set lane  [$db findMaster bconv_lane]
 set xpose [$db findMaster bconv_xpose]
 set lane_width  [expr {[$lane getWidth]  / 1000.0}]
@@ -29,10 +30,11 @@ set south   [expr {$y_south - $core_margin}]
 
 set die_height [expr {$y_south + 2 * $lane_height + $core_margin}]
 set die_width  [expr {2 * $die_height}]
-set channel    [expr {($die_width - 2 * $core_margin - $xpose_width - 2 * $lane_width) / 3}]
+set free       [expr {$die_width - 2 * $core_margin - $xpose_width - 2 * $lane_width}]
+set channel    [expr {($free - $west_strip_width) / 2}]
 
-puts [format "die %.3f x %.3f um, south channel %.2f um, west strip and channels %.2f um" \
-  $die_width $die_height $south $channel]
+puts [format "die %.3f x %.3f um, south channel %.2f um, west strip %.2f um, channels A and B %.2f um" \
+  $die_width $die_height $south $west_strip_width $channel]
 if {$south < 4.0 || $channel < 4.0} {
   error "channels this narrow leave no room for the top's own cells"
 }

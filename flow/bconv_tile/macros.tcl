@@ -23,7 +23,11 @@ set lanes [lsort -dictionary $lanes]
 set lane_width  [expr {[[[$block findInst [lindex $lanes 0]] getMaster] getWidth]  / 1000.0}]
 set lane_height [expr {[[[$block findInst [lindex $lanes 0]] getMaster] getHeight] / 1000.0}]
 set xpose_width [expr {[[$xpose getMaster] getWidth] / 1000.0}]
-set channel [expr {($die_width - 2 * $core_x - $xpose_width - 2 * $lane_width) / 3}]
+set free    [expr {$die_width - 2 * $core_x - $xpose_width - 2 * $lane_width}]
+set channel [expr {($free - $west_strip_width) / 2}]
+if {$channel > $channel_width || $channel < 4.0} {
+  error "channels A and B would be $channel um wide"
+}
 
 proc snap_down {value grid} {
   return [expr {floor($value / $grid + 1e-6) * $grid}]

@@ -14,6 +14,11 @@ foreach partition $partitions {
 # Floorplan
 # ----------------------------------------------------------------------------
 set channel_width 12.0
+
+# The west strip holds the stream registers, the write formation and the
+# configuration serializer, and is the densest of the channels: it gets the
+# full 12 um, and channels A and B share the rest equally.
+set west_strip_width 12.0
 set core_margin   0.54
 
 # The top's own cells fill about a third of the channels, and the placer
@@ -28,6 +33,21 @@ set band_offset 8.0
 # Rows stop this far from each macro
 set macro_halo 1.08
 
+# Nets between the west strip and the east of the transpose partition are
+# cut at its south corners by buffers of this cell (crossings.tcl).
+set crossing_buffer BUFx4f_ASAP7_75t_R
+
+# The partitions' clock pins are taken off the register tree and get a
+# buffer each, tapped from the root (clock_tree.tcl, cts.tcl). The top's
+# registers then sit near the partitions' own insertion delay (their views'
+# clock tree paths, 210 to 240 ps at SS for the transpose partition).
+set clock_taps_for_blocks 1
+
+# The register tree has a root buffer at each south corner of the transpose
+# partition (clock_tree.tcl).
+set clock_side_roots u_xpose
+set cts_cluster_diameter 20
+
 # Highest routing and supply layer of the level
 set top_layer M7
 
@@ -35,5 +55,10 @@ set top_layer M7
 # Pins and test
 # ----------------------------------------------------------------------------
 set pin_layer   M4
+set pin_spacing 0.24
+
+# Output pins below this height (um), input pins above the other
+set output_span_top   40.0
+set input_span_bottom 44.0
 set scan_chains 2
 set scan_edge   south

@@ -31,6 +31,8 @@ set_io_pin_constraint -pin_names [port_names {rd_valid* rd_limb* rd_data* stat_f
 set_io_pin_constraint -pin_names [port_names {clk rst_n err_parity scan_*}] \
   -region bottom:*
 
-place_pins -hor_layers $pin_layer -ver_layers M5 -min_distance 0.096
+# South pins are on M3: on M5 they were placed before the grid, and
+# scan_in[1] landed on a VSS strap in route-5.
+place_pins -hor_layers $pin_layer -ver_layers M3 -min_distance 0.096
 
 save_stage

@@ -30,6 +30,20 @@ set macro_halo 0.54
 # iterations. That track is blocked along both sides of every bank.
 set side_track_blockage M3
 
+# Between banks that stand back to back (0.28 um apart) the router left an
+# M4 spacing marker against a bank in route-5, so the banks' obstruction
+# layers are blocked across gaps narrower than 1 um.
+set macro_gap_blockage {{M1 M2 M3 M4} 1.0}
+
+# Repair margins. Route-5 signed off with 9 pins over the slew limit at SS
+# and two scan shift endpoints 1.3 ps short of hold at FF. Hold gets its
+# margin after the tree, where the buffers are placed before routing: at
+# global route a margin of 15 ps resized about 600 hold buffers into their
+# neighbours, legalization moved the partition's cells by 9,790 um in all,
+# and the incremental global route did not end in 35 minutes (run x7).
+set route_slew_margin 20
+set cts_hold_margin   15
+
 # Highest routing and supply layer of the level
 set top_layer M6
 

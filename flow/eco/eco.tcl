@@ -65,9 +65,32 @@ proc eco_reuse {name args} {
   lappend eco_spares $name
   set inst [eco_find Inst $name]
   $inst setDoNotTouch 0
+  set tie_nets {}
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [string match spare_tie_* [$net getName]]} {
+        lappend tie_nets $net
+      }
       $iterm disconnect
+    }
+  }
+  # A spare's own tie cell goes with its last load.
+  foreach net [lsort -unique $tie_nets] {
+    set loads 0
+    set ties {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      } else {
+        lappend ties [$iterm getInst]
+      }
+    }
+    if {!$loads} {
+      foreach tie $ties {
+        odb::dbInst_destroy $tie
+      }
+      odb::dbNet_destroy $net
     }
   }
   eco_connect_pins $inst $args

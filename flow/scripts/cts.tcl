@@ -12,10 +12,11 @@ set buffer BUFx12_ASAP7_75t_L
 set sram_pins {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] && [string match fakeram* [$master getName]]} {
+  if {[$master isBlock] && ([string match fakeram* [$master getName]] ||
+                            [info exists clock_taps_for_blocks])} {
     set iterm [$inst findITerm clk]
     if {[$iterm getNet] ne "NULL"} {
-      error "[$inst getName]: the SRAM's clock pin is already connected"
+      error "[$inst getName]: the macro's clock pin is already connected"
     }
     lappend sram_pins $iterm
   }
@@ -67,20 +68,110 @@ if {[llength $sram_pins]} {
     [$clock_buffer findITerm A] connect $sram_root
     [$clock_buffer findITerm Y] connect $net
     $iterm connect $net
-    $clock_buffer setLocation [expr {$x - 1000}] $y
+    # Beside the pin: an SRAM's 1 um to its west, a partition's outside
+    # the partition, west of a pin on its west edge, below one on its south
+    # edge
+    set macro_box [[$iterm getInst] getBBox]
+    if {[string match fakeram* [[[$iterm getInst] getMaster] getName]]} {
+      $clock_buffer setLocation [expr {$x - 1000}] $y
+    } elseif {$x - [$macro_box xMin] < $y - [$macro_box yMin]} {
+      $clock_buffer setLocation [expr {[$macro_box xMin] - 2000}] $y
+    } else {
+      $clock_buffer setLocation $x [expr {[$macro_box yMin] - 2000}]
+    }
     $clock_buffer setPlacementStatus PLACED
     incr index
   }
 
+  # The partitions' tree at the top is a star of five buffers, on which the
+  # builder crashed while placing a dummy load (placeDummyCell, signal 11).
+  set tree_options {}
+  if {[info exists clock_taps_for_blocks]} {
+    lappend tree_options -dont_use_dummy_load
+  }
   clock_tree_synthesis \
     -clk_nets [$sram_root getName] \
     -buf_list $buffer \
     -root_buf $buffer \
-    -repair_clock_nets
+    -repair_clock_nets {*}$tree_options
 }
 
 constrain_built_tree
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Partitions' clock pins against the registers (the top)
+# ----------------------------------------------------------------------------
+# A partition's registers are clocked its view's late clock tree path after
+# its pin. Each partition's buffer gets a chain of delay buffers ahead of it,
+# so that its registers sit at the top's mean register latency at SS. With
+# the star alone, the lanes' registers came 80 ps before the top's (run t2),
+# and the result queues, which take the lanes' outputs directly, missed hold
+# by up to 93 ps.
+proc view_tree_path {master} {
+  set file [open $::env(BUILD_DIR)/$master/${master}_SS.lib]
+  set text [read $file]
+  close $file
+  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} \
+          $text -> value]} {
+    error "no max_clock_tree_path in the SS view of $master"
+  }
+  return [expr {$value * 1e-12}]
+}
+
+proc pin_latency {iterm} {
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [dict get $found clk slow]
+}
+
+if {[info exists clock_taps_for_blocks]} {
+  set delay_master [[ord::get_db] findMaster $buffer]
+  set step 21e-12
+  for {set round 1} {$round <= 3} {incr round} {
+    lassign [::clock_arrival::measure clk] name pins means
+    set target [dict get $means slow]
+    set added 0
+    foreach iterm $sram_pins {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set late [expr {[pin_latency $iterm] + [view_tree_path $master]}]
+      set count [expr {int(round(($target - $late) / $step))}]
+      puts [format "round %d %-10s registers %.1f ps, top mean %.1f ps, %d delay buffers" \
+        $round [$inst getName] [expr {$late * 1e12}] [expr {$target * 1e12}] $count]
+      if {$count <= 0} {
+        continue
+      }
+      set clock_buffer ""
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          set clock_buffer [$other getInst]
+        }
+      }
+      set input [$clock_buffer findITerm A]
+      set net [$input getNet]
+      lassign [$clock_buffer getLocation] x y
+      for {set n 0} {$n < $count} {incr n} {
+        set delay [odb::dbInst_create $block $delay_master \
+          "[$clock_buffer getName]_delay_${round}_$n"]
+        set next [odb::dbNet_create $block "[$clock_buffer getName]_delay_${round}_${n}_net"]
+        $next setSigType CLOCK
+        [$delay findITerm A] connect $net
+        [$delay findITerm Y] connect $next
+        $delay setLocation $x $y
+        $delay setPlacementStatus PLACED
+        set net $next
+      }
+      $input disconnect
+      $input connect $net
+      incr added $count
+    }
+    if {!$added} {
+      break
+    }
+    estimate_parasitics -placement
+  }
+}
 
 # Each SRAM's worst input slack after its tree, for the log
 foreach iterm $sram_pins {
@@ -104,7 +195,8 @@ estimate_parasitics -placement
 report_stage _tree
 
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+set hold_margin [expr {[info exists cts_hold_margin] ? $cts_hold_margin : 10}]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 
 detailed_placement -max_displacement {100 100}
 optimize_mirroring

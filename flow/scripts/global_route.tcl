@@ -39,6 +39,55 @@ if {[info exists side_track_blockage]} {
 }
 
 # ----------------------------------------------------------------------------
+# Gaps between macros that stand back to back
+# ----------------------------------------------------------------------------
+# Two banks placed back to back leave a gap narrower than a cell row, with no
+# pin on either side. The router dropped vias into it and left M4 spacing
+# markers against a bank's obstruction there (route-5: net438 beside bank
+# 12). The layers of the banks' obstructions are blocked across the gap.
+if {[info exists macro_gap_blockage]} {
+  set gap_layers {}
+  foreach name [lindex $macro_gap_blockage 0] {
+    lappend gap_layers [[ord::get_db_tech] findLayer $name]
+  }
+  set gap_limit [expr {round([lindex $macro_gap_blockage 1] * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set macros {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [$inst getBBox]
+    }
+  }
+  set gaps 0
+  foreach west $macros {
+    foreach east $macros {
+      set gap [expr {[$east xMin] - [$west xMax]}]
+      set y_low  [expr {max([$west yMin], [$east yMin])}]
+      set y_high [expr {min([$west yMax], [$east yMax])}]
+      if {$gap > 0 && $gap < $gap_limit && $y_high > $y_low} {
+        foreach layer $gap_layers {
+          odb::dbObstruction_create [ord::get_db_block] $layer [$west xMax] $y_low [$east xMin] $y_high
+        }
+        incr gaps
+      }
+    }
+  }
+  puts "macro gaps blocked: $gaps"
+}
+
+# ----------------------------------------------------------------------------
+# Nets across a partition (the top)
+# ----------------------------------------------------------------------------
+# Setup repair may have removed a corner buffer of the placement stage's cut,
+# so the cut is made again; it adds nothing when none is missing.
+if {[info exists crossing_buffer]} {
+  source $project/flow/$level/crossing_procs.tcl
+  if {[cut_crossings $crossing_buffer $macro_halo]} {
+    detailed_placement -max_displacement {100 100}
+    estimate_parasitics -placement
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Route
 # ----------------------------------------------------------------------------
 # An overflow stops the flow here, with its database kept for inspection.
@@ -54,9 +103,13 @@ if {[catch {global_route -congestion_report_file $reports/5_1_congestion.rpt -ve
 estimate_parasitics -global_routing
 report_stage _routed
 
-repair_design
+# Margins: the level's settings may raise them (route_slew_margin,
+# route_hold_margin), where sign-off found slew or hold misses of a few ps.
+set slew_margin [expr {[info exists route_slew_margin] ? $route_slew_margin : 0}]
+set hold_margin [expr {[info exists route_hold_margin] ? $route_hold_margin : 5}]
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $hold_margin
 
 global_route -start_incremental
 detailed_placement -max_displacement {100 100}

@@ -35,11 +35,10 @@ set y_high [lindex $ys [expr {3 * [llength $ys] / 4}]]
 # ----------------------------------------------------------------------------
 # Cells, inputs tied low
 # ----------------------------------------------------------------------------
-set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_L] spare_tie]
-set tie_net [odb::dbNet_create $block spare_tie_low]
-[$tie findITerm L] connect $tie_net
-$tie setLocation [expr {($x_low + $x_high) / 2}] [expr {($y_low + $y_high) / 2}]
-$tie setPlacementStatus PLACED
+# Each spare has its own tie cell beside it. One tie for all of them drove
+# about 300 pins in route-5, over the slew limit at every corner.
+set tie_master [$db findMaster TIELOx1_ASAP7_75t_L]
+set ties {}
 
 set total 0
 dict for {master count} $spare_cells {
@@ -52,6 +51,9 @@ dict for {master_name count} $spare_cells {
   set master [$db findMaster $master_name]
   for {set n 0} {$n < $count} {incr n} {
     set inst [odb::dbInst_create $block $master spare_${index}]
+    set tie [odb::dbInst_create $block $tie_master spare_tie_${index}]
+    set tie_net [odb::dbNet_create $block spare_tie_low_${index}]
+    [$tie findITerm L] connect $tie_net
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal]} {
         $iterm connect $tie_net
@@ -61,6 +63,9 @@ dict for {master_name count} $spare_cells {
     set y [expr {$y_low + ($y_high - $y_low) * ($index / $columns) / $columns}]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
+    $tie setLocation $x $y
+    $tie setPlacementStatus PLACED
+    lappend ties $tie
     lappend spares $inst
     incr index
   }
@@ -78,6 +83,8 @@ foreach inst $spares {
     $inst setDoNotTouch 1
   }
 }
-$tie setDoNotTouch 1
+foreach tie $ties {
+  $tie setDoNotTouch 1
+}
 
 save_stage
