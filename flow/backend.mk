@@ -24,7 +24,7 @@ KIT_CORNER_fast    = FF
 # database is built by the target that makes it.
 define backend_rules
 
-.PHONY: cts-$(1) route-$(1) route-stages-$(1) finish-$(1) views-$(1)
+.PHONY: cts-$(1) route-$(1) route-stages-$(1) repair-$(1) repair-stages-$(1) finish-$(1) views-$(1) views-early-$(1)
 
 cts-$(1): | $(BUILD_DIR)/$(1)/3_6_repair_timing.odb
 	$(call stage,$(1),4_0_clock_tree,,,3_6_repair_timing)
@@ -38,15 +38,28 @@ $(BUILD_DIR)/$(1)/4_1_cts.odb:
 route-$(1): | $(BUILD_DIR)/$(1)/4_1_cts.odb
 	$(BACKEND) THREADS=$(ROUTE_THREADS) route-stages-$(1)
 
+# The last setup, hold and slew misses are repaired on the routed database,
+# as an ECO with its own routing (5_3_route_repair); a clean database passes
+# through it unchanged. repair-LEVEL restarts there.
 route-stages-$(1):
 	$(call stage,$(1),5_1_global_route,,,4_1_cts)
 	$(call stage,$(1),5_2_detail_route,,,5_1_global_route)
+	$(call stage,$(1),5_3_route_repair,,,5_2_detail_route)
+
+repair-$(1): | $(BUILD_DIR)/$(1)/5_2_detail_route.odb
+	$(BACKEND) THREADS=$(ROUTE_THREADS) repair-stages-$(1)
+
+repair-stages-$(1):
+	$(call stage,$(1),5_3_route_repair,,,5_2_detail_route)
 
 $(BUILD_DIR)/$(1)/5_2_detail_route.odb:
 	$(BACKEND) route-$(1)
 
-finish-$(1): | $(BUILD_DIR)/$(1)/5_2_detail_route.odb
-	$(call stage,$(1),6_1_finish,,,5_2_detail_route)
+$(BUILD_DIR)/$(1)/5_3_route_repair.odb:
+	$(BACKEND) repair-$(1)
+
+finish-$(1): | $(BUILD_DIR)/$(1)/5_3_route_repair.odb
+	$(call stage,$(1),6_1_finish,,,5_3_route_repair)
 
 $(BUILD_DIR)/$(1)/6_final.odb:
 	$(BACKEND) finish-$(1)
@@ -55,6 +68,12 @@ views-$(1): | $(BUILD_DIR)/$(1)/6_final.odb
 	$(foreach c,$(VIEW_CORNERS),$(call stage,$(1),6_2_views,CORNERS=$(c),_$(KIT_CORNER_$(c)),6_final) && ) true
 	$(call stage,$(1),6_3_abstract,,,6_final)
 	cp $(PROJECT_DIR)/constraints/$(1).func.sdc $(PROJECT_DIR)/constraints/$(1).shift.sdc $(BUILD_DIR)/$(1)/
+
+# Early timing views from the global-routed database, with the global
+# router's parasitics, so that the top's tree can be built while the level
+# is routed. views-LEVEL replaces them.
+views-early-$(1): | $(BUILD_DIR)/$(1)/5_1_global_route.odb
+	$(foreach c,$(VIEW_CORNERS),$(call stage,$(1),6_2_views,CORNERS=$(c) VIEW_PARASITICS=global_route,_early_$(KIT_CORNER_$(c)),5_1_global_route) && ) true
 
 $(BUILD_DIR)/$(1)/$(1).shift.sdc:
 	$(BACKEND) views-$(1)

@@ -226,5 +226,6 @@ foreach inst [$block getInsts] {
 puts "eco: $swapped patch cells to SLVT"
 
 # The stock finish and views stages read the patched database in place of
-# the detailed route's.
-write_db $build/5_2_detail_route.odb
+# the routed repair's. The patch gets no timing repair of its own: that
+# would resize or move cells of the frozen base.
+write_db $build/5_3_route_repair.odb

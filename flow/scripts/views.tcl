@@ -6,16 +6,29 @@
 # the slow corner's clock-to-output.
 source $::env(PROJECT_DIR)/flow/scripts/corners.tcl
 set kit [dict get $kit_corners $corners]
-read_db $build/$::env(PREVIOUS).odb
-source $platform/setRC.tcl
+if {![info exists ::env(VIEW_PARASITICS)]} {
+  read_db $build/$::env(PREVIOUS).odb
+  source $platform/setRC.tcl
+}
 
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
 # ASAP7 has one set of extraction rules, so the corners differ in their cells.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/${level}_$kit.spef
+# An early view (VIEW_PARASITICS=global_route, make views-early-LEVEL) is
+# written from the global-routed database with the global router's
+# estimate, so that the top can build its tree while the level is routed.
+if {[info exists ::env(VIEW_PARASITICS)] && $::env(VIEW_PARASITICS) eq "global_route"} {
+  load_stage
+  set_global_routing_layer_adjustment M2-$top_layer \
+    [dict get {bconv_lane 0.25 bconv_xpose 0.05 bconv_tile 0.25} $level]
+  global_route -congestion_report_file $build/reports/early_views_congestion.rpt
+  estimate_parasitics -global_routing
+} else {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/${level}_$kit.spef
+}
 
 # ----------------------------------------------------------------------------
 # Constraints without the port driver

@@ -1,0 +1,105 @@
+# ============================================================================
+# route_repair.tcl : timing and slew repair on the routed database (ECO)
+# ============================================================================
+# The last few setup, hold and slew misses are fixed on the routed database,
+# against parasitics extracted from the detailed routes, as an ECO:
+#   1. extract the routed wires (one set of rules for ASAP7) and read them
+#      for every corner;
+#   2. repair slew and capacitance, then setup, then hold;
+#   3. legalize only the new and resized cells (every other cell is locked);
+#   4. take the wires off each net whose pins changed or moved, route those
+#      nets again (incremental global route, then the detailed router).
+# A database without misses is saved unchanged, without routing.
+
+source $::env(PROJECT_DIR)/flow/scripts/corners.tcl
+set ::clock_tree_built 1
+load_stage
+set_propagated_clock [all_clocks]
+
+set reports $build/reports
+file mkdir $reports
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Parasitics of the detailed routes
+# ----------------------------------------------------------------------------
+proc read_routed_parasitics {spef} {
+  global platform corners
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  foreach name $corners {
+    read_spef -corner $name $spef
+  }
+}
+define_process_corner -ext_model_index 0 X
+read_routed_parasitics $build/5_3_before.spef
+report_stage _before
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# Margins: the level's settings may set them (eco_slew_margin,
+# eco_setup_margin, eco_hold_margin), in percent of the limit and in ps.
+set slew_margin  [expr {[info exists eco_slew_margin]  ? $eco_slew_margin  : 5}]
+set setup_margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 3}]
+set hold_margin  [expr {[info exists eco_hold_margin]  ? $eco_hold_margin  : 3}]
+
+# A snapshot of every cell: master and location
+proc cell_snapshot {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set location [$inst getLocation]
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}$location [$inst getOrient]]
+  }
+  return $cells
+}
+# ... and of every net: its pins
+proc net_snapshot {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return $nets
+}
+set before [cell_snapshot]
+set nets_before [net_snapshot]
+
+global_route -start_incremental
+repair_design -slew_margin $slew_margin
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+
+# New and resized cells
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] ||
+      [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  }
+}
+set removed 0
+foreach name [dict keys $before] {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+
+set summary [open $reports/5_3_route_repair.txt w]
+puts $summary [format "%-8s %-24s %8d" all cells_new_or_resized [llength $changed]]
+puts $summary [format "%-8s %-24s %8d" all cells_removed $removed]
+
+if {[llength $changed] == 0 && $removed == 0} {
+  global_route -end_incremental
+  puts $summary [format "%-8s %-24s %8s" all routing unchanged]
+  close $summary
+  puts [exec cat $reports/5_3_route_repair.txt]
+} else {
+  source $project/flow/scripts/route_repair_eco.tcl
+}
+
+save_stage

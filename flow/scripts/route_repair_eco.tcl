@@ -1,0 +1,120 @@
+# ============================================================================
+# route_repair_eco.tcl : placement and routing of a routed-database repair
+# ============================================================================
+# Sourced by route_repair.tcl once the repair has added or resized cells
+# (changed, removed, before, summary, block and reports are set there).
+
+# ----------------------------------------------------------------------------
+# Placement of the new and resized cells
+# ----------------------------------------------------------------------------
+set free {}
+foreach inst $changed {
+  dict set free [$inst getName] 1
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {![dict exists $free [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# Cells that the legalizer moved
+set after [cell_snapshot]
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] ne [dict get $after $name]} {
+    lappend moved $inst
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Routing of the touched nets
+# ----------------------------------------------------------------------------
+proc net_unroute {nets} {
+  set count 0
+  foreach net $nets {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
+# Nets whose pins changed (new, merged or split by the repair)...
+set touched {}
+dict for {name pins} [net_snapshot] {
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+    dict set touched $name [$block findNet $name]
+  }
+}
+# ... and the nets of new, resized and moved cells
+foreach inst [concat $changed $moved] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+puts $summary [format "%-8s %-24s %8d" all cells_moved [llength $moved]]
+puts $summary [format "%-8s %-24s %8d" all nets_rerouted [net_unroute [dict values $touched]]]
+
+global_route -end_incremental -congestion_report_file $reports/5_3_congestion.rpt
+
+set route_arguments [list \
+  -output_drc $reports/5_3_route_drc.rpt \
+  -drc_report_iter_step 5 \
+  -verbose 1]
+
+# The detailed router can stop on pins of untouched nets that lost their
+# access (DRT-1231). Those nets are unrouted too, and the route runs again.
+for {set attempt 1} {$attempt <= 3} {incr attempt} {
+  if {![catch {detailed_route {*}$route_arguments} message]} {
+    break
+  }
+  puts "route_repair: detailed route attempt $attempt stopped: $message"
+  set stuck {}
+  foreach {all name} [regexp -all -inline {DRT-1231[^\n]*?net ([^\s,]+)} $message] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      lappend stuck $net
+    }
+  }
+  if {![llength $stuck] || $attempt == 3} {
+    error "route_repair: detailed route failed: $message"
+  }
+  puts "route_repair: [net_unroute $stuck] more nets unrouted"
+}
+
+if {[check_antennas -report_file $reports/5_3_antennas.rpt]} {
+  repair_antennas -iterations 3
+  detailed_route {*}$route_arguments
+  check_antennas -report_file $reports/5_3_antennas.rpt
+}
+
+set markers 0
+if {[file exists $reports/5_3_route_drc.rpt]} {
+  set file [open $reports/5_3_route_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+}
+puts $summary [format "%-8s %-24s %8d" all router_markers $markers]
+close $summary
+
+# Slack after the repair, on the new routes
+read_routed_parasitics $build/5_3_after.spef
+report_stage
+puts [exec cat $reports/5_3_route_repair.txt]
+
