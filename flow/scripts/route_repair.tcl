@@ -23,16 +23,20 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # Parasitics of the detailed routes
 # ----------------------------------------------------------------------------
-proc read_routed_parasitics {spef} {
-  global platform corners
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $spef
+# extract_parasitics drops the wires' patches from the database in memory,
+# which this stage saves, so the extraction runs in a session of its own
+# (extract_spef.tcl) on the database as written, and its SPEF is read here
+# for each corner.
+proc read_routed_parasitics {db spef} {
+  global project corners
+  exec env CORNERS=[lindex $corners 0] EXTRACT_DB=$db EXTRACT_SPEF=$spef \
+    openroad -threads 1 -no_init -no_splash -exit $project/flow/scripts/extract_spef.tcl \
+    >& [file rootname $spef].log
   foreach name $corners {
     read_spef -corner $name $spef
   }
 }
-define_process_corner -ext_model_index 0 X
-read_routed_parasitics $build/5_3_before.spef
+read_routed_parasitics $build/$::env(PREVIOUS).odb $build/5_3_before.spef
 report_stage _before
 
 # ----------------------------------------------------------------------------

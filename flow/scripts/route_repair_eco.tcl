@@ -113,8 +113,10 @@ if {[file exists $reports/5_3_route_drc.rpt]} {
 puts $summary [format "%-8s %-24s %8d" all router_markers $markers]
 close $summary
 
-# Slack after the repair, on the new routes
-read_routed_parasitics $build/5_3_after.spef
+# Slack after the repair, on the new routes: the database is written first,
+# and extracted in a session of its own.
+save_stage
+read_routed_parasitics $build/$::env(STAGE).odb $build/5_3_after.spef
 report_stage
 puts [exec cat $reports/5_3_route_repair.txt]
 
