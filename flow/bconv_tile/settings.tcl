@@ -48,6 +48,11 @@ set clock_taps_for_blocks 1
 set clock_side_roots u_xpose
 set cts_cluster_diameter 20
 
+# Clock gates whose enables miss setup on the routed database get delay
+# buffers ahead of their clock pins, within their registers' launch slack
+# (gate_skew.tcl, in the route repair stage).
+set eco_gate_skew 1
+
 # Highest routing and supply layer of the level
 set top_layer M7
 

@@ -73,6 +73,9 @@ set before [cell_snapshot]
 set nets_before [net_snapshot]
 
 global_route -start_incremental
+if {[info exists eco_gate_skew]} {
+  source $project/flow/scripts/gate_skew.tcl
+}
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
