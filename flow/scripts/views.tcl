@@ -6,10 +6,8 @@
 # the slow corner's clock-to-output.
 source $::env(PROJECT_DIR)/flow/scripts/corners.tcl
 set kit [dict get $kit_corners $corners]
-if {![info exists ::env(VIEW_PARASITICS)]} {
-  read_db $build/$::env(PREVIOUS).odb
-  source $platform/setRC.tcl
-}
+read_db $build/$::env(PREVIOUS).odb
+source $platform/setRC.tcl
 
 # ----------------------------------------------------------------------------
 # Parasitics
@@ -19,7 +17,10 @@ if {![info exists ::env(VIEW_PARASITICS)]} {
 # written from the global-routed database with the global router's
 # estimate, so that the top can build its tree while the level is routed.
 if {[info exists ::env(VIEW_PARASITICS)] && $::env(VIEW_PARASITICS) eq "global_route"} {
-  load_stage
+  # No constraints are read before the view's own below: the level's SDC
+  # drives the clock port through a cell, which the view must not count.
+  set_wire_rc -clock -layer M5
+  set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
   set_global_routing_layer_adjustment M2-$top_layer \
     [dict get {bconv_lane 0.25 bconv_xpose 0.05 bconv_tile 0.25} $level]
   global_route -congestion_report_file $build/reports/early_views_congestion.rpt
