@@ -17,7 +17,12 @@ file mkdir $reports
 # columns. At the platform's derating of a quarter of the tracks its global
 # route overflowed (11,431 over 3,129 gcells), so there the global router
 # is given nearly every track and the detailed router settles the rest.
-set adjustment [dict get {bconv_lane 0.25 bconv_xpose 0.05 bconv_tile 0.25} $level]
+# In the top, at 0.25, the clock's trunk nets in the channel east of the
+# transpose partition (M4 to M7 only) were led round the partition to remove
+# overflow: one delay net took 598 um of route for 98 um of pins, and the
+# registers' clock spread from 119 ps after the tree to 552 ps (route-6).
+# At 0.10 the same database routed in one pass, with no such detour.
+set adjustment [dict get {bconv_lane 0.25 bconv_xpose 0.05 bconv_tile 0.10} $level]
 set_global_routing_layer_adjustment M2-$top_layer $adjustment
 
 # ----------------------------------------------------------------------------

@@ -22,7 +22,7 @@ if {[info exists ::env(VIEW_PARASITICS)] && $::env(VIEW_PARASITICS) eq "global_r
   set_wire_rc -clock -layer M5
   set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
   set_global_routing_layer_adjustment M2-$top_layer \
-    [dict get {bconv_lane 0.25 bconv_xpose 0.05 bconv_tile 0.25} $level]
+    [dict get {bconv_lane 0.25 bconv_xpose 0.05 bconv_tile 0.10} $level]
   global_route -congestion_report_file $build/reports/early_views_congestion.rpt
   estimate_parasitics -global_routing
 } else {
