@@ -168,10 +168,69 @@ drivers on its pin side, because its drivers sit in the open
 scheduler region behind it. The middle banks of columns 1 and 4 could face
 that region in the next floorplan.
 
+2.3 Run route-6
+---------------
+
+Run ``route-6`` rebuilt every level from synthesis in an empty build folder
+(routing at six or eight threads, the other stages at four, with the levels
+side by side). The lane came out as in ``route-4``, cell for cell (24,121
+cells, setup +124.0 ps, hold +6.1 ps), with no router marker, and passes
+sign-off again (``runs/route/bconv_lane_signoff.txt``).
+
+The transpose partition was built with the fixes of 2.2: its pins are
+placed off the grid's straps, the pins on its south edge are on M3, each
+spare gets its own tie cell, the gaps narrower than 1 um between banks that
+stand back to back are blocked on M1 to M4 before global routing (four
+gaps), and the tree and global-route repairs keep hold and slew margins
+(15 ps at the tree, 20% of the slew limit at global route). Its figures,
+the flow's own at SS and FF, are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Register latency, mean / spread at SS, after the tree
+     - 341.9 / 39.8 ps
+   * - Hold buffers at the tree
+     - 1,864
+   * - Global route (0.05 derating)
+     - no overflow; setup +54.9 ps, hold +30.3 ps (SS), +4.3 ps (FF)
+   * - Detailed route
+     - no marker after 45 iterations (4.6 hours on six threads, beside the
+       top's runs)
+   * - Extracted, before the repair stage
+     - setup +40.4 ps, hold +4.6 ps at FF; the repair stage changed nothing
+   * - Cells, taps excluded
+     - 12,826
+
+``signoff run signoff/bconv_xpose.toml`` on this database passed every
+check that the route-5 rows had held open (routing, LVS and slack: no
+marker, no short, hold +4.6 ps), so those rows were stale and were taken
+out of ``signoff/pending``. One check stayed open:
+
+.. code-block:: text
+
+   OPEN  electrical   11 of 13 items passed
+           fail slew/func/FF: 5 pins over; worst u_staging.second[206]$_DFF_P_/SE 0.3213 ns (at most 0.32), load_slew1273/A 0.3213 ns (at most 0.32)
+           fail slew/shift/FF: the same 5 pins
+
+Its figures (recorded in ``runs/signoff.csv``): setup +33.9 ps at SS
+(``wr_data[184]`` into the staging register), hold +4.6 ps, 95.6 mW on the
+sustained workload (93.1 mW of it in the SRAMs, an estimate on their
+typical-only model), a static drop of 0.57% (4.0 mV, also an estimate), and
+1,762.8 um2 of cells. The five pins are one scan-enable net at FF, which the
+repair stage did not see at its default slew margin of 5%; the partition's
+repair stage now keeps 15% (``eco_slew_margin``) and was run again on the
+routed database (the second repair pass found seven slew misses at that margin and put in five buffers, but its incremental detailed route had not converged after ten minutes and was stopped so that the top could be signed off against a fixed partition; the recorded figures are the first pass's).
+
 3 Tile
 ======
 
-The top was placed and its tree built in a scratch run (``tile-1``)
+3.1 What stopped the first trial
+--------------------------------
+
+The top was first placed and its tree built in a scratch run (``tile-1``)
 against the lane's routed views and the transpose partition's placed views.
 Its figures at SS are given in the following table.
 
@@ -194,27 +253,106 @@ Its figures at SS are given in the following table.
      - 11,275 overflows (M2 6,240, M4 4,135, M6 887)
 
 The congestion excerpt is ``runs/route/bconv_tile_trial_congestion.txt``
-and the placed picture ``runs/placement/bconv_tile_trial.png``.
+and the placed picture ``runs/placement/bconv_tile_trial.png``. The overflow
+lay over the transpose partition, where the top has no horizontal layer (M1
+to M6 are the partition's, and M7 runs north-south): 89 top nets were
+routed straight over it at zero capacity. The global router searches within
+a net's own bounding box, so a net that joins cells west and east of the
+partition at the same height never took the south channel, which was free.
+The builder's tree also ran H-tree branches over the partition, and the
+partitions' clock pins, which it put on its macro tree, came 365 to 594 ps
+after the root while it padded the top's registers to 633 ps.
 
-The top's registers are delayed to the partitions' insertion delay, which
-their views give, but the gated groups come out between 553 and 681 ps, and
-scan shift between them takes most of the hold buffers.
+3.2 Changes
+-----------
 
-Global routing does not close. The overflow lies over the transpose
-partition, where the top has no horizontal layer (M1 to M6 are the
-partition's, and M7 runs north-south): 89 top nets were routed straight
-over it at zero capacity, among them the configuration data, the write
-handshake and the buffers of the stream ports. The placer, which counts no
-cost for crossing a macro, had put half of the top's cells in the west strip,
-so these nets join cells on both sides of the partition. The south channel
-would carry them, but the router did not detour to it. A scratch run that
-gave every top cell a side for global placement (by its module and then by
-its neighbours) made it worse (1,400 crossing nets), because the output
-stream's registers in the west strip read all four result queues.
+Scratch runs on the placed top (``tile-2``, not landed) led to the
+following changes, each in the committed flow.
 
-The top is therefore not routed. The next run is to place the top's logic
-by side from the data flow of the plan: only the stream registers and the
-write formation west, the result queues' output multiplexer and the
-configuration serializer east, and every net that must cross registered once
-on each side and routed along the south channel (a region for the crossing
-registers there, and a routing guide if the router still does not detour).
+* Nets across the transpose partition. Each top net with pins both west and
+  east of the partition is cut at its south-west and south-east corners by
+  a buffer (``flow/bconv_tile/crossing_procs.tcl``, stage
+  ``3_3_crossings``), so that every part lies within a strip or a channel.
+  Setup repair may remove such a buffer, so the cut is made again before
+  global routing. In the scratch runs, with this cut and the pin and strip
+  changes below, the overflow after three congestion iterations fell from
+  11,275 through 1,380 to 70, and a full global route had none.
+* Pins. The stream ports had been packed at the minimum pitch in the middle
+  of the west edge (``in_data`` over 25 um, ``out_data`` over 14 um), which
+  crowded the west strip. They are now spread at 0.24 um, outputs in the
+  lower 40 um and inputs from 44 um up, and the west strip is 12 um wide;
+  channels A and B share the rest (8.90 um each, south channel 10.26 um).
+* Clock. The partitions' clock pins are off the builder's tree. Each gets a
+  buffer beside its pin, fed by a star from a tap beside the clock port, and
+  a chain of delay buffers, so that its registers (the pin's arrival plus
+  the view's late clock tree path) come at the top's mean register latency
+  at SS (``flow/scripts/cts.tcl``). The register tree has a root buffer at
+  each south corner of the transpose partition, so that no branch crosses
+  it, and the leaf clusters are at most 20 um across (at the top, one leaf
+  buffer had taken the registers of channels A and B together and drove
+  87 fF at global route).
+* Global routing derates the top's layers by 0.10, not 0.25. At 0.25 the
+  router removed overflow in the channel east of the transpose partition by
+  leading the clock's trunk nets round the partition: one delay net took
+  598 um of route for 98 um of pins, and the registers' clock spread went
+  from 119 ps after the tree to 552 ps (first global route of ``route-6``,
+  stopped). At 0.10 the same database routed in one pass with a spread of
+  127 ps.
+* A repair stage on the routed database (``5_3_route_repair``, every level)
+  fixes the last setup, hold and slew misses against extracted parasitics,
+  and routes the touched nets again. In the top it first puts delay ahead of
+  the clock gates whose enables miss setup (``flow/scripts/gate_skew.tcl``):
+  the builder puts each gate a branch's depth (160 to 220 ps at SS) before
+  the registers that launch its enable.
+* The top's tree of ``route-6`` was built against the transpose partition's
+  early views (``make views-early-bconv_xpose``), written from its
+  global-routed database while it was still being detail-routed, to save
+  about an hour. The first early views also counted the SDC's clock-port
+  driver, which put the partition's registers 148 ps late in the top's tree;
+  they were written again without it before the tree that stands. The
+  repair stage and sign-off read the partition's routed views.
+
+3.3 Run route-6
+---------------
+
+The figures of the top in ``route-6`` are given in the following table,
+the flow's own at SS (FF hold) unless marked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+   * - Placement
+     - 13,279 cells, setup +0.6 ps with ideal clocks; 109 nets cut at the
+       transpose partition's corners (218 buffers)
+   * - Tree (early views of the transpose partition)
+     - lanes' registers at 561 to 574 ps against the top's mean of 560.6 ps;
+       the transpose partition's at 614.5 ps (its pin can come no earlier);
+       register spread 118.5 ps; 3,499 hold buffers; setup -3.7 ps, hold
+       -0.2 ps, -11.5 ps at FF after repair
+   * - Global route at 0.10
+     - no overflow; 44 nets cut again (88 buffers); spread 127.4 ps; after
+       repair setup +11.8 ps, hold +6.1 ps, +5.3 ps at FF; 14,205 cells
+   * - Detailed route
+     - no marker (70 minutes on eight threads)
+   * - Extracted, against the routed views
+     - setup -13.6 ps, hold -35.5 ps, -54.2 ps at FF
+
+The transpose partition's routed view gives a late clock tree path of
+209.7 ps at SS, where its early view from the global-routed database gave
+306.7 ps. The top's tree was built against the early view, so in the routed
+views the partition's registers come about 97 ps earlier than the tree
+allowed for, and paths between the partition and the top lost hold (its
+outputs into the top's registers) or setup (the top's registers into its
+inputs). The repair stage was started on the routed top against the routed
+views: it put 3 delay buffers ahead of two clock gates, 5 slew buffers and
+730 hold buffers on 379 endpoints, and then its incremental global route
+did not end within 40 minutes (single-threaded, disabling the clock's
+non-default rules to reduce congestion). TILE_REPAIR_OUTCOME
+
+So that the top has a GDS and a whole sign-off run in this run, its finish
+and views stages were run on the detailed-routed database without the
+repair (a scratch script with the stock stage scripts, ``PREVIOUS`` set to
+``5_2_detail_route``), and ``signoff run signoff/bconv_tile.toml`` was run on
+that. TILE_SIGNOFF_RESULTS

@@ -40,4 +40,11 @@ tile-1     bconv_tile   global route    +10.8     0         -26.8      11,275 at
 route-5    bconv_xpose  GDS, signoff    +17.1     0         -1.3       0 at 0.05       1 (M4)          12,071  1,711       backend.rst; SIGNOFF OPEN
 eco        bconv_xpose  GDS, signoff    +34.0     0         +1.8       0               4 (M2)                              eco.rst (base of route-4); signoff fails
 eco-2      bconv_xpose  GDS, signoff    +19.1     0         -4.7       0               1 (M4)          11,926  1,694       eco.rst (base of route-5); SIGNOFF OPEN
+route-6    bconv_lane   GDS, signoff    +124.0    0         +6.1       0               0               24,121  3,532       backend.rst (rebuild from an empty build folder); SIGNOFF PASS
+route-6    bconv_xpose  GDS, signoff    +33.9     0         +4.6       0 at 0.05       0               12,826  1,763       backend.rst 2.3; electrical open (5 pins at FF)
+route-6    bconv_tile   placement       +0.6      0         n/a                                        13,279  1,685       backend.rst (crossings cut, 109 nets)
+route-6    bconv_tile   global route    -64.4     -208.5    +4.8       0 at 0.25                       14,505              backend.rst (first early views counted the clock driver; stopped)
+route-6    bconv_tile   global route    -276.0    -4,782    -457.1     0 at 0.25                       15,262              backend.rst (clock trunk detours, spread 552 ps; stopped)
+route-6    bconv_tile   global route    +11.8     0         +5.3       0 at 0.10                       14,205              backend.rst
+route-6    bconv_tile   GDS, signoff    -13.6     -25.7     -54.2      0 at 0.10       0               14,205              backend.rst 3.3 (flow, extracted; no repair stage)
 =========  ===========  ==============  ========  ========  =========  ==============  ==============  ======  ==========  ======================================================

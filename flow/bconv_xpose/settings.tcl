@@ -44,6 +44,11 @@ set macro_gap_blockage {{M1 M2 M3 M4} 1.0}
 set route_slew_margin 20
 set cts_hold_margin   15
 
+# Route-6 signed off with five pins of one scan-enable net 1.3 ps over the
+# slew limit at FF, which the repair stage's default margin of 5% did not
+# catch; the repair stage on the routed database takes 15%.
+set eco_slew_margin 15
+
 # Highest routing and supply layer of the level
 set top_layer M6
 

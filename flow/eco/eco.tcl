@@ -87,7 +87,9 @@ proc eco_reuse {name args} {
       }
     }
     if {!$loads} {
+      # Spares and their ties are dont_touch until the patch takes them.
       foreach tie $ties {
+        $tie setDoNotTouch 0
         odb::dbInst_destroy $tie
       }
       odb::dbNet_destroy $net

@@ -15,30 +15,34 @@ partition in `runs/route/bconv_xpose.png`.
 ## Targets and results
 
 Each figure names the run that made it (`runs/runs.rst`). The design is
-**not signed off**. The lane passes sign-off (`SIGNOFF PASS`, run
-`route-4`). The transpose partition is routed to GDS (run `route-5`) but
-is not signed off (four checks open), and the top is placed but not routed, because
-global routing overflows over the transpose partition (`runs/backend.rst`).
+**not signed off**. Run `route-6` rebuilt every level from an empty build
+folder. The lane passes sign-off (`SIGNOFF PASS`). The transpose partition
+is routed to GDS with every check passing but one: five pins of one
+scan-enable net are 1.3 ps over the slew limit at FF. The top is placed,
+its tree built and detail-routed with no router marker; its GDS and views
+were written from the detailed route without the repair stage, whose run on
+the top had not ended, and its sign-off run is listed in `runs/backend.rst`
+(section 3.3) and `signoff/pending`.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1,000 ps, WNS >= 0 | lane +124.0 ps (sign-off); xpose +17.1 ps (sign-off; an input port, wr_data to the staging register); tile +57.1 ps placed, ideal clocks | route-4, route-5, place-3 |
-| Hold at SS and FF | >= 0 | lane +6.1 ps over every mode and corner (sign-off); xpose -1.3 ps at FF on 2 of 4,833 endpoints (scan shift); tile not routed | route-4, route-5 |
+| Core clock, setup at SS | 1,000 ps, WNS >= 0 | lane +124.0 ps (sign-off); xpose +33.9 ps (sign-off; an input port, wr_data to the staging register); tile -13.6 ps after detailed routing (flow, extracted; routed views) | route-6 |
+| Hold at SS and FF | >= 0 | lane +6.1 ps, xpose +4.6 ps over every mode and corner (sign-off); tile -35.5 ps at SS, -54.2 ps at FF after detailed routing (flow, extracted): the top's tree was built against the transpose partition's early view, whose clock path was 97 ps longer than the routed view's | route-6 |
 | Scheduler loop | closed at 1.0 GHz, room for the ECO | 302 ps slack (base, place-3); routed: 456.8 ps base, 377.8 ps with oldest first | place-3, eco-2 |
 | Grant trace against the model | cycle for cycle | 52,078 of 52,078 cycles, both policies | sched unit bench |
 | Granted read to lane input register | within 6 cycles | 5 cycles | tile bench, every case |
 | Sustained workload (S = 16, T = 24) | at most 51 tile cycles per coefficient (locked goal, two multipliers) | 100 with one multiplier a lane (open, see status) | workload case |
 | Lane period | (S + S T) / M plus stalls | within 0.4% for every S and T at M = 1 | doc/period_table.rst |
-| Cells (estimate 126,000) | lane 24,000, xpose 19,000, top 11,000 | placed: lane 22,044, xpose 14,238, top 13,035; routed: lane 24,121, xpose 12,071 | place-3/4, route-4/5 |
+| Cells (estimate 126,000) | lane 24,000, xpose 19,000, top 11,000 | placed: lane 22,044, xpose 14,358, top 13,279; routed: lane 24,121, xpose 12,826, top 14,205 | route-6 |
 | SRAMs | 24 | 24 (16 banks, 2 tables in each of 4 lanes) | place-3 |
-| Utilization (cells over core less macros) | lanes 54%, xpose 46% | 53.2%, 45.6% | place-4 |
-| Top channels | at most 12 um | 9.94 um (W, A, B), 10.26 um (south) | place-3 |
+| Utilization (cells over core less macros) | lanes 54%, xpose 46% | 53.2%, 45.8% | route-6 (placed) |
+| Top channels | at most 12 um | west strip 12.00 um, channels A and B 8.90 um, south 10.26 um | route-6 |
 | Outline | 2:1 | 299.16 x 149.58 um | place-3 |
-| SLVT share | at most 35% at each level | lane 7.7%, xpose 8.2%, top 4.6% | place-4 |
+| SLVT share | at most 35% at each level | placed: lane 7.7%, xpose 8.1%, top 4.5% | route-6 |
 | Scan | 16 chains, balanced | lane 3 x 1,284, xpose 1,045 / 1,046, top 1,494 / 1,494; each shifts in simulation | place-3 |
-| Static IR drop | 1.5% per level (3% in all) | lane 0.47% (3.3 mV, estimate: SRAMs at 3 mW on a typical-only model); xpose 0.57% (4.0 mV, estimate); top not routed | route-4, route-5 |
-| Power, sustained workload | reported | lane 21.3 mW (estimate, same model); xpose 95.6 mW, of which 93.1 mW in the 16 SRAMs (estimate, same model) | route-4, route-5 |
-| DRC, LVS, antennas | clean | lane clean (ASAP7 has no antenna rules); xpose DRC clean; one router marker (M4 at bank 12) and one short (scan_in[1] pin on a VSS strap) | route-4, route-5 |
+| Static IR drop | 1.5% per level (3% in all) | lane 0.47% (3.3 mV, estimate: SRAMs at 3 mW on a typical-only model); xpose 0.57% (4.0 mV, estimate); top: see sign-off, section 3.3 of `runs/backend.rst` | route-6 |
+| Power, sustained workload | reported | lane 21.3 mW (estimate, same model); xpose 95.6 mW, of which 93.1 mW in the 16 SRAMs (estimate, same model) | route-6 |
+| DRC, LVS, antennas | clean | lane and xpose clean (ASAP7 has no antenna rules); top: no router marker, DRC and LVS in sign-off, section 3.3 of `runs/backend.rst` | route-6 |
 | Functional ECO | oldest block first on the routed partition | patch of 90 new cells and 42 spares on the routed base of route-5, proved equal to the ECO netlist; sign-off 25 checks pass, the open ones are the base's | eco-2 |
 
 
@@ -56,8 +60,11 @@ Closed:
   and `signoff run --early` pass at every level;
 - the lane: clock tree, routing, GDS, views and `SIGNOFF PASS`
   (`runs/route/bconv_lane_signoff.txt`, recorded in `runs/signoff.csv`);
-- the transpose partition's clock tree (SRAMs on a tree of their own, 42 ps
-  of spread at SS), routing to GDS and views;
+- the transpose partition's clock tree (SRAMs on a tree of their own),
+  routing with no router marker, GDS and views (`route-6`); its sign-off
+  passes every check but one slew item (below);
+- the top's floorplan, crossing cuts, clock tree and detailed routing with
+  no router marker (`route-6`);
 - the functional ECO flow (`make eco-bconv_xpose`, `runs/eco.rst`).
 
 **RTL freeze** is declared at commit b651d68 (coverage 90% of lines and
@@ -69,21 +76,32 @@ Open (each in `signoff/pending` where sign-off judges it):
 - `bconv_tile:goals:bench_cycles_per_coefficient`: the plan's rule set one
   multiplier a lane (22,008 cells against 37,198 for two), which halves
   throughput; the locked goal of 51 was written for two.
-- The transpose partition's sign-off: `SIGNOFF OPEN`, 23 checks pass (`runs/route/bconv_xpose_signoff.txt`,
-  recorded in `runs/signoff.csv`). Open: hold at FF by 1.3 ps on two scan
-  shift endpoints, slew over 0.32 ns on 9 pins at SS and 44 at FF (the spare
-  flops' tied inputs among them), one M4 router marker beside bank 12, and a
-  short of the `scan_in[1]` pin to a VSS strap, because the pins are placed
-  before the grid. Each needs a small ECO on the routed database.
-- The top: global routing overflows over the transpose partition, where the
-  top has no horizontal layer, because top logic that talks to both sides
-  sits on both sides (`runs/backend.rst`, section 3). Its clock tree, routing,
-  sign-off, top IR drop and the flat timing of the routed tile wait for it.
+- The transpose partition's sign-off (`route-6`,
+  `runs/route/bconv_xpose_signoff.txt`, recorded in `runs/signoff.csv`):
+  five pins of one scan-enable net are 1.3 ps over the 0.32 ns slew limit
+  at FF. The repair stage's slew margin for the partition is now 15%, which
+  found and buffered them in a second repair pass; that pass's detailed
+  route was stopped unfinished, so the margin has not yet been through a
+  whole run.
+- The top's sign-off: its tree was balanced against the transpose
+  partition's early view, which overstated the partition's clock path by
+  97 ps, so the routed top misses hold on paths between the partition and
+  the top's registers (-54.2 ps at FF, flow's extracted timing), and setup
+  by 13.6 ps. The repair stage's run on it did not end in this run (its
+  incremental global route), so its GDS comes from the detailed route
+  without repair. The next run builds the top's tree against the routed
+  views (the committed flow's order) and then runs the repair stage.
+  Sign-off figures: `runs/backend.rst`, section 3.3, and `signoff/pending`.
+- Flat timing of the routed tile, the top's IR drop in a passing run, and
+  the ECO on the `route-6` base (`make eco-bconv_xpose`: its first attempt
+  stopped on a dont_touch spare tie, fixed in `flow/eco/eco.tcl`; the second
+  was stopped for the top's runs) are not run on `route-6`.
 - The project's floorplan check fails its macro-side item on the placed
   transpose partition (`place-4`): bank 11 has 7% of its input drivers on its
   pin side (`runs/backend.rst`, section 2.2).
-- The ECO revision (run `eco-2`, `SIGNOFF OPEN`) carries the base
-  revision's open items, and passes once they are fixed in the base.
+- The ECO revision of record is `eco-2`, on the `route-5` base, whose
+  databases were lost with a replaced machine (`SIGNOFF OPEN`, carrying
+  that base's open items).
 
 ## Tools
 
@@ -101,7 +119,9 @@ counts as signed off. `make model` also needs Debian's `rumur`.
 | `make test` | model self-test, scheduler unit bench, tile bench |
 | `make cases` | regenerates the vector cases in `tests/cases/` from the model |
 | `make synth-LEVEL`, `floorplan-LEVEL`, `place-LEVEL` | one stage of one level (`bconv_lane`, `bconv_xpose`, `bconv_tile`) |
-| `make cts-LEVEL`, `route-LEVEL`, `finish-LEVEL`, `views-LEVEL` | clock tree, routing, GDS and hand-off views of one level |
+| `make cts-LEVEL`, `route-LEVEL`, `finish-LEVEL`, `views-LEVEL` | clock tree, routing (global, detailed, then the repair ECO on the routed database), GDS and hand-off views of one level |
+| `make repair-LEVEL` | the repair stage alone: setup, hold and slew misses fixed on the routed database against extracted parasitics, with the touched nets routed again (and, in the top, delay ahead of clock gates whose enables miss) |
+| `make views-early-LEVEL` | a partition's timing views from its global-routed database, so that the top's tree can be built while the partition is detail-routed; `views-LEVEL` replaces them |
 | `make handoff` | every level from synthesis to GDS, LEF, Liberty, netlist, SPEF and SDC |
 | `make signoff` | `make handoff`, then `signoff run` on every level and the project's own checks (hours; outside CI) |
 | `make eco-bconv_xpose`, `eco-signoff` | the functional ECO on the routed transpose partition, and its sign-off |
