@@ -9,8 +9,10 @@ four identical lane partitions (`bconv_lane`, two table SRAMs each).
 
 ![Placed tile: transpose partition west, four lanes east, M7 bands](runs/placement/bconv_tile.png)
 
-The routed lane is in `runs/route/bconv_lane.png` and the routed transpose
-partition in `runs/route/bconv_xpose.png`.
+The routed lane is in `runs/route/bconv_lane.png`, the routed transpose
+partition in `runs/route/bconv_xpose.png` (run `route-5`; `route-6` has the
+same floorplan) and the routed top in `runs/route/bconv_tile.png`
+(`route-6`).
 
 ## Targets and results
 
