@@ -53,6 +53,11 @@ set cts_cluster_diameter 20
 # (gate_skew.tcl, in the route repair stage).
 set eco_gate_skew 1
 
+# The partitions' clock pins are balanced again against their routed views
+# in the route repair stage (block_skew.tcl), which may differ from the views
+# that the tree was built against.
+set eco_block_skew 1
+
 # Highest routing and supply layer of the level
 set top_layer M7
 

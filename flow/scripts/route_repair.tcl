@@ -73,6 +73,9 @@ set before [cell_snapshot]
 set nets_before [net_snapshot]
 
 global_route -start_incremental
+if {[info exists eco_block_skew]} {
+  source $project/flow/scripts/block_skew.tcl
+}
 if {[info exists eco_gate_skew]} {
   source $project/flow/scripts/gate_skew.tcl
 }
