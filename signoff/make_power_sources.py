@@ -12,10 +12,12 @@ from pathlib import Path
 # Tile outline and M7 straps (flow/bconv_tile/settings.tcl and pdn.tcl)
 DIE_WIDTH = 299.16
 DIE_HEIGHT = 149.58
+# Centre lines of the first pair, as the routed top's DEF gives them: VSS at
+# 2.0 um and VDD at 4.544 um (the pair's 2.0 um gap plus a strap's width).
 STRAP_PITCH = 12.0
 STRAP_WIDTH = 0.544
-VDD_STRAP_X = 2.0
-VSS_STRAP_X = 2.0 + STRAP_WIDTH + 2.0
+VSS_STRAP_X = 2.0
+VDD_STRAP_X = 2.0 + STRAP_WIDTH + 2.0
 
 # Chip M8 straps, VDD and VSS alternating every 12 um
 M8_PITCH = 24.0
@@ -25,7 +27,7 @@ VSS_M8_Y = 18.0
 
 def points(strap_x, m8_y):
     result = []
-    x = strap_x + STRAP_WIDTH / 2
+    x = strap_x
     while x < DIE_WIDTH:
         y = m8_y
         while y < DIE_HEIGHT:
