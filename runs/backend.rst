@@ -348,11 +348,52 @@ outputs into the top's registers) or setup (the top's registers into its
 inputs). The repair stage was started on the routed top against the routed
 views: it put 3 delay buffers ahead of two clock gates, 5 slew buffers and
 730 hold buffers on 379 endpoints, and then its incremental global route
-did not end within 40 minutes (single-threaded, disabling the clock's
-non-default rules to reduce congestion). TILE_REPAIR_OUTCOME
+did not end within 25 minutes (single-threaded, disabling the clock's
+non-default rules to reduce congestion), and it was stopped. The repair
+stage now first balances the partitions' clock pins again against the
+views it reads (``flow/scripts/block_skew.tcl``): on the same database it
+put two delay buffers ahead of the transpose partition's pin (its registers
+at 458.4 ps against the top's mean of 512.3 ps), and then needed 170 hold
+buffers on 143 endpoints, 5 slew buffers and the 3 gate delays; its
+incremental global route took a minute. TILE_REPAIR_OUTCOME
 
 So that the top has a GDS and a whole sign-off run in this run, its finish
 and views stages were run on the detailed-routed database without the
 repair (a scratch script with the stock stage scripts, ``PREVIOUS`` set to
 ``5_2_detail_route``), and ``signoff run signoff/bconv_tile.toml`` was run on
-that. TILE_SIGNOFF_RESULTS
+that. Its items, each a pending row:
+
+.. code-block:: text
+
+   OPEN  electrical   slew/func/SS: 10 pins over; worst _12300_/A 0.3493 ns, crossing_W_34/A 0.3423 ns (at most 0.32)
+                      slew/func/FF: 31 pins over; worst u_queue_input.second_data[119]$_DFF_P_/SE 0.3391 ns
+   OPEN  slack        setup/func/SS: -0.013647 ns, u_queue_input.head_valid to u_config.u_word_gate.u_icg/ENA; 1 of 6760 endpoints
+                      hold/func/FF: -0.054205 ns, u_xpose/rd_valid[6] to g_channel[3].u_channel.lane_rd_valid[0]; 270 of 6760 endpoints
+   OPEN  clocks       port_skew/func/SS/clk: 0.06082 ns (at most 0.05); 3 of 665 port registers
+                      slew/func/TT: 191.74 ps (at most 60), g_channel[0].u_channel.xpose_stat_free$_SDFF_PN0_/CLK; 16 of 2988 pins
+   OPEN  ir           drop/VDD: 2.5654 % (at most 1.5), 18 mV at u_xpose (46.205, 77.223)
+                      drop/VSS: 2.2074 % (at most 1.5), 15.5 mV at u_xpose (46.155, 76.937)
+
+LVS, routing, the grid, placement, the macros, parasitics, corners,
+equivalence, gate-level simulation, power and the benches pass; their
+pending rows from before the top was routed were removed. The structure
+check listed 21 constant outputs (bits 31:11 of the output beat's address)
+and 15 unread inputs (bits 14:0 of the input tag), and the crossings check
+the partition's constant ``err_parity``; those are now listed with their
+reasons in ``signoff/bconv_tile.toml``. The IR figures come from a second
+run of that check alone (``--only ir``), after the feed points were
+corrected: ``signoff/make_power_sources.py`` had put them on the M7 straps'
+left edges with VDD and VSS swapped, so the first run found no wire under
+any of them. The drop lies in the middle of the transpose partition, which
+the top feeds only through its M7 pairs (12 um pitch) onto the partition's
+M6 pins.
+
+Flat timing of the whole tile (``make flat-timing``, every level's routed
+netlist and SPEF) on this database: setup -40.5 ps at SS (the top's
+``u_config.cfg_valid`` into ``u_lane1``), hold +10.3 ps at SS and -0.5 ps at
+FF, with one loaded driver without parasitics, so the check fails. Across
+the hierarchy, flat timing gave the transpose partition's outputs into the
+top +25.7 ps of hold at FF where sign-off, on the partition's timing view,
+gave -54.2 ps: the views and the flat netlist disagree by about 80 ps on
+that crossing. That is open; no check of the views against flat timing was
+written.
