@@ -42,9 +42,9 @@ the top had not ended, and its sign-off run is listed in `runs/backend.rst`
 | Outline | 2:1 | 299.16 x 149.58 um | place-3 |
 | SLVT share | at most 35% at each level | placed: lane 7.7%, xpose 8.1%, top 4.5% | route-6 |
 | Scan | 16 chains, balanced | lane 3 x 1,284, xpose 1,045 / 1,046, top 1,494 / 1,494; each shifts in simulation | place-3 |
-| Static IR drop | 1.5% per level (3% in all) | lane 0.47% (3.3 mV, estimate: SRAMs at 3 mW on a typical-only model); xpose 0.57% (4.0 mV, estimate); top: see sign-off, section 3.3 of `runs/backend.rst` | route-6 |
+| Static IR drop | 1.5% per level (3% in all) | lane 0.47% (3.3 mV, estimate: SRAMs at 3 mW on a typical-only model); xpose 0.57% (4.0 mV, estimate); top 2.57% VDD, 2.21% VSS (18 mV, estimate; over the limit, open) | route-6 |
 | Power, sustained workload | reported | lane 21.3 mW (estimate, same model); xpose 95.6 mW, of which 93.1 mW in the 16 SRAMs (estimate, same model) | route-6 |
-| DRC, LVS, antennas | clean | lane and xpose clean (ASAP7 has no antenna rules); top: no router marker, DRC and LVS in sign-off, section 3.3 of `runs/backend.rst` | route-6 |
+| DRC, LVS, antennas | clean | lane and xpose clean (ASAP7 has no antenna rules); top: no router marker, LVS clean, DRC in section 3.3 of `runs/backend.rst` | route-6 |
 | Functional ECO | oldest block first on the routed partition | patch of 90 new cells and 42 spares on the routed base of route-5, proved equal to the ECO netlist; sign-off 25 checks pass, the open ones are the base's | eco-2 |
 
 
@@ -94,10 +94,19 @@ Open (each in `signoff/pending` where sign-off judges it):
   without repair. The next run builds the top's tree against the routed
   views (the committed flow's order) and then runs the repair stage.
   Sign-off figures: `runs/backend.rst`, section 3.3, and `signoff/pending`.
-- Flat timing of the routed tile, the top's IR drop in a passing run, and
-  the ECO on the `route-6` base (`make eco-bconv_xpose`: its first attempt
-  stopped on a dont_touch spare tie, fixed in `flow/eco/eco.tcl`; the second
-  was stopped for the top's runs) are not run on `route-6`.
+- The top's static drop is 2.57% (VDD) and 2.21% (VSS) against 1.5%, in
+  the middle of the transpose partition, which the top feeds only through
+  its M7 pairs onto the partition's M6 pins; the grid over the partition
+  needs more M7 or more M7 to M6 vias (`signoff/pending`).
+- Flat timing of the routed tile runs and fails: setup -40.5 ps at SS (the
+  top into a lane), hold -0.5 ps at FF, one loaded driver without
+  parasitics; it disagrees with the views on the transpose partition's
+  outputs by about 80 ps of hold (`runs/backend.rst`, section 3.3).
+- The ECO on the `route-6` base (`make eco-bconv_xpose`) has not run to
+  its end: its first attempt stopped on a dont_touch spare tie (fixed in
+  `flow/eco/eco.tcl`), and the second was stopped to free the machine for
+  the top. The own checks (`make own-checks`: scan shift, four-state reset,
+  SLVT share) and the floorplan checks were not run on `route-6`.
 - The project's floorplan check fails its macro-side item on the placed
   transpose partition (`place-4`): bank 11 has 7% of its input drivers on its
   pin side (`runs/backend.rst`, section 2.2).
