@@ -374,9 +374,16 @@ that. Its items, each a pending row:
    OPEN  ir           drop/VDD: 2.5654 % (at most 1.5), 18 mV at u_xpose (46.205, 77.223)
                       drop/VSS: 2.2074 % (at most 1.5), 15.5 mV at u_xpose (46.155, 76.937)
 
-LVS, routing, the grid, placement, the macros, parasitics, corners,
-equivalence, gate-level simulation, power and the benches pass; their
-pending rows from before the top was routed were removed. The structure
+The run's verdict was ``SIGNOFF FAIL`` with 9 checks passing
+(``runs/route/bconv_tile_signoff.txt``, figures recorded in
+``runs/signoff.csv``): every failed check failed only on its pending row
+from before the top was routed ("nothing fails under the pending row").
+DRC (the deck on 90 of the die's 450 windows), LVS, routing, the grid,
+placement, the macros, parasitics, corners, equivalence, gate-level
+simulation, power (183.6 mW on the sustained workload, an estimate on the
+SRAMs' typical-only model) and the benches pass, and those rows were
+removed. The levels check is open because the transpose partition has no
+passing whole run. The structure
 check listed 21 constant outputs (bits 31:11 of the output beat's address)
 and 15 unread inputs (bits 14:0 of the input tag), and the crossings check
 the partition's constant ``err_parity``; those are now listed with their

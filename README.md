@@ -44,7 +44,7 @@ the top had not ended, and its sign-off run is listed in `runs/backend.rst`
 | Scan | 16 chains, balanced | lane 3 x 1,284, xpose 1,045 / 1,046, top 1,494 / 1,494; each shifts in simulation | place-3 |
 | Static IR drop | 1.5% per level (3% in all) | lane 0.47% (3.3 mV, estimate: SRAMs at 3 mW on a typical-only model); xpose 0.57% (4.0 mV, estimate); top 2.57% VDD, 2.21% VSS (18 mV, estimate; over the limit, open) | route-6 |
 | Power, sustained workload | reported | lane 21.3 mW (estimate, same model); xpose 95.6 mW, of which 93.1 mW in the 16 SRAMs (estimate, same model) | route-6 |
-| DRC, LVS, antennas | clean | lane and xpose clean (ASAP7 has no antenna rules); top: no router marker, LVS clean, DRC in section 3.3 of `runs/backend.rst` | route-6 |
+| DRC, LVS, antennas | clean | lane and xpose clean (ASAP7 has no antenna rules); top clean (DRC on 90 of 450 windows, as the command samples) | route-6 |
 | Functional ECO | oldest block first on the routed partition | patch of 90 new cells and 42 spares on the routed base of route-5, proved equal to the ECO netlist; sign-off 25 checks pass, the open ones are the base's | eco-2 |
 
 
@@ -85,7 +85,11 @@ Open (each in `signoff/pending` where sign-off judges it):
   found and buffered them in a second repair pass; that pass's detailed
   route was stopped unfinished, so the margin has not yet been through a
   whole run.
-- The top's sign-off: its tree was balanced against the transpose
+- The top's sign-off (`route-6`, `runs/route/bconv_tile_signoff.txt`,
+  recorded in `runs/signoff.csv`): DRC, LVS, routing, grid, equivalence,
+  gate-level simulation and power pass; open are slack, electrical (slew),
+  clocks (port skew and one leaf's slew), IR and levels. Its tree was
+  balanced against the transpose
   partition's early view, which overstated the partition's clock path by
   97 ps, so the routed top misses hold on paths between the partition and
   the top's registers (-54.2 ps at FF, flow's extracted timing), and setup
