@@ -46,5 +46,5 @@ route-6    bconv_tile   placement       +0.6      0         n/a                 
 route-6    bconv_tile   global route    -64.4     -208.5    +4.8       0 at 0.25                       14,505              backend.rst (first early views counted the clock driver; stopped)
 route-6    bconv_tile   global route    -276.0    -4,782    -457.1     0 at 0.25                       15,262              backend.rst (clock trunk detours, spread 552 ps; stopped)
 route-6    bconv_tile   global route    +11.8     0         +5.3       0 at 0.10                       14,205              backend.rst
-route-6    bconv_tile   GDS, signoff    -13.6     -25.7     -54.2      0 at 0.10       0               14,205  2,082       backend.rst 3.3 (no repair stage); signoff fails on stale rows
+route-6    bconv_tile   GDS, signoff    -13.6     -13.6     -54.2      0 at 0.10       0               14,205  2,082       backend.rst 3.3 (no repair stage); signoff fails on stale rows
 =========  ===========  ==============  ========  ========  =========  ==============  ==============  ======  ==========  ======================================================
