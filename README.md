@@ -40,7 +40,7 @@ the top had not ended, and its sign-off run is listed in `runs/backend.rst`
 | Utilization (cells over core less macros) | lanes 54%, xpose 46% | 53.2%, 45.8% | route-6 (placed) |
 | Top channels | at most 12 um | west strip 12.00 um, channels A and B 8.90 um, south 10.26 um | route-6 |
 | Outline | 2:1 | 299.16 x 149.58 um | place-3 |
-| SLVT share | at most 35% at each level | placed: lane 7.7%, xpose 8.1%, top 4.5% | route-6 |
+| SLVT share | at most 35% at each level | routed: lane 7.57%, xpose 9.83%, top 4.95% | route-6 (`runs/route/own_checks_route6.txt`) |
 | Scan | 16 chains, balanced | lane 3 x 1,284, xpose 1,045 / 1,046, top 1,494 / 1,494; each shifts in simulation | place-3 |
 | Static IR drop | 1.5% per level (3% in all) | lane 0.47% (3.3 mV, estimate: SRAMs at 3 mW on a typical-only model); xpose 0.57% (4.0 mV, estimate); top 2.57% VDD, 2.21% VSS (18 mV, estimate; over the limit, open) | route-6 |
 | Power, sustained workload | reported | lane 21.3 mW (estimate, same model); xpose 95.6 mW, of which 93.1 mW in the 16 SRAMs (estimate, same model) | route-6 |
@@ -110,7 +110,10 @@ Open (each in `signoff/pending` where sign-off judges it):
   its end: its first attempt stopped on a dont_touch spare tie (fixed in
   `flow/eco/eco.tcl`), and the second was stopped to free the machine for
   the top. The own checks (`make own-checks`: scan shift, four-state reset,
-  SLVT share) and the floorplan checks were not run on `route-6`.
+  SLVT share) pass on `route-6` (`runs/route/own_checks_route6.txt`); the
+  clock report passes the lane and the transpose partition and fails the
+  top on one leaf's clock slew (191.7 ps at TT, limit 60 ps); the floorplan
+  checks were not run on `route-6`.
 - The project's floorplan check fails its macro-side item on the placed
   transpose partition (`place-4`): bank 11 has 7% of its input drivers on its
   pin side (`runs/backend.rst`, section 2.2).
