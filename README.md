@@ -41,7 +41,7 @@ the top had not ended, and its sign-off run is listed in `runs/backend.rst`
 | Top channels | at most 12 um | west strip 12.00 um, channels A and B 8.90 um, south 10.26 um | route-6 |
 | Outline | 2:1 | 299.16 x 149.58 um | place-3 |
 | SLVT share | at most 35% at each level | routed: lane 7.57%, xpose 9.83%, top 4.95% | route-6 (`runs/route/own_checks_route6.txt`) |
-| Scan | 16 chains, balanced | lane 3 x 1,284, xpose 1,045 / 1,046, top 1,494 / 1,494; each shifts in simulation | place-3 |
+| Scan | 16 chains, balanced | lane 3 x 1,284, xpose 1,045 / 1,046, top 1,494 / 1,494; each shifts in simulation on the routed netlists | route-6 |
 | Static IR drop | 1.5% per level (3% in all) | lane 0.47% (3.3 mV, estimate: SRAMs at 3 mW on a typical-only model); xpose 0.57% (4.0 mV, estimate); top 2.57% VDD, 2.21% VSS (18 mV, estimate; over the limit, open) | route-6 |
 | Power, sustained workload | reported | lane 21.3 mW (estimate, same model); xpose 95.6 mW, of which 93.1 mW in the 16 SRAMs (estimate, same model) | route-6 |
 | DRC, LVS, antennas | clean | lane and xpose clean (ASAP7 has no antenna rules); top clean (DRC on 90 of 450 windows, as the command samples) | route-6 |
