@@ -355,7 +355,8 @@ views it reads (``flow/scripts/block_skew.tcl``): on the same database it
 put two delay buffers ahead of the transpose partition's pin (its registers
 at 458.4 ps against the top's mean of 512.3 ps), and then needed 170 hold
 buffers on 143 endpoints, 5 slew buffers and the 3 gate delays; its
-incremental global route took a minute. TILE_REPAIR_OUTCOME
+incremental global route took a minute. That pass was still in its detailed route (iteration 2, 550
+markers after iteration 1) when this record was written, and did not land.
 
 So that the top has a GDS and a whole sign-off run in this run, its finish
 and views stages were run on the detailed-routed database without the
