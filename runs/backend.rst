@@ -173,7 +173,7 @@ that region in the next floorplan.
 
 Run ``route-6`` rebuilt every level from synthesis in an empty build folder
 (routing at six or eight threads, the other stages at four, with the levels
-side by side). The lane came out as in ``route-4``, cell for cell (24,121
+side by side). The lane came out with the same cell count and figures as ``route-4`` (24,121
 cells, setup +124.0 ps, hold +6.1 ps), with no router marker, and passes
 sign-off again (``runs/route/bconv_lane_signoff.txt``).
 
@@ -206,8 +206,9 @@ the flow's own at SS and FF, are given in the following table.
 
 ``signoff run signoff/bconv_xpose.toml`` on this database passed every
 check that the route-5 rows had held open (routing, LVS and slack: no
-marker, no short, hold +4.6 ps), so those rows were stale and were taken
-out of ``signoff/pending``. One check stayed open:
+marker, no short, hold +4.6 ps), so the run's verdict was ``SIGNOFF FAIL``
+on those stale rows alone; they were taken out of ``signoff/pending``
+(``runs/route/bconv_xpose_signoff.txt``). One check stayed open:
 
 .. code-block:: text
 
