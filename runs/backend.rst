@@ -356,8 +356,14 @@ views it reads (``flow/scripts/block_skew.tcl``): on the same database it
 put two delay buffers ahead of the transpose partition's pin (its registers
 at 458.4 ps against the top's mean of 512.3 ps), and then needed 170 hold
 buffers on 143 endpoints, 5 slew buffers and the 3 gate delays; its
-incremental global route took a minute. That pass was still in its detailed route (iteration 2, 550
-markers after iteration 1) when this record was written, and did not land.
+incremental global route took a minute. That pass did not land: in its third detailed-route iteration
+(550 markers after the second) the router stopped on DRT-1231, a pin
+without an access point (``g_lane_queue[0].g_slot[0].u_queue.g_entry[13].entry[12]``,
+a register beside new hold buffers), and the stage's retry, which looked
+for a net's name in the caught message, found none there (the router names
+the pin only in the log). The retry now reads the pin from the stage's log
+and unroutes every net of its cell; that was tried on this log and
+database only, not in a whole stage.
 
 So that the top has a GDS and a whole sign-off run in this run, its finish
 and views stages were run on the detailed-routed database without the

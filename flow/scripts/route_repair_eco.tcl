@@ -85,11 +85,29 @@ for {set attempt 1} {$attempt <= 3} {incr attempt} {
     break
   }
   puts "route_repair: detailed route attempt $attempt stopped: $message"
+  # The caught message is the bare code; the router names the pin in the
+  # stage's log ("Pin INST/PIN does not have access point", route-6 of the
+  # top). Every net of that pin's cell is unrouted.
   set stuck {}
-  foreach {all name} [regexp -all -inline {DRT-1231[^\n]*?net ([^\s,]+)} $message] {
-    set net [$block findNet $name]
-    if {$net ne "NULL"} {
-      lappend stuck $net
+  set log $::env(BUILD_DIR)/$level/logs/$::env(STAGE).log
+  set text ""
+  if {[file exists $log]} {
+    set file [open $log]
+    set text [read $file]
+    close $file
+  }
+  foreach {all inst_name} [regexp -all -inline {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $text] {
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ ""} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        lappend stuck [$iterm getNet]
+      }
     }
   }
   if {![llength $stuck] || $attempt == 3} {

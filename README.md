@@ -92,10 +92,12 @@ Open (each in `signoff/pending` where sign-off judges it):
   balanced against the transpose
   partition's early view, which overstated the partition's clock path by
   97 ps, so the routed top misses hold on paths between the partition and
-  the top's registers (-54.2 ps at FF, flow's extracted timing), and setup
-  by 13.6 ps. The repair stage's run on it did not end in this run (its
-  incremental global route), so its GDS comes from the detailed route
-  without repair. The next run builds the top's tree against the routed
+  the top's registers (-54.2 ps at FF), and setup by 13.6 ps. Its GDS comes
+  from the detailed route without repair: the repair stage's first run
+  did not end its incremental global route, and its second, with the
+  partition's pin rebalanced, stopped in detailed routing on a pin without
+  access (DRT-1231) that its retry could not name; the retry now reads the
+  pin from the log (tried on that log only). The next run builds the top's tree against the routed
   views (the committed flow's order) and then runs the repair stage.
   Sign-off figures: `runs/backend.rst`, section 3.3, and `signoff/pending`.
 - The top's static drop is 2.57% (VDD) and 2.21% (VSS) against 1.5%, in
