@@ -298,7 +298,7 @@ following changes, each in the committed flow.
   598 um of route for 98 um of pins, and the registers' clock spread went
   from 119 ps after the tree to 552 ps (first global route of ``route-6``,
   stopped). At 0.10 the same database routed in one pass with a spread of
-  127 ps.
+  127 ps (scratch global routes: ``runs/route/bconv_tile_route6_gr.txt``).
 * A repair stage on the routed database (``5_3_route_repair``, every level)
   fixes the last setup, hold and slew misses against extracted parasitics,
   and routes the touched nets again. In the top it first puts delay ahead of
@@ -406,7 +406,8 @@ M6 pins.
 Flat timing of the whole tile (``make flat-timing``, every level's routed
 netlist and SPEF) on this database: setup -40.5 ps at SS (the top's
 ``u_config.cfg_valid`` into ``u_lane1``), hold +10.3 ps at SS and -0.5 ps at
-FF, with one loaded driver without parasitics, so the check fails. Across
+FF, with one loaded driver without parasitics, so the check fails
+(``runs/route/flat_timing_route6.txt``). Across
 the hierarchy, flat timing gave the transpose partition's outputs into the
 top +25.7 ps of hold at FF where sign-off, on the partition's timing view,
 gave -54.2 ps: the views and the flat netlist disagree by about 80 ps on

@@ -45,6 +45,8 @@ route-6    bconv_xpose  GDS, signoff    +33.9     0         +4.6       0 at 0.05
 route-6    bconv_tile   placement       +0.6      0         n/a                                        13,279  1,685       backend.rst (crossings cut, 109 nets)
 route-6    bconv_tile   global route    -64.4     -208.5    +4.8       0 at 0.25                       14,505              backend.rst (first early views counted the clock driver; stopped)
 route-6    bconv_tile   global route    -276.0    -4,782    -457.1     0 at 0.25                       15,262              backend.rst (clock trunk detours, spread 552 ps; stopped)
+route-6    bconv_tile   global route                                   n/a                                                 scratch: 0.10, clock M4-M7, no repair; route/bconv_tile_route6_gr.txt
+route-6    bconv_tile   global route                                   n/a                                                 scratch: 0.25, clock M3-M7, detours of 543 um; route/bconv_tile_route6_gr.txt
 route-6    bconv_tile   global route    +11.8     0         +5.3       0 at 0.10                       14,205              backend.rst
 route-6    bconv_tile   GDS, signoff    -13.6     -13.6     -54.2      0 at 0.10       0               14,205  2,082       backend.rst 3.3 (no repair stage); signoff fails on stale rows
 =========  ===========  ==============  ========  ========  =========  ==============  ==============  ======  ==========  ======================================================

@@ -10,8 +10,7 @@ four identical lane partitions (`bconv_lane`, two table SRAMs each).
 ![Placed tile: transpose partition west, four lanes east, M7 bands](runs/placement/bconv_tile.png)
 
 The routed lane is in `runs/route/bconv_lane.png`, the routed transpose
-partition in `runs/route/bconv_xpose.png` (run `route-5`; `route-6` has the
-same floorplan) and the routed top in `runs/route/bconv_tile.png`
+partition in `runs/route/bconv_xpose.png` (run `route-6`) and the routed top in `runs/route/bconv_tile.png`
 (`route-6`).
 
 ## Targets and results
@@ -74,7 +73,7 @@ branches, mutants caught at every level; `runs/rtl_freeze.rst`). After it an
 RTL change needs a reason from a report, a review or a failing test. No RTL
 has changed since.
 
-Open (each in `signoff/pending` where sign-off judges it):
+Open (each in `signoff/pending` where sign-off judges it, and in `tb/pending` where a project check fails):
 - `bconv_tile:goals:bench_cycles_per_coefficient`: the plan's rule set one
   multiplier a lane (22,008 cells against 37,198 for two), which halves
   throughput; the locked goal of 51 was written for two.
