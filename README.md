@@ -9,7 +9,8 @@ four identical lane partitions (`bconv_lane`, two table SRAMs each).
 
 ![Placed tile: transpose partition west, four lanes east, M7 bands](runs/placement/bconv_tile.png)
 
-The routed lane is in `runs/route/bconv_lane.png`, the routed transpose
+The routed lane is in `runs/route/bconv_lane.png` (run `route-4`, which
+`route-6` repeated with the same figures), the routed transpose
 partition in `runs/route/bconv_xpose.png` (run `route-6`) and the routed top in `runs/route/bconv_tile.png`
 (`route-6`).
 
