@@ -7,7 +7,7 @@ moduli, in ASAP7 at 1.0 GHz. The tile is a top (`bconv_tile`) with one
 transpose partition (`bconv_xpose`, 16 SRAM banks and the bank scheduler) and
 four identical lane partitions (`bconv_lane`, two table SRAMs each).
 
-![Placed tile: transpose partition west, four lanes east, M7 bands](runs/placement/bconv_tile.png)
+![Placed tile (run place-3): transpose partition west, four lanes east, M7 bands](runs/placement/bconv_tile.png)
 
 The routed lane is in `runs/route/bconv_lane.png` (run `route-4`, which
 `route-6` repeated with the same figures), the routed transpose
