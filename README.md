@@ -74,7 +74,7 @@ branches, mutants caught at every level; `runs/rtl_freeze.rst`). After it an
 RTL change needs a reason from a report, a review or a failing test. No RTL
 has changed since.
 
-Open (each in `signoff/pending` where sign-off judges it, and in `tb/pending` where a project check fails):
+Open (each a row in `signoff/pending`, the one list of open items; rows keyed by a project check name the own checks that fail):
 - `bconv_tile:goals:bench_cycles_per_coefficient`: the plan's rule set one
   multiplier a lane (22,008 cells against 37,198 for two), which halves
   throughput; the locked goal of 51 was written for two.
