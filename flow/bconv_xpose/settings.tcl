@@ -46,8 +46,10 @@ set cts_hold_margin   15
 
 # Route-6 signed off with five pins of one scan-enable net 1.3 ps over the
 # slew limit at FF, which the repair stage's default margin of 5% did not
-# catch; the repair stage on the routed database takes 15%.
-set eco_slew_margin 15
+# catch. At 15% the stage buffered seven nets, and its detailed route
+# reopened 1,264 markers. Drivers within 15% of the limit take their SLVT
+# twin instead, which needs no routing (vt_slew.tcl).
+set eco_vt_slew_margin 15
 
 # Highest routing and supply layer of the level
 set top_layer M6

@@ -69,6 +69,15 @@ proc net_snapshot {} {
   }
   return $nets
 }
+# Drivers of pins within eco_vt_slew_margin percent of the slew limit first
+# take their SLVT twin, whose layout is the same. That runs before the
+# incremental global route starts, which takes the detailed wires off every
+# net of a cell whose master changes (15 nets in the transpose partition).
+set vt_slew_swaps 0
+if {[info exists eco_vt_slew_margin]} {
+  source $project/flow/scripts/vt_slew.tcl
+}
+
 set before [cell_snapshot]
 set nets_before [net_snapshot]
 
@@ -83,13 +92,37 @@ repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 
-# New and resized cells
+# New and resized cells. A cell that only changed its threshold voltage
+# keeps its footprint, so the legalizer leaves it in place.
+proc vt_twin {name} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $name {} base
+  return $base
+}
 set changed {}
+set swapped 0
+proc unrouted_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] ||
-      [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $before $name]} {
     lappend changed $inst
+  } elseif {[lindex [dict get $before $name] 0] ne $master} {
+    if {[vt_twin [lindex [dict get $before $name] 0]] eq [vt_twin $master]} {
+      incr swapped
+    } else {
+      lappend changed $inst
+    }
   }
 }
 set removed 0
@@ -102,8 +135,12 @@ foreach name [dict keys $before] {
 set summary [open $reports/5_3_route_repair.txt w]
 puts $summary [format "%-8s %-24s %8d" all cells_new_or_resized [llength $changed]]
 puts $summary [format "%-8s %-24s %8d" all cells_removed $removed]
+puts $summary [format "%-8s %-24s %8d" all cells_vt_swapped $swapped]
+puts $summary [format "%-8s %-24s %8d" all cells_vt_slew $vt_slew_swaps]
 
-if {[llength $changed] == 0 && $removed == 0} {
+# A threshold swap inside the incremental global route loses its nets'
+# wires, so it goes through the ECO routing too.
+if {[llength $changed] == 0 && $removed == 0 && $swapped == 0} {
   global_route -end_incremental
   puts $summary [format "%-8s %-24s %8s" all routing unchanged]
   close $summary
@@ -112,4 +149,9 @@ if {[llength $changed] == 0 && $removed == 0} {
   source $project/flow/scripts/route_repair_eco.tcl
 }
 
+# Every net with two pins or more leaves the stage routed.
+set unrouted [unrouted_nets]
+if {[llength $unrouted] > 0} {
+  error "route_repair: [llength $unrouted] nets without wires, first [[lindex $unrouted 0] getName]"
+}
 save_stage
