@@ -101,6 +101,9 @@ if {[llength $spefs] > 0} {
     }
     if {[llength $driver] == 0 || [llength [get_fanout -from $driver -pin_levels 1 -flat]] > 1} {
       incr unannotated
+      if {$unannotated <= 10} {
+        puts "FLAT $corner unannotated driver $name"
+      }
     }
   }
   puts [format "FLAT %s %-24s %8d" $corner unannotated_drivers $unannotated]
