@@ -12,12 +12,14 @@ from pathlib import Path
 # Tile outline and M7 straps (flow/bconv_tile/settings.tcl and pdn.tcl)
 DIE_WIDTH = 299.16
 DIE_HEIGHT = 149.58
-# Centre lines of the first pair, as the routed top's DEF gives them: VSS at
-# 2.0 um and VDD at 4.544 um (the pair's 2.0 um gap plus a strap's width).
+# Centre lines of the straps in the first 12 um, as the routed top's DEF
+# gives them: the pair at 2.0 um (VSS) and 4.544 um (VDD, the pair's 2.0 um
+# gap plus a strap's width), and single straps at 0.6 and 6.1 um (VDD) and
+# 7.4 um (VSS).
 STRAP_PITCH = 12.0
 STRAP_WIDTH = 0.544
-VSS_STRAP_X = 2.0
-VDD_STRAP_X = 2.0 + STRAP_WIDTH + 2.0
+VSS_STRAP_X = [2.0, 7.4]
+VDD_STRAP_X = [0.6, 2.0 + STRAP_WIDTH + 2.0, 6.1]
 
 # Chip M8 straps, VDD and VSS alternating every 12 um
 M8_PITCH = 24.0
@@ -25,15 +27,19 @@ VDD_M8_Y = 6.0
 VSS_M8_Y = 18.0
 
 
-def points(strap_x, m8_y):
+def points(strap_xs, m8_y):
     result = []
-    x = strap_x
-    while x < DIE_WIDTH:
-        y = m8_y
-        while y < DIE_HEIGHT:
-            result.append(f'["M7", {x:.3f}, {y:.3f}]')
-            y += M8_PITCH
-        x += STRAP_PITCH
+    x0 = 0.0
+    while x0 < DIE_WIDTH:
+        for strap_x in strap_xs:
+            x = x0 + strap_x
+            if x + STRAP_WIDTH / 2 > DIE_WIDTH:
+                continue
+            y = m8_y
+            while y < DIE_HEIGHT:
+                result.append(f'["M7", {x:.3f}, {y:.3f}]')
+                y += M8_PITCH
+        x0 += STRAP_PITCH
     return result
 
 
