@@ -58,6 +58,11 @@ set eco_gate_skew 1
 # that the tree was built against.
 set eco_block_skew 1
 
+# Route-6 signed off with 10 pins over the slew limit at SS and 31 at FF.
+# Drivers within 15% of the limit take their SLVT twin in the repair stage
+# (vt_slew.tcl); those still over its 5% margin are buffered.
+set eco_vt_slew_margin 15
+
 # Highest routing and supply layer of the level
 set top_layer M7
 
