@@ -49,4 +49,5 @@ route-6    bconv_tile   global route                                   n/a      
 route-6    bconv_tile   global route                                   n/a                                                 scratch: 0.25, clock M3-M7, detours of 543 um; route/bconv_tile_route6_gr.txt
 route-6    bconv_tile   global route    +11.8     0         +5.3       0 at 0.10                       14,205              backend.rst
 route-6    bconv_tile   GDS, signoff    -13.6     -13.6     -54.2      0 at 0.10       0               14,205  2,082       backend.rst 3.3 (no repair stage); signoff fails on stale rows
+route-7    bconv_xpose  GDS, signoff    +33.9     0         +4.6       0 at 0.05       0               12,826  1,763       backend.rst 2.4 (7 SLVT swaps on route-6); SIGNOFF PASS
 =========  ===========  ==============  ========  ========  =========  ==============  ==============  ======  ==========  ======================================================

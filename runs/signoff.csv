@@ -45,8 +45,8 @@ bconv_xpose,excepted_endpoints,0
 bconv_xpose,exceptions,2
 bconv_xpose,hold_slack_ns,0.004562
 bconv_xpose,period_ns,1
-bconv_xpose,power_mw,95.6078
-bconv_xpose,setup_slack_ns,0.033944
+bconv_xpose,power_mw,95.6083
+bconv_xpose,setup_slack_ns,0.033937
 bconv_xpose,synth_cells,9833
 bconv_xpose,timed_endpoints,10202
 bconv_xpose,wire_length_um,156357
