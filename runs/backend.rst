@@ -225,6 +225,49 @@ repair stage did not see at its default slew margin of 5%; the partition's
 repair stage now keeps 15% (``eco_slew_margin``) and was run again on the
 routed database (the second repair pass found seven slew misses at that margin and put in five buffers, but its incremental detailed route had not converged after ten minutes and was stopped so that the top could be signed off against a fixed partition; the recorded figures are the first pass's).
 
+2.4 Run route-7
+---------------
+
+The five pins over the slew limit in ``route-6`` are the scan-enable loads
+of ``load_slew1274`` (BUFx24, RVT, about 100 SE pins of the staging
+register). The repair stage's second pass at a 15% margin buffered seven
+nets, and the incremental detailed route that followed reopened 1,264
+markers in its first iteration, so that pass was stopped. A driver's SLVT
+twin has the same layout, so it needs no routing. Timed on sign-off's own
+parasitics of ``route-6``, the SE pin's slew at FF is given in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Driver
+     - Slew at u_staging.second[206]/SE, FF
+   * - BUFx24 RVT (route-6)
+     - 321.3 ps
+   * - BUFx24 LVT
+     - 319.1 ps
+   * - BUFx24 SLVT
+     - 318.1 ps
+
+The repair stage now gives every driver of a pin within
+``eco_vt_slew_margin`` of the 320 ps limit its SLVT twin, before the rest of
+the repair (``flow/scripts/vt_slew.tcl``; 15% for the transpose partition,
+whose ``eco_slew_margin`` is back at the default 5%). Its first run made the
+seven swaps inside the stage's incremental global route, and that route
+took the detailed wires off the 15 nets of the swapped cells, which the
+stage then saved as routed (found by flat timing: eleven loaded drivers
+without parasitics). The swaps now come before the incremental route, a
+threshold swap made inside it goes through the ECO routing, and the stage
+fails if any net of two pins or more has no wires when it saves.
+
+On the ``route-6`` database the stage swapped seven drivers (three BUFx24,
+one BUFx5, two INVx1 and one scan flop) and routed nothing. The finish and
+views stages ran again, and ``signoff run signoff/bconv_xpose.toml`` gave
+``SIGNOFF PASS`` with 27 checks (``runs/route/bconv_xpose_signoff.txt``,
+recorded in ``runs/signoff.csv``): setup +33.9 ps at SS, hold +4.6 ps, no
+router marker, 95.6 mW on the sustained workload (an estimate on the
+SRAMs' typical-only model).
+
 3 Tile
 ======
 
