@@ -53,6 +53,13 @@ set cts_cluster_diameter 20
 # (gate_skew.tcl, in the route repair stage).
 set eco_gate_skew 1
 
+# Clock pins more than 30 um from their tree buffer get a leaf buffer of
+# their own, with repeaters on the way (clock_leaf.tcl, after the tree and
+# again in the route repair stage): the builder hung channel registers on
+# upper branch buffers in the south channel (route-6: 191.7 ps of clock
+# slew at TT).
+set clock_leaf 1
+
 # The partitions' clock pins are balanced again against their routed views
 # in the route repair stage (block_skew.tcl), which may differ from the views
 # that the tree was built against.

@@ -92,4 +92,9 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -repair_clock_nets {*}$tree_options
 
+if {[info exists clock_leaf]} {
+  source $project/flow/scripts/clock_leaf.tcl
+  detailed_placement
+}
+
 save_stage

@@ -82,6 +82,9 @@ set before [cell_snapshot]
 set nets_before [net_snapshot]
 
 global_route -start_incremental
+if {[info exists clock_leaf]} {
+  source $project/flow/scripts/clock_leaf.tcl
+}
 if {[info exists eco_block_skew]} {
   source $project/flow/scripts/block_skew.tcl
 }
