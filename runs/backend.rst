@@ -456,3 +456,45 @@ top +25.7 ps of hold at FF where sign-off, on the partition's timing view,
 gave -54.2 ps: the views and the flat netlist disagree by about 80 ps on
 that crossing. That is open; no check of the views against flat timing was
 written.
+
+3.4 Run route-7
+---------------
+
+Two faults of ``route-6`` were read from its sign-off reports, and each led
+to a change in the committed flow.
+
+*IR drop.* Sign-off's solver reads the transpose partition as its abstract
+and loads the partition's current at three points of each M6 supply pin:
+its two ends and its middle (x = 12.1, 46.4 and 80.8 um). The solver's
+segment currents (``ir/VDD.current.csv`` of that run) show the drop: 1.8 mA
+along 5.9 um of one 0.288 um M6 pin, from the M7 strap at 40.5 um to the
+middle point, is 14 mV of the 18 mV. The middle and the east end fall in
+the chip's reserved M7 bands, so no strap can stand over them. The tile now
+has three more M7 straps in every 12 um (VDD at 0.6 and 6.1 um, VSS at
+7.4 um, ``flow/bconv_tile/pdn.tcl``), each fed where the chip's M8 straps
+cross it (``signoff/make_power_sources.py``), which brings a strap of each
+net within 2.4 to 4.2 um of every load point. M7 carried 2% of the top's
+signal routing in ``route-6``, so the straps cost no routing room.
+
+*Clock leaves.* The register tree's upper branch buffers stand in the south
+channel, because the branch points fall on the lanes, and the builder hung
+62 clock pins of the channels straight on them, up to 150 um away. At FF
+one of those pins, a lane's read-valid register, was clocked 61.5 ps late
+in its wire, with 185 ps of slew, and that made the top's worst hold
+misses. ``flow/scripts/clock_leaf.tcl`` moves every register or clock-gate
+clock pin more than 30 um from its tree buffer to a leaf buffer of its own,
+at the centre of its group (20 um across), with a repeater every 50 um along
+the channels. It runs after the tree is built and again in the repair
+stage. On the top's global-routed database it moved the 62 pins behind 33
+buffers; the clock pins over 60 ps of slew at TT went from 53 (worst
+250.6 ps) to none (worst 38.9 ps, placement parasitics).
+
+The repair stage also gives drivers within 15% of the slew limit their
+SLVT twin (section 2.4).
+
+The top was rebuilt from its grid (``2_6_pdn``) in two runs side by side,
+each with the routed views of both partitions from the start:
+``route-7``, in which the clock leaves were repaired only in the repair
+stage, since its tree was built before ``clock_leaf.tcl`` was written, and
+``route-7b``, the committed flow, with the leaves repaired after the tree
+too.

@@ -202,6 +202,22 @@ base's buffers, the marker beside bank 12 and the short of ``scan_in[1]``.
 The constant and unread ports are now allowed with their reasons, so the
 structure check passes.
 
+6.1 Run on the base of route-7
+------------------------------
+
+``make eco-bconv_xpose`` ran again (``eco-3``) on the transpose partition of
+``route-7``, which passes sign-off. Synthesis, the comparison and the patch
+gave the same result as on ``route-5`` (the patched netlist proves equal to
+the ECO netlist, 277 cells in the frozen table's exceptions, 331 touched
+nets). The detailed route on four threads left 1,635 markers after its
+first pass, 61 after its third iteration and 52 after its fifth and sixth,
+and was in its seventh (the first of the stubborn-tile iterations) when it
+was stopped; nearly all of them are on one base net of 19
+pins (``_03031_``, shorts and spacing to supply wires and neighbouring nets
+on M4 and M5). It was stopped after 95 minutes as not converging, so there
+is no ECO layout on the passing base; ``eco-2`` remains the ECO revision
+of record.
+
 7 Open items
 ============
 

@@ -50,4 +50,10 @@ route-6    bconv_tile   global route                                   n/a      
 route-6    bconv_tile   global route    +11.8     0         +5.3       0 at 0.10                       14,205              backend.rst
 route-6    bconv_tile   GDS, signoff    -13.6     -13.6     -54.2      0 at 0.10       0               14,205  2,082       backend.rst 3.3 (no repair stage); signoff fails on stale rows
 route-7    bconv_xpose  GDS, signoff    +33.9     0         +4.6       0 at 0.05       0               12,826  1,763       backend.rst 2.4 (7 SLVT swaps on route-6); SIGNOFF PASS
+route-7    bconv_tile   placement       +3.7      0         n/a                                        13,266  1,685       backend.rst 3.4 (grid with three more M7 straps per 12 um)
+route-7    bconv_tile   global route    +5.2      0         +2.4       0 at 0.10                       14,588              backend.rst 3.4 (tree against routed views)
+route-7    bconv_tile   detailed route  +8.3      0         -2.9       0 at 0.10       0                                   backend.rst 3.4 (extracted; 94 min on eight threads)
+route-7b   bconv_tile   global route    -21.2     -46.3     +1.3       0 at 0.10                       14,729              backend.rst 3.4 (clock leaves after the tree)
+route-7b   bconv_tile   detailed route  -24.3     -96.8     +0.3       0 at 0.10       0                                   backend.rst 3.4 (extracted; input out_ready into u_output)
+eco-3      bconv_xpose  detailed route                                 0 at 0.05       52                                  eco.rst (base of route-7); 52 markers on one net after 7 iterations, stopped
 =========  ===========  ==============  ========  ========  =========  ==============  ==============  ======  ==========  ======================================================
