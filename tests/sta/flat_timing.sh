@@ -26,9 +26,9 @@ done
 # Netlist of each level
 # ----------------------------------------------------------------------------
 # The routed netlist is taken when it exists, else one is written from the
-# latest placed database. FLAT_NETLIST_<level> names another file. With
-# FLAT_ESTIMATE=1 a placed level also gets a placement estimate of its
-# parasitics.
+# latest placed database. FLAT_NETLIST_<level> names another file, and
+# FLAT_SPEF_<level> another SPEF. With FLAT_ESTIMATE=1 a placed level also
+# gets a placement estimate of its parasitics.
 estimate=${FLAT_ESTIMATE:-0}
 netlists=()
 routed=0
@@ -87,6 +87,8 @@ for corner in SS FF; do
     level=${pair#*:}
     spef=build/$level/${level}_$corner.spef
     [ -f "$spef" ] || spef=$build/${level}_estimate.spef
+    override=FLAT_SPEF_$level
+    [ -n "${!override:-}" ] && spef=${!override}
     if [ -f "$spef" ]; then
       spefs+=("$instance" "$spef")
     elif [ $spef_expected -eq 1 ]; then

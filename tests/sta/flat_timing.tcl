@@ -94,6 +94,12 @@ if {[llength $spefs] > 0} {
       continue
     }
 
+    # The report's second header opens the list of partly annotated
+    # drivers, which count as unannotated too.
+    if {[regexp {^Found [0-9]+ partially unannotated drivers\.$} $name]} {
+      continue
+    }
+
     # A driver without loads (an unused SRAM bit or input) needs no parasitics
     set driver [get_pins -quiet $name]
     if {[llength $driver] == 0} {

@@ -43,6 +43,9 @@ expect partition_missing "^FLAT SS FAIL .*instance u_xpose" \
 expect netlist_missing "^FLAT FAIL netlist of bconv_lane is missing" \
   env FLAT_BUILD=$bad/netlist_missing FLAT_NETLIST_bconv_lane=$bad/none.v bash tests/sta/flat_timing.sh
 
+expect spef_wrong "^FLAT SS FAIL .*loaded drivers without parasitics" \
+  env FLAT_BUILD=$bad/spef_wrong FLAT_SPEF_bconv_lane=build/bconv_xpose/bconv_xpose_SS.spef bash tests/sta/flat_timing.sh
+
 expect time_out "^FLAT SS FAIL time-out" \
   env FLAT_BUILD=$bad/time_out FLAT_TIMEOUT=3 bash tests/sta/flat_timing.sh
 
