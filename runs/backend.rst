@@ -498,3 +498,50 @@ each with the routed views of both partitions from the start:
 stage, since its tree was built before ``clock_leaf.tcl`` was written, and
 ``route-7b``, the committed flow, with the leaves repaired after the tree
 too.
+
+The figures of both runs, the flow's own at SS (FF hold) unless marked, are
+given in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - route-7
+     - route-7b
+   * - Placement
+     - 13,266 cells, setup +3.7 ps with ideal clocks
+     - the same database
+   * - Tree
+     - setup -5.8 ps, hold -2.7 ps at FF after repair
+     - 62 clock pins on 33 leaf buffers; setup +4.8 ps, hold -6.3 ps at FF
+   * - Global route at 0.10
+     - no overflow; setup +5.2 ps, hold +2.4 ps at FF; 14,588 cells
+     - no overflow; setup -21.2 ps (the input ``out_ready`` into
+       ``u_output``), hold +1.3 ps at FF; 14,729 cells
+   * - Detailed route
+     - no marker (94 minutes on eight threads, seven iterations)
+     - no marker (100 minutes on six threads beside route-7)
+   * - Extracted, before the repair stage
+     - setup +8.3 ps, hold -2.9 ps at FF
+     - setup -24.3 ps, hold +0.3 ps at FF
+   * - Repair stage
+     - 15 SLVT swaps, the 62 clock pins on 33 leaf buffers, 4 gate
+       delays, 54 slew and 250 hold buffers; its detailed route stopped
+       twice on DRT-1231 and was stopped in its third attempt
+     - 18 SLVT swaps, 2 gate delays, 53 slew buffers, setup repaired to
+       +3.8 ps, 35 hold buffers; its detailed route stopped on DRT-1231
+       (two scan inputs beside new buffers) and was still routing again
+       when this record was written
+
+Each DRT-1231 named a scan input of a register beside cells that the
+repair had placed (``g_lane_queue[2].g_slot[0]`` in four of five cases, and
+``u_config.held_words[140]``). The stage's retry takes the wires off that
+register's nets and routes again, which restarts the detailed route and
+does not give the pin its access back, since the access is lost to the
+neighbouring new cell. Padding the new cells in the stage's legalization
+(``set_placement_padding`` on them) is the next step; it was not tried.
+
+So that the top has a layout in this run, the finish and views stages ran
+on ``route-7b``'s detailed route without the repair stage (its database
+copied as the repair stage's, in a build folder of its own), and
+``signoff run signoff/bconv_tile.toml`` ran on that.
