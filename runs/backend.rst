@@ -545,3 +545,43 @@ So that the top has a layout in this run, the finish and views stages ran
 on ``route-7b``'s detailed route without the repair stage (its database
 copied as the repair stage's, in a build folder of its own), and
 ``signoff run signoff/bconv_tile.toml`` ran on that.
+
+Its first whole run (``-j 6``) ended ``SIGNOFF FAIL`` with 23 checks
+passing, failed only by two pending rows that had nothing left to fail
+under them: IR and levels. The static drop now passes, at 1.27% on VDD
+(8.9 mV) and 1.42% on VSS (10.0 mV) in the transpose partition's middle
+(against 2.57% and 2.21% in ``route-6``; an estimate, with the SRAMs at
+3 mW on their typical-only model), and the levels check passes, since both
+partitions now pass their own sign-off. Those rows were removed, and a
+second whole run was started. The items still open, each a pending row:
+
+.. code-block:: text
+
+   OPEN  slack        hold/func/FF: -0.014319 ns, in_valid to u_queue_input.head_valid$_SDFF_PN0_/D; 1 of 6760 endpoints
+                      hold/func/TT: -0.0023 ns, the same endpoint
+   OPEN  electrical   slew/func/SS: 27 pins over; worst crossing_W_64/A 0.3477 ns (at most 0.32)
+                      slew/func/FF: 51 pins over; worst g_lane_queue[3].g_slot[0].u_queue.g_entry[4].entry[20]$_DFF_P_/SE 0.375 ns
+   OPEN  clocks       port_skew/func/SS/clk: 0.082831 ns (at most 0.05), g_lane_queue[0].g_slot[0].u_queue.g_entry[13].entry[2]$_DFF_P_/CLK at 0.5731, mean 0.4902; 15 of 665 port registers
+   OPEN  goals        bench_cycles_per_coefficient: 100 (at most 51)
+
+Setup passes at +16.2 ps, hold misses by 14.3 ps at FF on one endpoint,
+and the clock slew item, which failed in ``route-6`` at 191.7 ps, passes.
+DRC (the deck on 90 of the die's 450 windows), LVS, routing, the grid,
+equivalence, gate-level simulation, coverage, mutants and power
+(183.7 mW, an estimate) pass. The slews and the hold endpoint are what the
+repair stage fixes (its unfinished run had buffered and swapped them), and
+the port-register skew comes from the lane queues' gated registers, which
+the tree clocks up to 83 ps after the mean; no stage of the flow balances
+port registers against the mean yet.
+
+Flat timing on this layout (``runs/route/flat_timing_route7b.txt``) has
+every driver annotated and passes at FF (hold +0.3 ps), and fails setup at
+SS by 119.6 ps on ``u_xpose/wr_idle`` through the top into the enable of
+``u_config.u_word_gate``. Flat timing clocks the partition's ``wr_idle``
+register at 567.0 ps, where the top's view-based timing puts the
+partition's registers at 480.7 ps, so the views and flat timing still
+disagree by about 86 ps on the partition's clock; sign-off, on the views,
+passes that path. The clock report (``runs/route/own_checks_route7b.txt``)
+passes clock slew (35.7 ps at TT, limit 60 ps) and fails the port
+registers' offset from the mean (82.8 ps at SS), as sign-off does. Scan
+shift and the SLVT share pass on the top and on the transpose partition.
