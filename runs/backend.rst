@@ -552,8 +552,10 @@ under them: IR and levels. The static drop now passes, at 1.27% on VDD
 (8.9 mV) and 1.42% on VSS (10.0 mV) in the transpose partition's middle
 (against 2.57% and 2.21% in ``route-6``; an estimate, with the SRAMs at
 3 mW on their typical-only model), and the levels check passes, since both
-partitions now pass their own sign-off. Those rows were removed, and a
-second whole run was started. The items still open, each a pending row:
+partitions now pass their own sign-off. Those rows were removed, and the
+second whole run (``-j 12``) ended ``SIGNOFF OPEN`` with 25 checks passing
+(``runs/route/bconv_tile_signoff.txt``, recorded in ``runs/signoff.csv``).
+The items still open, each a pending row:
 
 .. code-block:: text
 
