@@ -22,9 +22,10 @@ Each figure names the run that made it (`runs/runs.rst`). The design is
 with no router marker on a denser M7 grid and with its clock leaves
 rebuilt; its GDS and views come from the detailed route without the repair
 stage, whose detailed route stopped on pins without access (DRT-1231). Its
-sign-off passes IR, DRC, LVS, routing, power, equivalence and gate-level
-simulation, and is open on one hold endpoint, slew, port-register skew and
-the levels check (`runs/backend.rst`, section 3.4, and `signoff/pending`).
+sign-off is `SIGNOFF OPEN` with 25 checks passing, among them IR, DRC, LVS,
+routing, power, equivalence, gate-level simulation and levels, and is open
+on one hold endpoint, slew, port-register skew and the throughput goal
+(`runs/backend.rst`, section 3.4, and `signoff/pending`).
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
@@ -87,7 +88,7 @@ keyed by a project check name the own checks that fail):
   the input `in_valid`, -14.3 ps at FF), electrical (slew on the lane
   queues' scan enable and on crossing buffers, 51 pins at FF), clocks (the
   lane queues' gated port registers up to 82.8 ps from the mean at SS,
-  limit 50 ps) and levels. Its layout is the detailed route without the
+  limit 50 ps), with `SIGNOFF OPEN` and 25 checks passing. Its layout is the detailed route without the
   repair stage: in both `route-7` and `route-7b` the repair stage's detailed
   route stopped on DRT-1231, a scan input beside a cell that the repair had
   placed, and its retry (new routes for that register's nets) does not give
