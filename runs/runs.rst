@@ -56,5 +56,7 @@ route-7    bconv_tile   detailed route  +8.3      0         -2.9       0 at 0.10
 route-7b   bconv_tile   global route    -21.2     -46.3     +1.3       0 at 0.10                       14,729              backend.rst 3.4 (clock leaves after the tree)
 route-7b   bconv_tile   detailed route  -24.3     -96.8     +0.3       0 at 0.10       0                                   backend.rst 3.4 (extracted; input out_ready into u_output)
 eco-3      bconv_xpose  detailed route                                 0 at 0.05       52                                  eco.rst (base of route-7); 52 markers on one net after 7 iterations, stopped
+route-7    bconv_tile   repair stage                                   0 at 0.10       n/a                                 route/bconv_tile_route7_repair.txt; DRT-1231 twice, stopped in its third attempt
+route-7b   bconv_tile   repair stage                                   0 at 0.10       n/a                                 route/bconv_tile_route7_repair.txt; DRT-1231, stopped in its second attempt
 route-7b   bconv_tile   GDS, signoff    +16.2     0         -14.3      0 at 0.10       0               14,729  2,121       backend.rst 3.4 (no repair stage); SIGNOFF OPEN, IR, DRC, LVS, levels pass
 =========  ===========  ==============  ========  ========  =========  ==============  ==============  ======  ==========  ======================================================
