@@ -24,3 +24,7 @@ name  = "*"
 modes = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+[[goal]]
+figure = "die_area_um2"
+max = 6935.0                   # outline at 54% utilization: 99.792 x 69.120 um, plus 0.5%

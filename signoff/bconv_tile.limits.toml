@@ -63,4 +63,8 @@ load_ff = 10
 
 [[goal]]
 figure = "bench_cycles_per_coefficient"
-max = 51.0                     # S = 16, T = 24, two multipliers a lane: 50 cycles, plus 2% for bank-conflict stalls
+max = 102.0                    # S = 16, T = 24, one multiplier a lane: 100 cycles, plus 2% for bank-conflict stalls
+
+[[goal]]
+figure = "die_area_um2"
+max = 44975.0                  # 2:1 outline from the partitions at their utilization: 299.160 x 149.580 um, plus 0.5%

@@ -24,3 +24,7 @@ name  = "*"
 modes = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+[[goal]]
+figure = "die_area_um2"
+max = 9245.0                   # outline at 46% utilization: 68.688 x 133.920 um, plus 0.5%
