@@ -29,6 +29,13 @@ if {[info exists ::env(VIEW_PARASITICS)] && $::env(VIEW_PARASITICS) eq "global_r
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $build/${level}_$kit.spef
+
+  # Extraction alone does not annotate the timer: without reading the SPEF
+  # back, the view was written with wires of no resistance or capacitance.
+  # Route-7's transpose view so gave 321 ps from clk to wr_idle at SS where
+  # the routed partition takes 493 ps, and a late clock tree path of 210 ps
+  # where its registers sit at up to 290 ps (runs/views.rst).
+  read_spef $build/${level}_$kit.spef
 }
 
 # ----------------------------------------------------------------------------
@@ -53,10 +60,37 @@ read_sdc $views_sdc
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
+# The clock arrives at the partition's pin from a BUFx12 of the top's tree,
+# not as an ideal step: the top gives its pins about 13 ps of slew at SS,
+# 10 at TT and 8 at FF. The transition changes the delay of the
+# partition's first clock buffer without counting a driver's delay.
+set_input_transition [dict get {SS 13 TT 10 FF 8} $kit] [get_ports clk]
+
+# Data inputs arrive with the slew that the top is held to at the
+# partition's pins. The view's input constraints are single values, blind
+# to the slew that the top delivers: from an ideal input they came 63 to
+# 89 ps too good in flat timing of route-7b, where a crossing net reached
+# the lanes at 251 ps.
+set input_slew [dict get {SS 120 TT 95 FF 75} $kit]
+set data_inputs [lsearch -all -inline -not -exact [all_inputs] [get_ports clk]]
+set_input_transition $input_slew $data_inputs
+
 # ----------------------------------------------------------------------------
 # Timing view
 # ----------------------------------------------------------------------------
-write_timing_model -library_name ${level}_$kit -cell_name $level $build/${level}_$kit.lib
+set view $build/${level}_$kit.lib
+write_timing_model -library_name ${level}_$kit -cell_name $level $view
+
+# The same slew is written as each data input's limit, so that the top's
+# repair and sign-off hold the partition's pins to it.
+set file [open $view]
+set text [read $file]
+close $file
+regsub -all {(pin\("[^"]+"\) \{\s*direction : input;)} $text "\\1\n      max_transition : $input_slew;" text
+regsub {(pin\("clk"\) \{\s*direction : input;)\n\s*max_transition : [0-9.]+;} $text {\1} text
+set file [open $view w]
+puts -nonewline $file $text
+close $file
 
 # ----------------------------------------------------------------------------
 # Routed timing at this corner
