@@ -132,6 +132,56 @@ if {[info exists clock_taps_for_blocks]} {
     lassign [::clock_arrival::measure clk] name pins means
     set target [dict get $means slow]
     set added 0
+
+    # A partition whose registers come after the top's mean even without a
+    # delay buffer can't be brought earlier here, so the top's register
+    # tree is delayed instead: delay buffers between the clock port and
+    # the roots of the register tree, which moves the top's mean and
+    # leaves the partitions' taps where they are. With views that counted
+    # their wires (route-8), the partitions' late tree paths rose from 195
+    # and 210 ps to 262 and 293 ps at SS, past the top's mean.
+    set latest -1
+    foreach iterm $sram_pins {
+      set master [[$iterm getInst] getMaster]
+      if {[string match fakeram* [$master getName]]} {
+        continue
+      }
+      set latest [expr {max($latest, [pin_latency $iterm] + [view_tree_path [$master getName]])}]
+    }
+    set root_count [expr {int(round(($latest - $target) / $step))}]
+    puts [format "round %d register tree  latest partition %.1f ps, top mean %.1f ps, %d delay buffers" \
+      $round [expr {$latest * 1e12}] [expr {$target * 1e12}] [expr {max($root_count, 0)}]]
+    if {$latest > 0 && $root_count > 0} {
+      if {$root_count > 8} {
+        error "cts: the register tree would take $root_count delay buffers"
+      }
+      set port_net [$clock_port getNet]
+      set roots {}
+      foreach other [$port_net getITerms] {
+        if {[[$other getInst] getName] ne "sram_clock_tap" && [$other isInputSignal]} {
+          lappend roots $other
+        }
+      }
+      lassign [[lindex $roots 0] getAvgXY] found x y
+      set net $port_net
+      for {set n 0} {$n < $root_count} {incr n} {
+        set delay [odb::dbInst_create $block $delay_master "register_root_delay_${round}_$n"]
+        set next [odb::dbNet_create $block "register_root_delay_${round}_${n}_net"]
+        $next setSigType CLOCK
+        [$delay findITerm A] connect $net
+        [$delay findITerm Y] connect $next
+        $delay setLocation [expr {int($x) - 1000}] [expr {int($y)}]
+        $delay setPlacementStatus PLACED
+        set net $next
+      }
+      foreach root $roots {
+        $root disconnect
+        $root connect $net
+      }
+      estimate_parasitics -placement
+      continue
+    }
+
     foreach iterm $sram_pins {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
