@@ -65,6 +65,11 @@ set clock_leaf 1
 # that the tree was built against.
 set eco_block_skew 1
 
+# Port registers more than 30 ps from the mean clock arrival at SS are moved
+# up their branch or get delay buffers (port_skew.tcl, in the route repair
+# stage). Route-7b signed off with 15 of them up to 82.8 ps from the mean.
+set eco_port_skew 1
+
 # Route-6 signed off with 10 pins over the slew limit at SS and 31 at FF.
 # Drivers within 15% of the limit take their SLVT twin in the repair stage
 # (vt_slew.tcl); those still over its 5% margin are buffered.

@@ -18,7 +18,18 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# New and resized cells keep one site free on each side. Placed against a
+# register, a repair buffer left the register's scan input or enable without
+# an access point, and the detailed router stopped on it (DRT-1231: in
+# route-7 on g_lane_queue[2].g_slot[0], in route-7b on
+# u_config.held_words[140]).
+foreach inst $changed {
+  dpl::set_padding_inst $inst 1 1
+}
 detailed_placement
+foreach inst $changed {
+  dpl::set_padding_inst $inst 0 0
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -84,7 +95,10 @@ for {set attempt 1} {$attempt <= 3} {incr attempt} {
   if {![catch {detailed_route {*}$route_arguments} message]} {
     break
   }
-  puts "route_repair: detailed route attempt $attempt stopped: $message"
+  # A fallback only: with the padding above it should not be needed, so
+  # each attempt is written to the stage's summary and shouts in the log.
+  puts "route_repair: WARNING detailed route attempt $attempt stopped: $message"
+  puts $summary [format "%-8s %-24s %8d" all route_retry $attempt]
   # The caught message is the bare code; the router names the pin in the
   # stage's log ("Pin INST/PIN does not have access point", route-6 of the
   # top). Every net of that pin's cell is unrouted.

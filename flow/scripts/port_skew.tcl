@@ -1,0 +1,187 @@
+# ============================================================================
+# port_skew.tcl : port registers brought to the mean clock arrival
+# ============================================================================
+# Sourced by route_repair.tcl where the level sets eco_port_skew, after the
+# clock leaves and the partitions' taps.
+#
+# Sign-off holds every register on a port path within 50 ps of the mean
+# register arrival, since the port budgets count from that mean. The tree
+# builder balances all sinks of a branch alike, and the top's port
+# registers sit on the branches' edges: the lane queues' counters and read
+# pointers in the east channel came 47 ps early at global route (route-8),
+# and registers behind clock leaves with repeaters, or behind the lane
+# queues' gates, 54 to 86 ps late (u_queue_input.head_valid).
+#
+# A late port register is moved up its branch, onto the input net of the
+# clock buffer that drives it, one buffer at a time while that brings it
+# nearer the mean, and never above a clock gate. The early ones of one net
+# get a chain of delay buffers of their own. Hold and setup repair follow.
+
+# Times in ps at SS
+set port_skew_limit  30.0
+set port_skew_step   21.0
+
+# A register moves only onto a net whose driver lies within this reach
+# (DBU), so that its new clock wire stays short.
+set port_skew_reach  [expr {80 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+set port_skew_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+
+proc port_skew_latency {pin} {
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $found clk slow]} {
+    return ""
+  }
+  return [sta::time_sta_ui [dict get $found clk slow]]
+}
+
+proc port_skew_sta_pin {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# Registers on port paths, as the clock report counts them. The scan
+# enable is left out: in the functional mode it is a constant.
+set port_skew_inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni {clk scan_en}} {
+    lappend port_skew_inputs $port
+  }
+}
+# Clock gates on port paths are no sinks of the tree and are left out.
+set port_skew_cells [dict create]
+foreach cell [concat \
+    [get_fanout -from $port_skew_inputs -endpoints_only -only_cells] \
+    [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {$inst ne "NULL" && ![[$inst getMaster] isBlock] && ![string match ICG* [[$inst getMaster] getName]]} {
+    dict set port_skew_cells [$inst getName] $inst
+  }
+}
+
+lassign [::clock_arrival::measure clk] name pins means
+set port_skew_mean [sta::time_sta_ui [dict get $means slow]]
+
+set port_skew_report [open $reports/5_3_port_skew.txt w]
+puts $port_skew_report [format "%-72s %9s %9s %s" register before_ps after_ps change]
+
+# ----------------------------------------------------------------------------
+# Late registers: up the branch
+# ----------------------------------------------------------------------------
+set port_skew_moved 0
+set port_skew_early [dict create]
+set block [ord::get_db_block]
+dict for {name inst} $port_skew_cells {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    continue
+  }
+  set latency [port_skew_latency [port_skew_sta_pin $clock_pin]]
+  if {$latency eq ""} {
+    continue
+  }
+  set offset [expr {$latency - $port_skew_mean}]
+  if {$offset < -$port_skew_limit} {
+    dict lappend port_skew_early [[$clock_pin getNet] getName] [list $clock_pin $offset]
+    continue
+  }
+  if {$offset <= $port_skew_limit} {
+    continue
+  }
+
+  set best_net ""
+  set best $offset
+  set net [$clock_pin getNet]
+  for {set level 0} {$level < 3} {incr level} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set input [$driver findITerm A]
+    set net [$input getNet]
+    set upper_driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set upper_driver [$iterm getInst]
+      }
+    }
+    if {$upper_driver eq ""} {
+      break
+    }
+    lassign [$upper_driver getLocation] driver_x driver_y
+    lassign [$clock_pin getAvgXY] found pin_x pin_y
+    if {abs($driver_x - $pin_x) + abs($driver_y - $pin_y) > $port_skew_reach} {
+      break
+    }
+    set upper [port_skew_latency [port_skew_sta_pin $input]]
+    if {$upper eq ""} {
+      break
+    }
+    if {abs($upper - $port_skew_mean) < abs($best)} {
+      set best [expr {$upper - $port_skew_mean}]
+      set best_net $net
+    }
+  }
+  if {$best_net ne ""} {
+    $clock_pin disconnect
+    $clock_pin connect $best_net
+    incr port_skew_moved
+    puts $port_skew_report [format "%-72s %+9.1f %+9.1f up to %s" $name $offset $best [$best_net getName]]
+  } else {
+    puts $port_skew_report [format "%-72s %+9.1f %9s no buffer above" $name $offset ""]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Early registers: a delay chain for each net
+# ----------------------------------------------------------------------------
+set port_skew_added 0
+dict for {net_name entries} $port_skew_early {
+  set net [$block findNet $net_name]
+  set total 0.0
+  set x 0
+  set y 0
+  foreach entry $entries {
+    lassign $entry clock_pin offset
+    set total [expr {$total + $offset}]
+    lassign [$clock_pin getAvgXY] found pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  set count [llength $entries]
+  set average [expr {$total / $count}]
+  set chain [expr {int(round(-$average / $port_skew_step))}]
+  if {$chain <= 0} {
+    continue
+  }
+  set x [expr {$x / $count}]
+  set y [expr {$y / $count}]
+  set source $net
+  for {set n 0} {$n < $chain} {incr n} {
+    set delay [odb::dbInst_create $block $port_skew_master "port_skew_${port_skew_added}"]
+    set next [odb::dbNet_create $block "port_skew_${port_skew_added}_net"]
+    $next setSigType CLOCK
+    [$delay findITerm A] connect $source
+    [$delay findITerm Y] connect $next
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    set source $next
+    incr port_skew_added
+  }
+  foreach entry $entries {
+    lassign $entry clock_pin offset
+    $clock_pin disconnect
+    $clock_pin connect $source
+    set name [[$clock_pin getInst] getName]
+    puts $port_skew_report [format "%-72s %+9.1f %+9.1f %d delay buffers" $name $offset \
+      [expr {$offset + $chain * $port_skew_step}] $chain]
+  }
+}
+
+puts $port_skew_report [format "%-72s %9.1f %9s moved %d, delay buffers %d" mean $port_skew_mean "" \
+  $port_skew_moved $port_skew_added]
+close $port_skew_report
+puts [exec cat $reports/5_3_port_skew.txt]
