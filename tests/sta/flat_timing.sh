@@ -112,6 +112,35 @@ for corner in SS FF; do
     grep -q "^FLAT $corner FAIL" "$log" || echo "FLAT $corner FAIL sta stopped, see $log"
     status=1
   fi
+
+  # The same boundaries through the partitions' timing views, as the top's
+  # own timing and sign-off read them. FLAT_VIEW_<level> names another view.
+  [ $propagated -eq 1 ] || continue
+  views=()
+  for level in bconv_xpose bconv_lane; do
+    view=build/$level/${level}_$corner.lib
+    override=FLAT_VIEW_$level
+    [ -n "${!override:-}" ] && view=${!override}
+    views+=("$view")
+  done
+  top_spef=()
+  [ -n "${spefs[0]:-}" ] && top_spef=("${spefs[@]:0:2}")
+  log=$build/${corner}_views.log
+  FLAT_MODE=views FLAT_VIEWS="${views[*]}" FLAT_CORNER=$corner FLAT_REPORTS=$build/${corner}_views \
+    FLAT_NETLISTS=${netlists[0]} FLAT_SPEFS="${top_spef[*]:-}" FLAT_SPEF_EXPECTED=$spef_expected \
+    FLAT_PROPAGATED=$propagated FLAT_SDC=${FLAT_SDC:-constraints/bconv_tile.func.sdc} \
+    timeout $limit sta -no_init -no_splash -threads $threads -exit tests/sta/flat_timing.tcl > "$log" 2>&1
+  result=$?
+  if [ $result -eq 124 ]; then
+    echo "FLAT $corner FAIL view-based session: time-out after $limit s"
+    status=1
+  elif [ $result -ne 0 ] || [ ! -s $build/${corner}_views/boundary.txt ] || [ ! -s $build/$corner/boundary.txt ]; then
+    echo "FLAT $corner FAIL view-based session or boundary figures missing, see $log"
+    status=1
+  elif ! python3 tests/sta/compare_boundary.py --corner $corner --limit ${FLAT_VIEW_LIMIT:-10} \
+         --flat $build/$corner/boundary.txt --views $build/${corner}_views/boundary.txt; then
+    status=1
+  fi
 done
 
 # ----------------------------------------------------------------------------

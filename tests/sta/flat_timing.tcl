@@ -21,6 +21,15 @@ foreach vt {LVT RVT SLVT} {
 }
 read_liberty $platform/lib/NLDM/fakeram7_256x32.lib
 
+# The view-based session reads the partitions' timing views in place of
+# their netlists, as the top's own timing and sign-off do.
+set views [expr {[info exists ::env(FLAT_MODE)] && $::env(FLAT_MODE) eq "views"}]
+if {$views} {
+  foreach view $::env(FLAT_VIEWS) {
+    read_liberty $view
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Netlists and link
 # ----------------------------------------------------------------------------
@@ -45,6 +54,14 @@ foreach {instance module} $partitions {
 
 # A partition whose module is missing is linked as an empty box, which
 # would leave its paths out of every figure below.
+if {$views} {
+  set failures {}
+  foreach {instance module} $partitions {
+    if {[llength [get_cells -quiet $instance]] == 0 || [llength [get_lib_cells -quiet */$module]] == 0} {
+      lappend failures "instance $instance has no timing view"
+    }
+  }
+}
 if {[llength $failures] > 0} {
   puts "FLAT $corner FAIL [join $failures {, }]"
   exit 1
@@ -146,7 +163,7 @@ foreach {side label} {max setup min hold} {
   set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
   puts [format "FLAT %s %-24s %8.1f ps" $corner ${label}_wns $worst]
   puts [format "FLAT %s %-24s %8.1f ps" $corner ${label}_tns $total]
-  if {$worst < 0} {
+  if {$worst < 0 && !$views} {
     lappend failures [format "%s slack %.1f ps" $label $worst]
   }
 }
@@ -171,6 +188,7 @@ proc level_of {name} {
   return top
 }
 
+if {!$views} {
 set starts [dict create top {} xpose {} lane {}]
 set ends   [dict create top {} xpose {} lane {}]
 foreach pin [all_registers -clock_pins] {
@@ -225,6 +243,109 @@ foreach {from to label} $crossings {
   }
   puts [format "FLAT %s %-18s %9s %9s  %s" $corner $label {*}$figures $route]
 }
+}
+
+# ----------------------------------------------------------------------------
+# Partition boundaries
+# ----------------------------------------------------------------------------
+# The same figures in the flat and the view-based session, compared by
+# flat_timing.sh: each partition's register clock arrival (latest and
+# earliest), the arrival of every output at its loads in the top, and the
+# worst setup and hold slack into and out of the partition. In a view, a
+# register's clock arrival is the pin's arrival plus the view's clock tree
+# path.
+proc view_tree_path {module side} {
+  foreach view $::env(FLAT_VIEWS) {
+    set file [open $view]
+    set text [read $file]
+    close $file
+    if {![regexp "cell ?\\(\"?$module\"?\\)" $text]} {
+      continue
+    }
+    set pattern "timing_type : ${side}_clock_tree_path;\\s*cell_rise\\(scalar\\) .\\s*values\\(\"(\[0-9.\]+)\"\\)"
+    if {[regexp $pattern $text -> value]} {
+      return $value
+    }
+  }
+  error "no ${side}_clock_tree_path in the view of $module"
+}
+
+proc worst_slack {side args} {
+  set found [find_timing_paths {*}$args -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $found] == 0} {
+    return ""
+  }
+  set worst inf
+  foreach path_end $found {
+    set worst [expr {min($worst, [sta::time_sta_ui [$path_end slack]])}]
+  }
+  return [format "%.1f" $worst]
+}
+
+set boundary [open $reports/boundary.txt w]
+foreach {instance module} $partitions {
+  # Register clock arrival
+  if {$views} {
+    set clock_pin [get_pins $instance/clk]
+    set late  [expr {[get_property $clock_pin arrival_max_rise] + [view_tree_path $module max]}]
+    set early [expr {[get_property $clock_pin arrival_min_rise] + [view_tree_path $module min]}]
+  } else {
+    set late  -inf
+    set early inf
+    foreach pin [all_registers -clock_pins -rise_clock clk] {
+      if {![string match $instance/* [get_full_name $pin]]} {
+        continue
+      }
+      set late  [expr {max($late,  [get_property $pin arrival_max_rise])}]
+      set early [expr {min($early, [get_property $pin arrival_min_rise])}]
+    }
+  }
+  puts $boundary [format "%s clock:late %.1f" $instance $late]
+  puts $boundary [format "%s clock:early %.1f" $instance $early]
+
+  # Outputs at their loads in the top
+  set outputs {}
+  set inputs  {}
+  foreach pin [get_pins $instance/*] {
+    set name [get_property $pin lib_pin_name]
+    if {$name eq "clk"} {
+      continue
+    }
+    if {[get_property $pin direction] eq "output"} {
+      lappend outputs $pin
+    } else {
+      lappend inputs $pin
+    }
+  }
+  foreach pin $outputs {
+    set late  -inf
+    set early inf
+    foreach net [get_nets -quiet -of_objects $pin] {
+      if {[string match $instance/* [get_full_name $net]]} {
+        continue
+      }
+      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        if {[get_property $load is_hierarchical] || [string match $instance/* [get_full_name $load]]} {
+          continue
+        }
+        set late  [expr {max($late,  [get_property $load arrival_max_rise], [get_property $load arrival_max_fall])}]
+        set early [expr {min($early, [get_property $load arrival_min_rise], [get_property $load arrival_min_fall])}]
+      }
+    }
+    if {$late > -1e9 && $late < 1e9} {
+      puts $boundary [format "%s late:%s %.1f" $instance [get_property $pin lib_pin_name] $late]
+      puts $boundary [format "%s early:%s %.1f" $instance [get_property $pin lib_pin_name] $early]
+    }
+  }
+
+  # Worst slack across the boundary
+  set into [expr {$views ? "-to" : "-through"}]
+  foreach {side label} {max setup min hold} {
+    puts $boundary [format "%s in:%s %s" $instance $label [worst_slack $side $into $inputs]]
+    puts $boundary [format "%s out:%s %s" $instance $label [worst_slack $side -through $outputs]]
+  }
+}
+close $boundary
 
 # ----------------------------------------------------------------------------
 # Verdict

@@ -46,6 +46,21 @@ expect netlist_missing "^FLAT FAIL netlist of bconv_lane is missing" \
 expect spef_wrong "^FLAT SS FAIL .*loaded drivers without parasitics" \
   env FLAT_BUILD=$bad/spef_wrong FLAT_SPEF_bconv_lane=build/bconv_xpose/bconv_xpose_SS.spef bash tests/sta/flat_timing.sh
 
+# A view whose clock-to-output arcs are a third short, as route-7's were
+# when written without its wires, stands in for the routed one.
+stale=$bad/bconv_xpose_stale.lib
+python3 - build/bconv_xpose/bconv_xpose_SS.lib $stale <<'SCRIPT'
+import re, sys
+text = open(sys.argv[1]).read()
+def shorten(match):
+    values = ",".join(f"{float(v) * 0.65:.5f}" for v in match.group(2).split(","))
+    return f'{match.group(1)}values("{values}")'
+text = re.sub(r'(cell_(?:rise|fall)\(template_1\) \{\s*index_1\("[^"]*"\);\s*)values\("([^"]*)"\)', shorten, text)
+open(sys.argv[2], "w").write(text)
+SCRIPT
+expect stale_view "^FLAT SS FAIL views against flat: u_xpose" \
+  env FLAT_BUILD=$bad/stale_view FLAT_VIEW_bconv_xpose=$stale bash tests/sta/flat_timing.sh
+
 expect time_out "^FLAT SS FAIL time-out" \
   env FLAT_BUILD=$bad/time_out FLAT_TIMEOUT=3 bash tests/sta/flat_timing.sh
 

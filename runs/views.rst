@@ -1,0 +1,100 @@
+.. ===========================================================================
+.. views.rst : partition timing views against flat timing
+.. ===========================================================================
+
+==============================================
+Run record: partition views against flat timing
+==============================================
+
+1 Fault
+=======
+
+Flat timing of route-7b failed setup at SS by 119.6 ps on a path from the
+transpose partition's ``wr_idle`` register through the top into the enable
+of clock gate ``u_config.u_word_gate``, which the top's sign-off on the
+partitions' timing views passed with +68.8 ps. The same register was traced
+at SS in three ways with ``sta`` on the routed netlists (route-7 partition,
+route-7b top). The table below gives the times of its clock pin and of its
+output at the top's load ``crossing_W_150/A``.
+
+=====================================  ==========  =============  ============
+Timing of ``u_xpose/wr_idle`` at SS    clock pin   clk to output  at the load
+=====================================  ==========  =============  ============
+Partition alone, its SPEF, ideal clk   267.8       499.5          n/a
+Top on route-7's view                  n/a         321.2          608.7
+Flat (both netlists, all SPEF)         567.0       492.6          862.2
+=====================================  ==========  =============  ============
+
+The view's arc from ``clk`` to ``wr_idle`` was 172 ps short, and its late
+clock tree path 209.7 ps where the partition's registers sit at up to 290 ps.
+``views.tcl`` extracted the routed wires and wrote them as SPEF, but never
+read them back, so ``write_timing_model`` ran on wires of no resistance or
+capacitance. Every view of both partitions had the fault. At FF the arc was
+178.1 ps against 279.9 ps in the partition alone. The top's tree
+(``cts.tcl``) and the repair stage (``block_skew.tcl``) balance each
+partition by its view's late clock tree path, so the top was balanced to a
+latency that the layout does not have, and the partitions' registers came
+about 80 ps after the top's mean.
+
+2 Fixes
+=======
+
+The view writer now reads the SPEF that it extracts, gives the clock port
+the slew of the top's tree (13, 10 and 8 ps at SS, TT and FF) and writes the
+views from an SDC without a driving cell, as before. A first rewrite gave a
+path 25 ps later than flat timing, because the view already holds the
+partition's derates and the top derated its arcs a second time. The top's
+SDC therefore sets a late derate of 1.0 on the views.
+
+The new comparison in flat timing (section 3) showed three more differences
+on route-7b, all from the view format, which has one table for early and
+late and scalar input constraints.
+
+* Outputs' early arrival was 67 to 79 ps too late in the view, so the top
+  read hold at the partitions' outputs too well. The view's arcs are late
+  arcs, and the top's SDC now scales them by 0.95 / 1.05 for early paths.
+* Input setup was 63 to 89 ps too good in the view. The view's constraints
+  assume an ideal input, and the top delivered up to 636 ps of slew at the
+  partitions' inputs (``cfg_data``, a bus to all five partitions), where no
+  limit held it. Views are now written with an input slew budget of 120, 95
+  and 75 ps at SS, TT and FF, and carry it as each data input's
+  ``max_transition``, so that the top's repair and sign-off hold the pins to
+  it.
+* Input hold was 12 to 49 ps worse in the view, for the same reason.
+
+The top's tree stage now also delays the top's own register tree when a
+partition comes after the top's mean, since a partition's tap can only be
+delayed.
+
+3 Comparison in flat timing
+===========================
+
+``make flat-timing`` now runs a second session at each corner on the top's
+netlist with the partitions' views, as sign-off reads them, and compares it
+with the flat session (``tests/sta/compare_boundary.py``). For each
+partition instance it compares the latest and earliest register clock
+arrival (in a view, the pin's arrival plus the view's clock tree path), the
+late and early arrival of every output at its loads in the top, and the
+worst setup and hold slack of the paths into and out of it. A difference
+over 10 ps fails the check. An output whose only loads are in another
+partition is not compared, because flat timing has no top load for it.
+
+The view-based top of route-7b with the SPEF read and the single derate
+reads the ``wr_idle`` path at -122.7 ps against -119.6 ps flat, 3.1 ps
+apart. The first figures of the comparison on route-7b, views of the first
+fix (SPEF read, clock slew, late derate only), are these at SS.
+
+=========  ===================  =========  =========  =========
+Instance   Figure               Flat ps    View ps    Diff ps
+=========  ===================  =========  =========  =========
+u_xpose    late output          710.6      721.4      +10.8
+u_xpose    early output         729.9      797.1      +67.2
+u_xpose    input setup slack    129.2      192.6      +63.4
+u_xpose    output setup slack   -119.6     -122.7     -3.1
+u_lane1    input setup slack    -31.2      57.7       +88.9
+u_lane1    input hold slack     144.3      95.4       -48.9
+u_lane1    output hold slack    86.2       143.9      +57.7
+=========  ===================  =========  =========  =========
+
+The early derate and the input slew budget came after these figures, and
+change the top's layout, so they are judged on route-9.
