@@ -112,12 +112,23 @@ report_stage _routed
 # route_hold_margin), where sign-off found slew or hold misses of a few ps.
 set slew_margin [expr {[info exists route_slew_margin] ? $route_slew_margin : 0}]
 set hold_margin [expr {[info exists route_hold_margin] ? $route_hold_margin : 5}]
-repair_design -slew_margin $slew_margin
-repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+# A buffer that repair_design drops on a long net over a partition can lie
+# beyond the legalizer's reach of any row (route-9: wire6963, DPL-0036 in
+# the hold repair's own legalization), so the repair's buffers are
+# legalized before timing repair, with a wider reach where that fails.
+proc legalize_repair {} {
+  if {[catch {detailed_placement -max_displacement {100 100}} message]} {
+    puts "global_route: legalization failed ($message), again with a reach of 400 um"
+    detailed_placement -max_displacement {400 400}
+  }
+}
 
 global_route -start_incremental
-detailed_placement -max_displacement {100 100}
+repair_design -slew_margin $slew_margin
+legalize_repair
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+legalize_repair
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
 
 # ----------------------------------------------------------------------------
