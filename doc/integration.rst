@@ -6,65 +6,680 @@
 Trammel-BCONV integration notes
 =====================================
 
-1 Hand-off views
+Trammel-BCONV is delivered as one tile (``bconv_tile``) that contains one
+transpose partition (``bconv_xpose``, instance ``u_xpose``) and four
+instances of one lane partition (``bconv_lane``, ``u_lane0`` to ``u_lane3``).
+The partitions are hardened once and placed in the tile as macros. The tile
+ships in two revisions, which differ only in the transpose partition's bank
+scheduler, as the following table shows.
+
+==========  ===================  ===========================  ==================
+Revision    Transpose partition  Lane priority at a           Scheduling model
+                                 contested bank               (``oldest_first``)
+==========  ===================  ===========================  ==================
+1 (base)    ``bconv_xpose``      fixed rotation               False
+2 (ECO)     ``bconv_xpose_eco``  oldest block first, then     True
+                                 rotation
+==========  ===================  ===========================  ==================
+
+Revision 2 keeps the lanes, top, floorplan, clock tree, grid and
+constraints of revision 1. The ports and cycle timing of every level are
+given in the Trammel-BCONV interface document, and the floorplan and
+clocking in the Trammel-BCONV specification.
+
+1 Status of the levels
+======================
+
+The design is not signed off. The run of record of each level and its
+sign-off verdict are listed in the following table. Timing is sign-off's
+worst slack over every mode and corner.
+
+===============  ========  =============  ==========  ============  ================
+Level            Revision  Run of record  Verdict     Setup (ps)    Hold (ps)
+===============  ========  =============  ==========  ============  ================
+bconv_lane       1 and 2   route-6        PASS        +124.0        +6.1
+bconv_xpose      1         route-7        PASS        +33.9         +4.6
+bconv_xpose_eco  2         eco-2          OPEN        +19.1         -4.7 at FF
+bconv_tile       1         route-7b       OPEN        +16.2         -14.3 at FF
+bconv_tile       2         none           not built   not measured  not measured
+===============  ========  =============  ==========  ============  ================
+
+The top's layout of record (route-7b) is its detailed route without the
+repair stage, whose detailed route stopped on pins without access
+(section 9). The ECO revision of record (eco-2) was made on the base
+database of route-5, not on route-7 (section 8.3).
+
+2 Hand-off views
 ================
 
-Every level is delivered as GDS, LEF abstract, Liberty at SS, TT and FF,
-gate-level netlist, SPEF and SDC by mode. The views are built by ``make``
-from the repository and are not committed. They are listed in the following
-table, for each level (``bconv_lane``, ``bconv_xpose``, ``bconv_tile``).
+2.1 Files
+---------
 
-===============================  ========================================
-File                             Contents
-===============================  ========================================
-build/LEVEL/6_final.gds          layout, streamed with the platform's map
-build/LEVEL/6_final.v            netlist with scan and clock tree
-build/LEVEL/LEVEL.lef            abstract (partitions and tile)
-build/LEVEL/LEVEL_CORNER.lib     timing view, one corner per session
-build/LEVEL/6_final_CORNER.spef  parasitics
-constraints/LEVEL.MODE.sdc       constraints, modes func and shift
-===============================  ========================================
+Every file is written under ``build/LEVEL/`` by the stages of the flow, and
+none is committed. The views of one level and the ``make`` target that
+writes each are listed in the following table.
 
-The timing views are written from the placed or routed database without
-``set_driving_cell`` on the clock, so that the clock port's driver is not
-counted twice at the level above.
+=====================  ========================================  ==========================
+View                   File                                      Target (stage)
+=====================  ========================================  ==========================
+Layout                 ``6_final.gds``                           ``finish-LEVEL``
+                                                                 (6_1_finish)
+Netlist                ``6_final.v``, with scan and clock tree   ``finish-LEVEL``
+Placed and routed DEF  ``6_final.def``                           ``finish-LEVEL``
+Abstract               ``LEVEL.lef``                             ``views-LEVEL``
+                                                                 (6_3_abstract)
+Timing view            ``LEVEL_SS.lib``, ``LEVEL_TT.lib``,       ``views-LEVEL``
+                       ``LEVEL_FF.lib``                          (6_2_views)
+Parasitics             ``LEVEL_SS.spef``, ``LEVEL_TT.spef``,     ``views-LEVEL``
+                       ``LEVEL_FF.spef``                         (6_2_views)
+Constraints            ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``   ``views-LEVEL``, copied
+                                                                 from ``constraints/``
+=====================  ========================================  ==========================
 
-2 Placement in the tile row
-===========================
+``make handoff`` builds each partition from synthesis through
+``views-LEVEL`` and then the top, whose tree and layout read the
+partitions' routed views and GDS. ``make signoff`` runs ``make handoff``
+and then the sign-off command and the project's own checks on the three
+levels.
 
-The tile is a rectangle twice as wide as tall (299.2 x 149.6 um at the
-placed run). Both streams are on the west edge, facing the scratchpad. The
-clock, reset, error flag and scan ports are on the south edge. Signal pins
-are on M4.
+The tile's netlist holds the partitions as instances, whose netlists are
+the partitions' own ``6_final.v``. The tile's ``6_final.gds`` is its merged
+layout, in which the finish stage streams the top's own cells and wires
+together with ``build/bconv_lane/6_final.gds`` and
+``build/bconv_xpose/6_final.gds``. The SRAM macros (``fakeram7_256x32``)
+have an abstract only and are empty in every stream, so the chip must merge
+the SRAM layouts itself.
 
-The chip's inter-tile bus passes over the tile on M7. The tile leaves free
-vertical bands 4 um wide in every 12 um, starting 8 um from the west die
-edge; no tile wire, strap or pin lies in a band.
+Each timing view is written in an OpenROAD session of its own, with one
+corner loaded, because with several corners loaded the fast view took the
+slow corner's clock-to-output. ASAP7 has one set of extraction rules, so
+the three SPEF files of a level are the same extraction, and the corners
+differ only in their cells.
 
-3 Supply
-========
+Three other targets change files that a hand-off reads, so the stages
+after them must run again before the views are handed off.
 
-The tile's supply pins are its M7 straps, outside the reserved bands. The
-chip's M8 straps cross them and feed the tile there. The tile's static IR
-drop (1.5% in the top, 1.5% in each partition) is counted from those
-crossings. The chip's M8 straps are taken to run east-west, VDD and VSS
-alternating every 12 um, so each net is fed every 24 um along each of its M7
-straps (``signoff/make_power_sources.py`` writes the points).
+* ``abstract-LEVEL`` overwrites a partition's LEF and Liberty with views of
+  its placed database, whose clock tree path is zero.
+* ``views-early-LEVEL`` overwrites a partition's Liberty with views of its
+  global-routed database.
+* ``repair-LEVEL`` replaces the routed database that ``finish-LEVEL`` reads.
 
-4 Clock and reset
-=================
+The constraints source the sign-off tool's procedure file
+(``/opt/signoff/sdc.tcl``) for ``at_mean_arrival`` (section 5.2), so they
+cannot be read in a tool session where that file is absent.
 
-The tile has one clock, ``clk``, on the south edge, and no asynchronous
-input. ``rst_n`` is synchronous and must meet the 500 ps input budget; it is
-registered twice in the top before it reaches the partitions. The minimum
-reset is one cycle, and configuration must follow every reset, because the
-tables and moduli are not cleared.
+2.2 ECO revision
+----------------
 
-5 Scan
+``make eco-bconv_xpose`` builds the ECO revision of the transpose partition
+in ``build/bconv_xpose_eco/bconv_xpose/``. It applies the RTL patch to a copy
+(``eco-rtl``), synthesises it, patches and routes the base revision's routed
+database (``eco-patch``, ``eco-route``), and runs the finish and views
+stages on the result (``eco-views``). That folder then holds the same files
+as section 2.1 under the same names, with Liberty and SPEF at SS, TT and FF.
+``make eco-signoff`` runs its sign-off configuration. Neither ``make
+handoff`` nor ``make signoff`` runs the ECO.
+
+The base is ``build/bconv_xpose`` unless ``ECO_BASE`` names another. On the
+current base (route-7) that run is eco-3, which did not converge, so the ECO
+revision of record is eco-2, made on the route-5 base. Its views were
+written before the changes to the views stage that are described in the
+run record "Partition views against flat timing", section 2, so they must
+be written again before a hierarchical sign-off.
+
+2.3 Views not yet built
+-----------------------
+
+The following hand-off items are not built by any target yet.
+
+* The tile of revision 2. No target builds the top against
+  ``bconv_xpose_eco``, and no sign-off configuration exists for it. Its
+  merged GDS, netlist, LEF, Liberty, SPEF and timing are therefore not
+  built and not measured. The top's settings read the partitions only from
+  ``build/bconv_lane`` and ``build/bconv_xpose``.
+* An ECO revision on the passing base of route-7 (section 9,
+  ``eco-bconv_xpose``).
+* SRAM layouts in any stream (section 2.1).
+
+3 Outline and pins
+==================
+
+3.1 Outlines
+------------
+
+The outlines are those fixed at RTL freeze from the placed run place-3, as
+given in the run record "RTL freeze". They are listed in the following
+table.
+
+===========  ====================  ===============  ===================
+Level        Die (um)              Top layer        Supply pins
+===========  ====================  ===============  ===================
+bconv_lane   99.792 x 69.120       M5               M5 straps
+bconv_xpose  68.688 x 133.920      M6               M6 straps
+bconv_tile   299.160 x 149.580     M7               M7 straps
+===========  ====================  ===============  ===================
+
+In the tile, from west to east, stand the west strip, the transpose
+partition, channel A, lanes 0 and 2, channel B, and lanes 1 and 3. Lanes 0
+and 1 are in the north row. Every partition is placed at R0. The south
+channel runs under the partitions. The channels measured 12.00 um (west
+strip), 8.90 um (channels A and B) and 10.26 um (south channel) in route-6.
+
+3.2 Tile pins
+-------------
+
+The stream ports are on the west edge on M4 at a pitch of 0.24 um. The
+output stream is held below 40 um and the input stream above 44 um, so
+that each faces the part of the top that uses it. The south ports are on
+M3, which carries no strap, and are placed by connectivity, so each
+partition's scan pair lies below that partition. The tile's pins are listed
+in the following table, with the span of each group in the abstract of the
+current build (y for the west edge and x for the south edge).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 10 25
+
+   * - Group
+     - Edge
+     - Layer
+     - Span (um)
+   * - out_valid, out_ready
+     - west
+     - M4
+     - y 5.05 to 5.29
+   * - out_data[143:0]
+     - west
+     - M4
+     - y 5.53 to 39.85
+   * - in_valid, in_ready
+     - west
+     - M4
+     - y 65.77 to 66.01
+   * - in_data[255:0]
+     - west
+     - M4
+     - y 66.25 to 127.45
+   * - clk, scan_en
+     - south
+     - M3
+     - x 50.95 to 51.20
+   * - rst_n, err_parity
+     - south
+     - M3
+     - x 149.48 to 149.99
+   * - scan_in[15:0], scan_out[15:0]
+     - south
+     - M3
+     - x 0.55 to 200.13
+   * - VDD, VSS
+     - top
+     - M7
+     - straps, section 4.1
+
+The south pins' positions follow from each run's pin stage. The abstract
+(``build/bconv_tile/bconv_tile.lef``) is the reference for them.
+
+3.3 Transpose partition pins
+----------------------------
+
+The write side faces the west strip, and the read ports, lane status and
+configuration face channel A. Groups are placed south to north in the
+order of the table. Signal pins are 0.096 um apart at least. The pins are
+listed in the following table, with their spans in the abstract of the
+current build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 10 25
+
+   * - Group
+     - Edge
+     - Layer
+     - Span (um)
+   * - wr_valid, wr_ready, wr_idle, wr_block, wr_inject, wr_limb[3:0]
+     - west
+     - M4
+     - y 55.64 to 56.41
+   * - wr_group[3:0], wr_data[223:0]
+     - west
+     - M4
+     - y 56.51 to 78.30
+   * - rd_valid[7:0], rd_limb[31:0]
+     - east
+     - M4
+     - y 51.71 to 55.45
+   * - rd_data[231:0]
+     - east
+     - M4
+     - y 55.55 to 77.72
+   * - stat_free[3:0]
+     - east
+     - M4
+     - y 77.82 to 78.11
+   * - cfg_addr, cfg_data, cfg_inject, cfg_space, cfg_valid
+     - east
+     - M4
+     - y 78.20 to 82.04
+   * - clk, rst_n, err_parity, scan_en, scan_in[1:0], scan_out[1:0]
+     - south
+     - M3
+     - x 0.55 to 34.57
+   * - VDD, VSS
+     - top
+     - M6
+     - straps, 5.4 um pitch
+
+The south pins are on M3 since route-6. In route-5, on M5, ``scan_in[1]``
+was placed before the grid and a VSS strap was drawn over it.
+
+3.4 Lane pins
+-------------
+
+Every lane pin is on the west edge on M4, facing the lane's channel, with
+the results at the south toward the result queues and the read ports at the
+north. The pins are listed in the following table, south to north.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 10 25
+
+   * - Group
+     - Edge
+     - Layer
+     - Span (um)
+   * - res_data, res_target, res_valid, res_ready, res_idle, err_parity, stat_free
+     - west
+     - M4
+     - y 34.24 to 37.79
+   * - scan_en, scan_in[2:0], scan_out[2:0]
+     - west
+     - M4
+     - y 37.88 to 38.46
+   * - rst_n, clk
+     - west
+     - M4
+     - y 38.56 to 38.65
+   * - cfg_addr, cfg_data, cfg_inject, cfg_space, cfg_valid
+     - west
+     - M4
+     - y 38.75 to 42.59
+   * - rd_data[57:0], rd_limb[7:0], rd_valid[1:0]
+     - west
+     - M4
+     - y 42.68 to 49.12
+   * - VDD, VSS
+     - top
+     - M5
+     - straps, 5.4 um pitch
+
+The ``res_`` widths are those of one multiplier a lane
+(``LANE_MULTIPLIERS`` = 1): ``res_valid`` 1, ``res_data`` 28,
+``res_target`` 5 and ``res_ready`` 1.
+
+3.5 M7 reservation
+------------------
+
+The chip reserves a third of the M7 tracks over the tile for the inter-tile
+bus. The reservation is a set of vertical bands 4 um wide every 12 um,
+starting 8 um from the tile's west edge (8 to 12 um, 20 to 24 um and so on,
+the last band ending at the east edge). The top has a routing blockage on
+M7 over each band along the whole height, and no tile wire, strap or pin
+lies in a band. Over the transpose partition the top routes on M7 only.
+
+The tile's abstract does not show the bands. The abstract stage writes one
+obstruction over the whole die on every layer from M1 to M7, so a chip
+router that reads ``bconv_tile.lef`` as written sees no free M7 track over
+the tile. The bands must be opened in the abstract, or taken from this
+section, before the chip routes its bus.
+
+4 Supplies
+==========
+
+4.1 Grid
+--------
+
+The supplies are VDD and VSS, with no other domain. Each level's grid is
+listed in the following table.
+
+===========  ==========  ===============================  =====================
+Level        Rails       Straps                           Supply pins
+===========  ==========  ===============================  =====================
+bconv_lane   M1, M2      M5, 5.4 um pitch                 M5 straps
+bconv_xpose  M1, M2      M5 and M6, 5.4 um pitch          M6 straps
+bconv_tile   M1, M2      M5 and M6 in the channels, M6    M7 straps
+                         over the lanes, M7 between the
+                         bands
+===========  ==========  ===============================  =====================
+
+The top's M6 straps cross the lanes' M5 pins, and its M7 straps cross the
+transpose partition's M6 pins. In every 12 um of the tile's width the M7
+straps, each 0.544 um wide, have the following centres.
+
+=====  ===========================
+Net    Centre in every 12 um (um)
+=====  ===========================
+VDD    0.6, 4.544, 6.1
+VSS    2.0, 7.4
+=====  ===========================
+
+The straps run the full height of the die. The three single straps (VDD at
+0.6 and 6.1 um, VSS at 7.4 um) bring a strap of each net within 2.4 to
+4.2 um of every point at which the transpose partition's abstract draws
+current, whose middle and east end fall in reserved bands (run record
+"Back end of every level", section 3.4).
+
+4.2 Feed points
+---------------
+
+The tile is fed where the chip's M8 straps cross its M7 straps. The chip's
+M8 straps are taken to run east-west, VDD at y = 6 + 24n um and VSS at
+y = 18 + 24n um, so that each net is fed every 24 um along each of its M7
+straps. ``signoff/make_power_sources.py`` writes these crossings
+(``signoff/bconv_tile_power.toml``), 450 points on VDD and 300 on VSS,
+and the top's IR check holds the supplies ideal there. A chip grid with
+another M8 pitch, direction or net order does not match the IR figures of
+section 4.3, and the points must then be written again from its straps.
+
+The partitions' IR check holds their supplies ideal over their own pin
+shapes. The 3% static limit per rail is shared out as 1.5% for the top
+and 1.5% for each partition, because the drops add.
+
+4.3 Power and IR drop
+---------------------
+
+Power is that of the sustained workload (S = 16, T = 24), and every SRAM
+counts at 3 mW on a typical-only model. Every power and IR figure is
+therefore an estimate. The figures are listed in the following table.
+
+=================  ========  =============================  ================================
+Level              Run       Power                          Static IR drop
+=================  ========  =============================  ================================
+bconv_lane         route-6   21.3 mW (estimate)             0.47%, 3.3 mV (estimate)
+bconv_xpose        route-7   95.6 mW, 93.1 mW of it in the  0.57%, 4.0 mV (estimate)
+                             SRAMs (estimate)
+bconv_xpose_eco    eco-2     95.6 mW (estimate)             not measured
+bconv_tile, rev 1  route-7b  183.7 mW (estimate)            VDD 1.27%, 8.9 mV, VSS 1.42%,
+                                                            10.0 mV (estimate)
+bconv_tile, rev 2  none      not measured                   not measured
+=================  ========  =============================  ================================
+
+The top's worst drop lies in the middle of the transpose partition, with
+each partition's abstract loaded at its pins. The ECO revision's IR check
+passes in eco-2, but its figure is not recorded.
+
+5 Clock
+=======
+
+5.1 Clock and insertion delay
+-----------------------------
+
+The tile has one clock, ``clk``, on its south edge, at 1.000 ns in the
+functional mode and 10.0 ns in the shift mode, and no asynchronous input.
+Each partition has its own tree. The top's tree feeds the partitions' clock
+pins and the top's own registers. Each partition's clock pin has a buffer
+beside it, fed by a star from a tap beside the clock port, and a chain of
+delay buffers, so that the partition's registers (the pin's arrival plus
+the view's late clock tree path) come at the top's mean register latency
+at SS. When a partition's registers come after the top's mean without any
+delay, the top's register tree is delayed instead. The register tree has a
+root buffer at each south corner of the transpose partition, so that no
+branch crosses it.
+
+The clock figures of the top's own registers, from the clock report of
+route-7b, are listed in the following table.
+
+======  ==============  ==============  ========  ==================  ==============
+Corner  Insertion mean  Min to max      Skew      Port register       Clock pin slew
+        (ps)            (ps)            (ps)      offset (limit 50)   (limit 60)
+======  ==============  ==============  ========  ==================  ==============
+SS      490.2           428.3 to 576.4  148.0     82.8 ps             44.7 ps
+TT      352.0           306.2 to 418.2  111.9     63.0 ps             35.7 ps
+FF      275.8           238.2 to 330.8  92.6      51.8 ps             31.9 ps
+======  ==============  ==============  ========  ==================  ==============
+
+Inside the partitions, measured from their own clock pins, the registers'
+mean latency and spread at SS were 318.1 ps and 39.4 ps in the lane
+(route-4, which route-6 repeated with the same figures) and 341.9 ps and 39.8 ps in the transpose
+partition (route-6). At FF the means were 158.4 ps and 184.4 ps (route-6).
+The clock tree path that the tile's own timing view gives the chip is not
+measured.
+
+5.2 Port budgets
+----------------
+
+Every input and output delay counts from the mean clock arrival at the
+level's own registers (``at_mean_arrival clk``), so the register at the
+other end of a port is taken to be clocked at that same time. Minimum
+delays are 0. Every input is driven by BUFx2_ASAP7_75t_R and every output
+drives 10 fF. The tile's functional budgets are listed in the following
+table.
+
+==========================  ===========  ============
+Ports                       Input delay  Output delay
+==========================  ===========  ============
+in_valid, in_data           450 ps
+in_ready                                 500 ps
+out_ready                   450 ps
+out_valid, out_data                      500 ps
+err_parity                               350 ps
+rst_n, scan_en, scan_in     500 ps
+scan_out                                 500 ps
+==========================  ===========  ============
+
+Every stream port is registered at the tile's edge, with no combinational
+path from an input to an output. The partitions' functional budgets are
+listed in the following table.
+
+===========  =====================================  =============================
+Level        Inputs, 500 ps                         Outputs, 600 ps
+===========  =====================================  =============================
+bconv_lane   rst_n, rd_*, cfg_*, res_ready,         stat_free, res_valid,
+             scan_en, scan_in                       res_data, res_target,
+                                                    res_idle, err_parity,
+                                                    scan_out
+bconv_xpose  rst_n, wr_*, stat_free, cfg_*,         wr_ready, wr_idle, rd_*,
+             scan_en, scan_in                       err_parity, scan_out
+===========  =====================================  =============================
+
+A partition's input budget gives the top's launching register and channel
+wire 500 ps and the partition half the cycle. Every partition output is a
+register, and its 600 ps leaves the partition 400 ps for clock-to-output and
+the wire to its pin. In the shift mode every port of every level has 4.0 ns
+of input and output delay.
+
+5.3 Partition timing views
+--------------------------
+
+The views are written with ``write_timing_model`` from the routed database
+with its extracted SPEF read back, from the functional SDC without its
+driving cell. Each carries the partition's clock insertion as the
+``max_clock_tree_path`` and ``min_clock_tree_path`` arcs of ``clk``, which
+the top's tree (``flow/scripts/cts.tcl``) and repair stage
+(``flow/scripts/block_skew.tcl``) read at SS to balance each partition.
+Placed views (``abstract-LEVEL``) carry a clock tree path of zero, which
+matches the ideal clock that every level is timed with before its tree.
+The clock pin is given the transition that the top's tree delivers, 13, 10
+and 8 ps at SS, TT and FF.
+
+The data inputs of a view are written with the slew budget of the
+following table as their ``max_transition``, so that the level above must
+hold each input pin to it. A view without these limits was written before
+the budget and must be written again with ``views-LEVEL``.
+
+======  ===========================
+Corner  Data input slew budget
+======  ===========================
+SS      120 ps
+TT      95 ps
+FF      75 ps
+======  ===========================
+
+The views already contain the partitions' own derates, and one table
+serves early and late paths, so the top's SDC (both modes) sets the
+following derates on the cells ``bconv_xpose`` and ``bconv_lane`` whenever
+their views are read: late 1.0, and early 0.905 (0.95 / 1.05). Flat
+timing links the partitions' cells instead and finds no view. Every other
+cell and net has 5% early and late derate, and the SRAM 10% inside the
+partitions, because its only view is typical. The tile's own views are
+written the same way, so a chip SDC that reads them needs the same rule.
+
+The late clock tree paths of the views written with the extracted SPEF
+are not measured in a run record. Before that change the route-7 view of
+the transpose partition gave 209.7 ps at SS, where its registers sit at up
+to 290 ps. In route-7b flat timing read the partition's registers about
+86 ps later than the top's view-based timing (section 9).
+
+6 Reset
+=======
+
+``rst_n`` is a synchronous, active-low input, timed with the 500 ps input
+budget. The tile's reset stages are timed as ordinary synchronous paths,
+so a chip reset that is asynchronous to ``clk`` must be synchronized by the
+chip before the pin. In the top, ``rst_n`` passes two register stages
+(``bconv_reset``), and the second drives every partition's ``rst_n``. Each partition and the
+top's own logic register it once more (stage 3). The port handshake flops
+(``in_ready``, ``out_valid``) are cleared while ``rst_n`` or any stage is
+low.
+
+The minimum reset is one cycle (``rst_n`` low at one edge). If ``rst_n``
+is first sampled high again at edge *f*, the first input transfer can take
+place at edge *f* + 4. The edge counts, the registers that are cleared and
+the state after reset are given in the interface document, section 6.3.
+The tables, moduli and SRAMs are not cleared by reset.
+
+7 Scan
 ======
 
-Sixteen scan chains run from ``scan_in[i]`` to ``scan_out[i]``, shifted at
-100 MHz with ``scan_en`` high. The scan flop (SDFH) has an inverting output,
-so a chain inverts its data once for every flop that it passes without an
-inverter between; the inversion of each chain is reported by the scan shift
-test.
+The tile has full scan with sixteen chains, shifted at 100 MHz. Each
+partition's chains are connected straight to their own pair of tile ports,
+as listed in the following table with the chain lengths of the runs of
+record.
+
+=============  ===========  ===============  =========================  ===========
+Tile chains    Level        Level's ports    Length (flops)             Run
+=============  ===========  ===============  =========================  ===========
+0, 1           bconv_tile   own registers    1,494 and 1,494            route-7b
+2, 3           bconv_xpose  scan_in[1:0]     1,045 and 1,046            route-7
+4 to 15        bconv_lane   scan_in[2:0]     1,284 each                 route-6
+               (3 a lane)   per lane
+=============  ===========  ===============  =========================  ===========
+
+Every chain shifts in the project's scan shift simulation on the routed
+netlists of those runs. The scan flop (SDFH) has an inverted output, so a
+chain inverts its data or not according to its flops. In the runs above,
+chain 0 of the transpose partition (tile chain 2) inverts, and its chain 1
+and the top's two chains do not. The inversion of each lane chain is
+printed by ``make scan-sim-bconv_lane`` but not recorded. The ECO revision
+added no flop, and its chain lengths are not measured.
+
+``scan_en`` is high in the shift mode, whose SDC sets the clock at 10.0 ns
+with ``scan_en`` held at 1 and 4.0 ns of input and output delay on every
+port. In the functional mode ``scan_en`` is held at 0. Clock gates are
+ASAP7 integrated clock gates behind a wrapper, with their test enable on
+``scan_en``. Scan ports are declared in each level's RTL, and the flow
+replaces the flops and stitches the chains after synthesis, each chain
+starting and ending at the edge that holds its level's scan pins.
+
+8 ECO revision
+==============
+
+8.1 Logic change
+----------------
+
+The ECO changes only the read grant at a contested bank. In revision 1 a
+contested bank goes to the first requesting lane in the order ``rot``,
+``rot`` + 1, ``rot`` + 2, ``rot`` + 3 (mod 4), where ``rot`` rises by one
+every cycle. In revision 2 it goes first to a port that reads the older
+block buffer (``oldest``), and rotation decides among ports of the same
+buffer. Writes, the read pipeline, every port and every other function are
+the same (interface document, section 4.5).
+
+The RTL of revision 2 is that of revision 1 with
+``bconv_pkg::SCHED_OLDEST_FIRST`` set to 1, the default of the scheduler's
+parameter ``OLDEST_FIRST``. ``make eco-rtl`` applies
+``flow/eco/oldest_first.patch`` to a copy in ``build/bconv_xpose_eco/rtl``.
+
+8.2 Scheduling model
+--------------------
+
+The compiler schedules every tile against the cycle-exact model
+(``model/bconv_model.py``), whose policy switch is the argument
+``oldest_first`` of ``BankScheduler`` and ``Tile``. Revision 1 pairs with
+``oldest_first`` = False and revision 2 with ``oldest_first`` = True.
+``model/gen_cases.py --oldest-first 0|1`` writes the vector cases for one
+policy, and its default follows ``SCHED_OLDEST_FIRST``. The scheduler's
+bench (``tests/bench/run_sched.sh``) compares the RTL's grant trace with
+the model's for both policies, in the cases ending ``_rot`` and
+``_oldest``. The trace matched the model in 52,078 of 52,078 cycles under
+both policies (scheduler unit bench).
+
+The tile's lanes get the same work and stay in step, so on the sustained
+workload the two policies give one grant trace. They grant differently
+when lanes fall out of step, as in the directed scheduler case and the
+transpose partition's bench, so a schedule made for one revision must not
+be run on the other.
+
+8.3 Physical change
+-------------------
+
+The ECO is a patch of the routed base database, not a new place and route.
+The figures of eco-2 (run record "Functional ECO, oldest first", sections
+2 and 6) are listed in the following table.
+
+=============================================  ==========================
+Item                                           Figure
+=============================================  ==========================
+Compare points that differ                     232 of 3,107
+New cells                                      90
+Spare cells used                               42
+Base cells removed                             235
+Flops added                                    0
+Nets routed again                              331
+Cells added or moved (limit 120)               90
+Scheduler loop setup slack at SS               456.8 ps base, 377.8 ps ECO
+Cells                                          11,926
+=============================================  ==========================
+
+The patched netlist and the final layout's netlist of eco-2 were each
+proved equal to the netlist synthesised from the ECO RTL (3,107 of 3,107
+points). Sign-off's frozen check passes in eco-2, so the ports, pins, pin
+order, outline, clock tree and placement are those of the base.
+
+The base of eco-2 is route-5, not route-7. Route-5's south-edge pins are on
+M5 and were placed before the fixes of route-6 (section 3.3), so its
+abstract differs from that of route-7, against which the revision 1 top
+was built, and the ECO revision of record carries route-5's open items
+(section 9). The ECO on route-7 (eco-3) did not converge.
+
+9 Open items
+============
+
+The open items that affect integration are listed in the following table,
+each with its key in the project's list of open items.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Key
+     - Item
+   * - ``bconv_tile:slack``
+     - Hold misses by 14.3 ps at FF and 2.3 ps at TT on one endpoint, the input ``in_valid`` into ``u_queue_input.head_valid`` (route-7b), against the budget's minimum input delay of 0.
+   * - ``bconv_tile:clocks``, ``clock-report-bconv_tile``
+     - Port registers up to 82.8 ps from the mean at SS (limit 50 ps), 15 of 665, in the lane queues' gated registers (route-7b). The port budgets of section 5.2 assume them at the mean.
+   * - ``bconv_tile:electrical``
+     - Slew over 320 ps on 27 pins at SS and 51 at FF (route-7b).
+   * - ``repair-bconv_tile``
+     - The top's repair stage did not finish in route-7 or route-7b (DRT-1231), so its layout of record is the detailed route without repair.
+   * - ``flat-timing``, ``flat-timing:views``
+     - Flat timing misses setup at SS by 119.6 ps (``u_xpose/wr_idle`` into the clock gate ``u_config.u_word_gate``), where sign-off on the views passes. The views and flat timing disagree by about 86 ps on the transpose partition's clock (route-7b).
+   * - ``eco-bconv_xpose``
+     - No ECO layout on the passing base of route-7. eco-2, on route-5, remains the ECO revision of record.
+   * - ``bconv_xpose_eco:lvs``, ``bconv_xpose_eco:routing``
+     - ``scan_in[1]`` of the ECO revision's transpose partition is shorted to a VSS strap at its pin, and one M4 marker stands beside bank 12 (eco-2, from the route-5 base).
+   * - ``bconv_xpose_eco:slack``
+     - Hold misses by 4.7 ps at FF on two scan shift endpoints of the base (eco-2).
+   * - ``bconv_xpose_eco:electrical``
+     - The base's slew misses, 9 pins at SS (eco-2).
