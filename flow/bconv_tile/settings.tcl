@@ -75,6 +75,11 @@ set eco_port_skew 1
 # (vt_slew.tcl); those still over its 5% margin are buffered.
 set eco_vt_slew_margin 15
 
+# The scan enable gets a designed tree in the resize stage: a branch for
+# each lane queue and for each 60 um region, leaves of 16 SE pins
+# (scan_enable_tree.tcl).
+set scan_enable_tree 1
+
 # Highest routing and supply layer of the level
 set top_layer M7
 

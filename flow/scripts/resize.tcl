@@ -14,6 +14,9 @@ repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
 # flop gets a port buffer and a buffer tree. The timing repair that follows
 # reads the constraints afresh.
 unset_case_analysis [get_ports scan_en]
+if {[info exists scan_enable_tree]} {
+  source $project/flow/scripts/scan_enable_tree.tcl
+}
 
 # A buffer at every port that switches, so that the outside driver and load
 # see one cell and the wire inside is driven by the flow's own buffers
