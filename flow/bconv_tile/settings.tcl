@@ -65,7 +65,7 @@ set clock_leaf 1
 # that the tree was built against.
 set eco_block_skew 1
 
-# Port registers more than 30 ps from the mean clock arrival at SS are moved
+# Port registers more than 40 ps from the mean clock arrival at SS are moved
 # up their branch or get delay buffers (port_skew.tcl, in the route repair
 # stage). Route-7b signed off with 15 of them up to 82.8 ps from the mean.
 set eco_port_skew 1

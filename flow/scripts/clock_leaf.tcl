@@ -40,6 +40,7 @@ foreach net [$clock_leaf_block getNets] {
 }
 
 set clock_leaf_added 0
+set clock_leaf_index 0
 set clock_leaf_moved 0
 set clock_leaf_file $::env(BUILD_DIR)/$level/reports/$::env(STAGE)_clock_leaf.txt
 file mkdir [file dirname $clock_leaf_file]
@@ -110,7 +111,12 @@ foreach net $clock_leaf_nets {
         set rise [expr {$along - abs($run_x)}]
         set y [expr {$driver_y + ($run_y < 0 ? -$rise : $rise)}]
       }
-      set name clock_leaf_$clock_leaf_added
+      # The tree stage's leaves already hold the first names.
+      while {[$clock_leaf_block findInst clock_leaf_$clock_leaf_index] ne "NULL" ||
+             [$clock_leaf_block findNet clock_leaf_${clock_leaf_index}_net] ne "NULL"} {
+        incr clock_leaf_index
+      }
+      set name clock_leaf_$clock_leaf_index
       set buffer [odb::dbInst_create $clock_leaf_block $clock_leaf_master $name]
       set downstream [odb::dbNet_create $clock_leaf_block ${name}_net]
       $downstream setSigType CLOCK

@@ -17,9 +17,15 @@
 # nearer the mean, and never above a clock gate. The early ones of one net
 # get a chain of delay buffers of their own. Hold and setup repair follow.
 
-# Times in ps at SS
-set port_skew_limit  30.0
+# Times in ps at SS. A net takes at most four moved registers, and none
+# once it has 24 pins, so that its driver's load barely changes: on route-8,
+# 123 registers of the output beat's gated branch, 37 ps late, would have
+# gone onto that branch's root net.
+set port_skew_limit  40.0
 set port_skew_step   21.0
+set port_skew_fanout 24
+set port_skew_moves  4
+set port_skew_taken  [dict create]
 
 # A register moves only onto a net whose driver lies within this reach
 # (DBU), so that its new clock wire stays short.
@@ -116,6 +122,11 @@ dict for {name inst} $port_skew_cells {
     if {abs($driver_x - $pin_x) + abs($driver_y - $pin_y) > $port_skew_reach} {
       break
     }
+    if {[llength [$net getITerms]] > $port_skew_fanout ||
+        ([dict exists $port_skew_taken [$net getName]] &&
+         [dict get $port_skew_taken [$net getName]] >= $port_skew_moves)} {
+      break
+    }
     set upper [port_skew_latency [port_skew_sta_pin $input]]
     if {$upper eq ""} {
       break
@@ -128,6 +139,7 @@ dict for {name inst} $port_skew_cells {
   if {$best_net ne ""} {
     $clock_pin disconnect
     $clock_pin connect $best_net
+    dict incr port_skew_taken [$best_net getName]
     incr port_skew_moved
     puts $port_skew_report [format "%-72s %+9.1f %+9.1f up to %s" $name $offset $best [$best_net getName]]
   } else {
