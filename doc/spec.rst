@@ -280,7 +280,7 @@ input is driven by BUFx2_ASAP7_75t_R and every output drives 10 fF.
 Ports        Mode   Input delay  Output delay
 ===========  =====  ===========  ============
 in_*, out_*  func   450 ps       500 ps
-err_parity   func   350 ps
+err_parity   func                350 ps
 other ports  func   500 ps       500 ps
 every port   shift  4.0 ns       4.0 ns
 ===========  =====  ===========  ============
@@ -330,17 +330,19 @@ sketch shows.
     south +----+-----------------------------------------+
 
 The die is twice as wide as tall. Its height is the two stacked lanes and the
-south channel; its width then leaves the same width for the west strip W and
-channels A and B. The regions are given in the following table.
+south channel. The west strip W, which holds the stream registers and is the
+densest region, takes the full 12 um, and channels A and B share the rest of
+the width equally. The regions of run route-6 (transpose partition
+68.7 um wide) are given in the following table.
 
-=============  ========================================================  =======
+=============  ========================================================  ========
 Region         Contents                                                  Width
-=============  ========================================================  =======
-west strip W   input queue, tag decoding, stream port registers          9.5 um
-channel A      read channel registers of lanes 0 and 2, configuration    9.5 um
-channel B      read channel registers of lanes 1 and 3                   9.5 um
-south channel  result queues, output sequencer, error flag, reset, scan  10.3 um
-=============  ========================================================  =======
+=============  ========================================================  ========
+west strip W   input queue, tag decoding, stream port registers          12.00 um
+channel A      read channel registers of lanes 0 and 2, configuration    8.90 um
+channel B      read channel registers of lanes 1 and 3                   8.90 um
+south channel  result queues, output sequencer, error flag, reset, scan  10.26 um
+=============  ========================================================  ========
 
 Every channel is at most 12 um wide. The stream pins are on the west edge,
 and ``clk``, ``rst_n``, ``err_parity`` and the scan ports on the south edge.
