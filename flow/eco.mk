@@ -53,6 +53,7 @@ eco-patch: eco-compare | $(ECO_BASE)/6_final.odb
 	cd $(PROJECT_DIR) && $(PYTHON) flow/eco/eco_patch.py --rule oldest_first \
 	  --base $(ECO_WORK)/base.v --eco $(ECO_LEVEL)/1_synth.v \
 	  --places $(ECO_WORK)/base_places.txt --tcl $(ECO_WORK)/patch.tcl \
+	  --removals $(ECO_WORK)/removals.tcl \
 	  --summary $(ECO_WORK)/patch.json --verilog $(ECO_WORK)/patched.v \
 	  > $(ECO_WORK)/patch.log
 	tail -n 4 $(ECO_WORK)/patch.log

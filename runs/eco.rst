@@ -218,13 +218,133 @@ on M4 and M5). It was stopped after 95 minutes as not converging, so there
 is no ECO layout on the passing base; ``eco-2`` remains the ECO revision
 of record.
 
+6.2 Kept routes on the base of route-7
+--------------------------------------
+
+The router's report of ``eco-3`` put 51 of its 52 markers on ``_03031_``,
+the output of ``_13019_`` (AND2), whose 19 pins run up the scheduler column
+at x = 34.6 to 37.2 um, from y = 7 to y = 68 um. The patch changed none of
+its pins. It removed two of its loads (``_13026_`` and ``_13033_``) as
+dead, the net was listed as touched, and its 61 um route was destroyed. The
+incremental global route then guided it from (36, 15) um east in steps on
+M5 and M6 to x = 55 um, up M5 from y = 35 to 55 um beside banks 10 to 12,
+and back west to x = 41 um. The global route saw room there that the routed
+base did not have, because the M5 tracks at x = 55.2 and 55.3 um carry the
+banks' data and the crossbar's words along that whole stretch:
+
+.. code-block:: text
+
+   violation type: Short
+       srcs: net:_03031_ net:g_bank\[12\].u_bank.write_word\[13\]
+       bbox = (55.2960, 46.4530) - (55.3200, 46.5950) on Layer M5
+   violation type: Short
+       srcs: net:_03031_ net:g_bank\[11\].u_bank.sram_data\[4\]
+       bbox = (55.2000, 50.0530) - (55.2240, 50.4750) on Layer M5
+
+Of the 331 nets that ``eco-3`` unrouted, 248 were in the same position as
+``_03031_``, and only 83 had gained a pin or a new driver.
+
+``flow/eco/eco_patch.py`` now lists the nets that gain a pin or a driver
+(``eco_touched_nets``) apart from the nets that only lose pins
+(``eco_kept_nets``), and writes the removal of dead cells to a file of its
+own (``removals.tcl``). ``flow/eco/eco.tcl`` sources that file before the
+incremental global route starts, so a net that only loses loads is not
+routed again and keeps its guides. Its route is cut back to the pins that
+remain (``eco_trim``). The wire is split where its shapes meet, and the
+ends that reach no pin are dropped. A route that would no longer join its
+pins is routed again. On the base, the procedure dropped nothing from any
+of the 12,844 signal nets, and wires rewritten from its pieces gave the
+same DEF.
+
+``eco-4`` ran ``make eco-bconv_xpose`` with ``BUILD_DIR=/var/cache/trammel-eco4``
+and ``THREADS=4`` on the same base and with the same patch as ``eco-3``.
+The session cut 247 kept nets back and routed one (``_00295_``, a scan net
+whose route the procedure does not resolve) again. ``_03031_`` kept its
+base route, less four shapes at the removed pins. The detailed router
+reached 0 markers in its seventh iteration:
+
+.. code-block:: text
+
+   eco: 83 touched nets unrouted
+   eco: 247 kept nets cut back to their pins, 1 unrouted
+   [INFO DRT-0199]   Number of violations = 1280.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 03:52:54, elapsed time = 01:06:05, memory = 5205.68 (MB), peak = 7258.48 (MB)
+   all      router_markers                  0
+   prove: 3107 points, 3107 proven, 0 differ
+
+The last two markers were M2 spacing of the clock net
+``clknet_0_g_bank[1].u_bank.data_clk`` to VDD and to ``net1420`` near
+(12.1, 43.4) um, which the first stubborn-tile iteration cleared. Two other
+detailed routes ran on the machine at the same time, so the times are
+longer than the machine gives alone.
+
+The two runs are compared in the following table. The loop slack is
+``flow/eco/timing.tcl``'s, and the sign-off figures are from the run below.
+
+==========================================  ==================  ==================
+Figure                                      eco-3               eco-4
+==========================================  ==================  ==================
+Nets unrouted                               331                 84
+Nets cut back to their pins                 0                   247
+Router markers, iterations 0 to 3           1,635 to 61         1,280 to 58
+Router markers, iteration 5                 52                  2
+Router markers at the end                   stopped             0 (7 iterations)
+Detailed route on four threads              95 min, stopped     66 min
+Session, patch to written database          n/a                 70 min
+Loop setup slack at SS, base / ECO (ps)     n/a                 466.1 / 399.9
+Loop setup slack at FF, base / ECO (ps)     n/a                 698.6 / 652.7
+Setup / hold slack, sign-off (ps)           n/a                 +35.1 / +1.8
+Cells added / removed / resized / moved     n/a                 90 / 277 / 42 / 0
+Nets rerouted (sign-off, frozen)            n/a                 899
+==========================================  ==================  ==================
+
+Sign-off ran as ``signoff run signoff/bconv_xpose_eco.toml -D
+base=/var/cache/trammel-eco4/bconv_xpose --out
+/var/cache/trammel-eco4/signoff_eco -j 4``, from a copy of the
+configuration whose three ``[files]`` point at that folder. Every check of
+the layout passed (no router marker, short or open, no slew over 0.32 ns,
+worst 0.3197 ns at FF, and ``eco_cells_changed`` 90 of 120). The verdict
+is a failure all the same, because four rows of ``signoff/pending`` name
+misses of the route-5 base that no longer occur, and ``runs/signoff.csv``
+holds the figures of ``eco-2``:
+
+.. code-block:: text
+
+   FAIL  lvs          7 of 8 items passed, 132 s
+           fail pending/*: nothing fails under the pending row bconv_xpose_eco:lvs: remove the row
+   FAIL  electrical   13 of 14 items passed, 169 s
+   FAIL  slack        36 of 37 items passed, 169 s
+   FAIL  routing      6 of 7 items passed, 273 s
+   PASS  drc          3 of 3 items passed, 673 s
+   PASS  goals        2 of 2 items passed, 0 s
+   FAIL  record       18 of 20 items passed, 0 s
+           fail cell_area_um2: 1744.1, recorded as 1694.4 (within 33.9)
+           fail wire_length_um: 1.578e+05, recorded as 1.5261e+05 (within 3.05e+03)
+   SIGNOFF FAIL bconv_xpose_eco (not signed off): 25 passed; failed: routing, lvs, slack, electrical, record; not applicable: antenna, rebuilt, levels, faults
+
+The run was not made with ``--record``, and the pending rows were left as
+they are, so no run has yet shown ``SIGNOFF PASS`` for this revision. The
+checks that read RTL (``rtl``, ``mutants``) took the patched copy under
+``build/bconv_xpose_eco/rtl`` that ``eco-3`` made, which is the same as
+this run's. The layout of ``eco-4`` is in ``/var/cache/trammel-eco4``, not
+under ``build/``.
+
 7 Open items
 ============
 
-* The base revision's slew, hold, routing and short items above stand in
-  the ECO revision too, and must be fixed in the base.
+* Nothing fails under the rows ``bconv_xpose_eco:slack``, ``electrical``,
+  ``routing`` and ``lvs`` of ``signoff/pending``, which name the route-5
+  base, nor is the row ``eco-bconv_xpose`` about ``eco-3`` true any more.
+  Sign-off fails until they are removed.
+* ``runs/signoff.csv`` holds the figures of ``eco-2``. The cell area and
+  wire length of ``eco-4`` are 2.9% and 3.4% above them, so the record
+  check fails until a run with ``--record`` writes the new figures.
 * One register (``request`` of port 5) takes the ECO netlist's cone of
   25 cells, because no group of base nets carries its old grant alone.
+* ``eco_trim`` cannot resolve the routes of nine base nets (the scan
+  enable's buffered branches, ``_00295_`` and ``net357``). Such a net that
+  only loses loads is routed again, as ``_00295_`` was in ``eco-4``.
 * The retry of the detailed route on DRT-1231 is written but was not needed
   and has not run.
-* ``runs/signoff.csv`` has no row for ``bconv_xpose_eco``.

@@ -114,6 +114,13 @@ proc eco_connect {inst_name pin name} {
 }
 
 remove_fillers
+
+# Dead cells go before the incremental global route starts, so that a net
+# that only loses loads is not rerouted and keeps its wires and guides.
+# Rerouted, one 19-pin net of the scheduler column was guided 20 um east
+# onto the full M5 tracks beside bank 12, and the router never cleared it.
+source $work/removals.tcl
+
 set_global_routing_layer_adjustment M2-$top_layer 0.05
 global_route -start_incremental
 
@@ -142,7 +149,7 @@ check_placement -verbose
 # ----------------------------------------------------------------------------
 # Routing of the touched nets
 # ----------------------------------------------------------------------------
-# A net whose pins changed loses its wires, and the incremental global route
+# A net that gained a pin loses its wires, and the incremental global route
 # and the detailed router give it new ones.
 # A net that the patch left without pins goes, with its wires.
 proc eco_unroute {names} {
@@ -164,6 +171,296 @@ proc eco_unroute {names} {
   return $count
 }
 puts "eco: [eco_unroute $eco_touched_nets] touched nets unrouted"
+
+# ----------------------------------------------------------------------------
+# Nets that only lost loads
+# ----------------------------------------------------------------------------
+# Such a net keeps its route, cut back to the pins that remain. The router
+# writes every wire, via and patch as a path of its own, joined only by
+# geometry, so the route is split where shapes meet and the ends that reach
+# no pin are dropped inward. The procedure returns the number of points
+# dropped, or -1 for a route in another form or one that would no longer
+# join its pins, which is then routed again.
+proc eco_trim {net} {
+  # Pin shapes of the net, by pin
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set shapes {}
+    foreach shape [$iterm getGeometries] {
+      lassign $shape layer rect
+      lappend shapes [list [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    }
+    lappend pins $shapes
+  }
+  foreach bterm [$net getBTerms] {
+    set shapes {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    lappend pins $shapes
+  }
+
+  # Segments, vias and patches of the wire
+  set segments {}
+  set vias {}
+  set patches {}
+  set wire [$net getWire]
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    switch -- $op \
+      $odb::dbWireDecoder_PATH {
+        set layer [$decoder getLayer]
+        set type [$decoder getWireType]
+        set last {}
+        set last_extension {}
+      } \
+      $odb::dbWireDecoder_POINT {
+        set point [$decoder getPoint]
+        if {$last ne {}} {
+          lappend segments [list $layer $last $point $type $last_extension {}]
+        }
+        set last $point
+        set last_extension {}
+      } \
+      $odb::dbWireDecoder_POINT_EXT {
+        set point [lrange [$decoder getPoint_ext] 0 1]
+        set extension [lindex [$decoder getPoint_ext] 2]
+        if {$last ne {}} {
+          lappend segments [list $layer $last $point $type $last_extension $extension]
+        }
+        set last $point
+        set last_extension $extension
+      } \
+      $odb::dbWireDecoder_TECH_VIA {
+        set via [$decoder getTechVia]
+        lappend vias [list $via $layer $last $type]
+        if {[[$via getBottomLayer] getName] eq [$layer getName]} {
+          set layer [$via getTopLayer]
+        } else {
+          set layer [$via getBottomLayer]
+        }
+      } \
+      $odb::dbWireDecoder_RECT {
+        # The decoder gives no patch offsets in Tcl. They are the four
+        # words from the patch's own place in the wire.
+        set id [$decoder getJunctionId]
+        set rect {}
+        for {set i $id} {$i < $id + 4} {incr i} {
+          lappend rect [$wire getData $i]
+        }
+        lappend patches [list $layer $last $rect $type]
+      } \
+      default {
+        return -1
+      }
+  }
+
+  # Points where shapes meet, by layer and track
+  set nodes {}
+  foreach segment $segments {
+    lassign $segment layer start end
+    dict set nodes "[$layer getName] $start" {}
+    dict set nodes "[$layer getName] $end" {}
+  }
+  foreach item $vias {
+    lassign $item via layer point
+    dict set nodes "[[$via getBottomLayer] getName] $point" {}
+    dict set nodes "[[$via getTopLayer] getName] $point" {}
+  }
+  set on_x {}
+  set on_y {}
+  foreach node [dict keys $nodes] {
+    lassign $node name x y
+    dict lappend on_x "$name $x" $y
+    dict lappend on_y "$name $y" $x
+  }
+
+  # Graph of pieces between those points
+  set adjacent [dict map {node value} $nodes {list}]
+  set pieces {}
+  foreach segment $segments {
+    lassign $segment layer start end type start_extension end_extension
+    set name [$layer getName]
+    lassign $start x1 y1
+    lassign $end x2 y2
+    set low_y [expr {min($y1, $y2)}]
+    set high_y [expr {max($y1, $y2)}]
+    set low_x [expr {min($x1, $x2)}]
+    set high_x [expr {max($x1, $x2)}]
+    set along {}
+    if {$x1 == $x2} {
+      foreach y [lsort -integer -unique [dict get $on_x "$name $x1"]] {
+        if {$y >= $low_y && $y <= $high_y} {
+          lappend along "$name $x1 $y"
+        }
+      }
+    } else {
+      foreach x [lsort -integer -unique [dict get $on_y "$name $y1"]] {
+        if {$x >= $low_x && $x <= $high_x} {
+          lappend along "$name $x $y1"
+        }
+      }
+    }
+    set extensions [dict create "$name $start" $start_extension "$name $end" $end_extension]
+    lappend pieces [list $layer $along $type $extensions]
+    for {set i 1} {$i < [llength $along]} {incr i} {
+      set a [lindex $along [expr {$i - 1}]]
+      set b [lindex $along $i]
+      dict set adjacent $a [lsort -unique [concat [dict get $adjacent $a] [list $b]]]
+      dict set adjacent $b [lsort -unique [concat [dict get $adjacent $b] [list $a]]]
+    }
+  }
+  foreach item $vias {
+    lassign $item via layer point
+    set a "[[$via getBottomLayer] getName] $point"
+    set b "[[$via getTopLayer] getName] $point"
+    dict set adjacent $a [lsort -unique [concat [dict get $adjacent $a] [list $b]]]
+    dict set adjacent $b [lsort -unique [concat [dict get $adjacent $b] [list $a]]]
+  }
+
+  # Points on a remaining pin
+  set terminal {}
+  set pin_nodes {}
+  foreach shapes $pins {
+    set hits {}
+    foreach node [dict keys $adjacent] {
+      lassign $node name x y
+      foreach shape $shapes {
+        lassign $shape layer x1 y1 x2 y2
+        if {$layer eq $name && $x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+          lappend hits $node
+          dict set terminal $node 1
+          break
+        }
+      }
+    }
+    lappend pin_nodes $hits
+  }
+
+  # Ends that reach no pin go, from the ends inward
+  set removed {}
+  set queue [dict keys $adjacent]
+  while {[llength $queue]} {
+    set node [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    if {[dict exists $removed $node] || [dict exists $terminal $node]} {
+      continue
+    }
+    set neighbours [dict get $adjacent $node]
+    if {[llength $neighbours] > 1} {
+      continue
+    }
+    dict set removed $node 1
+    foreach other $neighbours {
+      set rest [lsearch -all -inline -not -exact [dict get $adjacent $other] $node]
+      dict set adjacent $other $rest
+      lappend queue $other
+    }
+    dict set adjacent $node {}
+  }
+  if {![dict size $removed]} {
+    return 0
+  }
+
+  # Every remaining pin must still be reached from the first
+  set start [lindex $pin_nodes 0 0]
+  if {$start eq {}} {
+    return -1
+  }
+  set reached [dict create $start 1]
+  set front [list $start]
+  while {[llength $front]} {
+    set next {}
+    foreach node $front {
+      foreach other [dict get $adjacent $node] {
+        if {![dict exists $reached $other]} {
+          dict set reached $other 1
+          lappend next $other
+        }
+      }
+    }
+    set front $next
+  }
+  foreach hits $pin_nodes {
+    set found 0
+    foreach node $hits {
+      if {[dict exists $reached $node]} {
+        set found 1
+        break
+      }
+    }
+    if {!$found} {
+      return -1
+    }
+  }
+
+  # New wire from what remains
+  odb::dbWire_destroy $wire
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  foreach piece $pieces {
+    lassign $piece layer along type extensions
+    set run {}
+    foreach node [concat $along [list {}]] {
+      if {$node ne {} && ![dict exists $removed $node]} {
+        lappend run $node
+        continue
+      }
+      if {[llength $run]} {
+        $encoder newPath $layer $type
+        foreach end [list [lindex $run 0] [lindex $run end]] {
+          set extension {}
+          if {[dict exists $extensions $end]} {
+            set extension [dict get $extensions $end]
+          }
+          $encoder addPoint {*}[lrange $end 1 2] {*}$extension
+        }
+      }
+      set run {}
+    }
+  }
+  foreach item $vias {
+    lassign $item via layer point type
+    if {![dict exists $removed "[[$via getBottomLayer] getName] $point"] &&
+        ![dict exists $removed "[[$via getTopLayer] getName] $point"]} {
+      $encoder newPath $layer $type
+      $encoder addPoint {*}$point
+      $encoder addTechVia $via
+    }
+  }
+  foreach item $patches {
+    lassign $item layer point rect type
+    if {![dict exists $removed "[$layer getName] $point"]} {
+      $encoder newPath $layer $type
+      $encoder addPoint {*}$point
+      $encoder addRect {*}$rect
+    }
+  }
+  $encoder end
+  return [dict size $removed]
+}
+
+set trimmed 0
+set rerouted {}
+foreach name $eco_kept_nets {
+  if {[catch {set net [eco_find Net $name]}] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    lappend rerouted $name
+    continue
+  }
+  set dropped [eco_trim $net]
+  if {$dropped < 0} {
+    lappend rerouted $name
+  } elseif {$dropped > 0} {
+    incr trimmed
+  }
+}
+puts "eco: $trimmed kept nets cut back to their pins, [eco_unroute $rerouted] unrouted"
 
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 

@@ -642,14 +642,16 @@ class Patch:
     # Output
     # ------------------------------------------------------------------------
 
-    def write_tcl(self, path):
+    def write_tcl(self, path, removals_path):
         touched = set()
+        gained = set()
         lines = ['# Cells that the patch leaves without load']
         for name, master in self.removed:
             lines.append('eco_remove {%s}' % name)
             touched |= set(self.original_pins[name].values())
-        lines.append('')
-        lines.append('# New nets')
+        with open(removals_path, 'w') as handle:
+            handle.write('\n'.join(lines) + '\n')
+        lines = ['# New nets']
         new_nets = sorted({cell['net'] for cell in self.created if cell['net'].startswith('eco_net_')})
         for net in new_nets:
             lines.append('eco_net {%s}' % net)
@@ -658,7 +660,7 @@ class Patch:
         for cell in self.created:
             pins = dict(cell['inputs'])
             pins[cell['output']] = cell['net']
-            touched |= set(pins.values())
+            gained |= set(pins.values())
             connections = ' '.join('%s {%s}' % item for item in sorted(pins.items()))
             if 'spare' in cell:
                 lines.append('eco_reuse {%s} %s' % (cell['spare'], connections))
@@ -669,15 +671,25 @@ class Patch:
                     cell['name'], cell['master'], x, y, connections))
         for target, new in self.moves:
             lines.append('eco_move_loads {%s} {%s}' % (target, new))
-            touched |= {target, new}
+            touched.add(target)
+            gained.add(new)
         for instance, pin, new in self.pins:
             lines.append('eco_connect {%s} %s {%s}' % (instance, pin, new))
-            touched |= {new, self.original_pins[instance][pin]}
-        touched = sorted(net for net in touched
-                         if not net.startswith("1'") and not net.startswith('eco_dead_'))
+            touched.add(self.original_pins[instance][pin])
+            gained.add(new)
+
+        # A net that only loses pins keeps its route: eco.tcl cuts the
+        # branches to the pins that left.
+        def listed(nets):
+            return sorted(net for net in nets
+                          if not net.startswith("1'") and not net.startswith('eco_dead_'))
         lines.append('')
         lines.append('set eco_touched_nets {')
-        lines += ['  {%s}' % net for net in touched]
+        lines += ['  {%s}' % net for net in listed(gained)]
+        lines.append('}')
+        lines.append('')
+        lines.append('set eco_kept_nets {')
+        lines += ['  {%s}' % net for net in listed(touched - gained)]
         lines.append('}')
         with open(path, 'w') as handle:
             handle.write('\n'.join(lines) + '\n')
@@ -748,6 +760,7 @@ def main():
     parser.add_argument('--ignore', nargs='*', default=['scan_out'])
     parser.add_argument('--spare-prefix', default='spare_')
     parser.add_argument('--tcl', required=True)
+    parser.add_argument('--removals', required=True, help='removal of dead cells, in Tcl')
     parser.add_argument('--summary', required=True)
     parser.add_argument('--verilog', help='patched netlist for the equivalence check')
     parser.add_argument('--rule', help='module that builds the new function over base nets')
@@ -763,7 +776,7 @@ def main():
     patch.apply()
     left = patch.check()
     patch.place()
-    patch.write_tcl(options.tcl)
+    patch.write_tcl(options.tcl, options.removals)
     patch.summary(options.summary)
     if options.verilog:
         patch.write_verilog(options.verilog)
