@@ -114,13 +114,14 @@ for corner in SS FF; do
   fi
 
   # The same boundaries through the partitions' timing views, as the top's
-  # own timing and sign-off read them. FLAT_VIEW_<level> names another view.
+  # own timing and sign-off read them. FLAT_VIEW_<level> names another
+  # view, with %C for the corner.
   [ $propagated -eq 1 ] || continue
   views=()
   for level in bconv_xpose bconv_lane; do
     view=build/$level/${level}_$corner.lib
     override=FLAT_VIEW_$level
-    [ -n "${!override:-}" ] && view=${!override}
+    [ -n "${!override:-}" ] && view=${!override//%C/$corner}
     views+=("$view")
   done
   top_spef=()
