@@ -89,3 +89,28 @@ eco-timing: eco-views
 eco-signoff:
 	cd $(PROJECT_DIR) && signoff run signoff/bconv_xpose_eco.toml \
 	  -D base=$(patsubst $(PROJECT_DIR)/%,%,$(ECO_BASE)) --out build/signoff/bconv_xpose_eco
+
+# ----------------------------------------------------------------------------
+# Second revision of the tile
+# ----------------------------------------------------------------------------
+# The top's routed layout is kept, and its GDS is merged again with the ECO
+# partition's in place of the base partition's. The abstracts are the same.
+TILE_ECO  = $(BUILD_DIR)/bconv_tile_eco
+CELL_GDS  = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+.PHONY: eco-tile eco-tile-signoff
+
+eco-tile: | $(BUILD_DIR)/bconv_tile/6_final.def
+	mkdir -p $(TILE_ECO)
+	cd $(BUILD_DIR)/bconv_tile && env GDS_ALLOW_EMPTY=fakeram.* QT_QPA_PLATFORM=offscreen klayout -zz \
+	  -rd design_name=bconv_tile \
+	  -rd in_def=$(BUILD_DIR)/bconv_tile/6_final.def \
+	  -rd in_files="$(CELL_GDS) $(BUILD_DIR)/bconv_lane/6_final.gds $(ECO_LEVEL)/6_final.gds" \
+	  -rd seal_file= \
+	  -rd out_file=$(TILE_ECO)/6_final.gds \
+	  -rd tech_file=$(BUILD_DIR)/bconv_tile/6_final.lyt \
+	  -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TILE_ECO)/merge.log 2>&1 || { tail -n 20 $(TILE_ECO)/merge.log; exit 1; }
+
+eco-tile-signoff: eco-tile
+	cd $(PROJECT_DIR) && signoff run signoff/bconv_tile_eco.toml --out build/signoff/bconv_tile_eco
