@@ -92,24 +92,21 @@ set route_arguments [list \
 # The detailed router can stop on pins of untouched nets that lost their
 # access (DRT-1231). Those nets are unrouted too, and the route runs again.
 for {set attempt 1} {$attempt <= 3} {incr attempt} {
-  if {![catch {detailed_route {*}$route_arguments} message]} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$route_arguments} message]
+  set text [utl::teeStringEnd]
+  if {!$failed} {
     break
   }
   # A fallback only: with the padding above it should not be needed, so
   # each attempt is written to the stage's summary and shouts in the log.
   puts "route_repair: WARNING detailed route attempt $attempt stopped: $message"
   puts $summary [format "%-8s %-24s %8d" all route_retry $attempt]
-  # The caught message is the bare code; the router names the pin in the
-  # stage's log ("Pin INST/PIN does not have access point", route-6 of the
-  # top). Every net of that pin's cell is unrouted.
+  # The caught message is the bare code; the router names the pin in its
+  # own output ("Pin INST/PIN does not have access point"), which is caught
+  # as it is written, since the stage's log is not yet flushed (route-8).
+  # Every net of that pin's cell is unrouted.
   set stuck {}
-  set log $::env(BUILD_DIR)/$level/logs/$::env(STAGE).log
-  set text ""
-  if {[file exists $log]} {
-    set file [open $log]
-    set text [read $file]
-    close $file
-  }
   foreach {all inst_name} [regexp -all -inline {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $text] {
     set inst [$block findInst $inst_name]
     if {$inst eq "NULL"} {
