@@ -71,7 +71,7 @@ def main():
             failures.append(f"{instance} {kind} differs by {difference:+.1f} ps")
 
     if failures:
-        print(f"FLAT {args.corner} FAIL views against flat: " + ", ".join(failures[:12]))
+        print(f"FLAT {args.corner} FAIL views against flat: " + ", ".join(failures))
         return 1
     print(f"FLAT {args.corner} views agree within {args.limit:.0f} ps")
     return 0

@@ -58,7 +58,7 @@ def shorten(match):
 text = re.sub(r'(cell_(?:rise|fall)\(template_1\) \{\s*index_1\("[^"]*"\);\s*)values\("([^"]*)"\)', shorten, text)
 open(sys.argv[2], "w").write(text)
 SCRIPT
-expect stale_view "^FLAT SS FAIL views against flat: u_xpose" \
+expect stale_view "^FLAT SS FAIL views against flat: .*u_xpose late differs by -1[0-9][0-9]" \
   env FLAT_BUILD=$bad/stale_view FLAT_VIEW_bconv_xpose=$stale bash tests/sta/flat_timing.sh
 
 expect time_out "^FLAT SS FAIL time-out" \
