@@ -96,7 +96,11 @@ has changed since.
 
 Open (each a row in `signoff/pending`, the one list of open items; rows
 keyed by a project check name the own checks that fail):
-ROUTE9_STATUS
+- The top is not signed off. Its run with the corrected views (route-9)
+  routed with no marker, and its repair stage, GDS, views and sign-off were
+  running when this was written. The sign-off of record is still route-7b's
+  (`SIGNOFF OPEN`, 25 checks passing; one hold endpoint, slew and
+  port-register skew open), built against the faulty views.
 - The view comparison in flat timing fails on route-7b by more than 10 ps
   where the view format can't follow the layout: one table serves early and
   late (early output arrivals 23 to 33 ps late after the early scaling) and
