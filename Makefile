@@ -59,9 +59,14 @@ include tests/sta/sta.mk
 # and built against their routed views.
 PARTITION_LEVELS := bconv_lane bconv_xpose
 
+# Both revisions: the ECO is made on the routed transpose partition, and the
+# second revision of the tile merges it into the top's layout.
+SIGNOFF_CONFIGS := $(LEVELS) bconv_xpose_eco bconv_tile_eco
+
 signoff: handoff
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --out build/signoff/$$level || status=1; \
+	$(MAKE) eco-bconv_xpose eco-tile || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$$config.toml --out build/signoff/$$config || status=1; \
 	done; \
 	$(MAKE) own-checks flat-timing sched-loop check-floorplan-bconv_lane \
 	  check-floorplan-bconv_xpose check-floorplan-bconv_tile || status=1; \
