@@ -115,9 +115,26 @@ for {set attempt 1} {$attempt <= 3} {incr attempt} {
     if {$inst eq "NULL"} {
       continue
     }
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL"} {
-        lappend stuck [$iterm getNet]
+    # The wires that close the pin's access belong to its neighbours, so
+    # the nets of every cell within 1.5 um go too. Route-9's first attempt
+    # stopped on four lane-queue scan inputs whose own nets a hold buffer
+    # had changed.
+    set box [$inst getBBox]
+    set reach [expr {int(1.5 * [$block getDbUnitsPerMicron])}]
+    set x_low  [expr {[$box xMin] - $reach}]
+    set x_high [expr {[$box xMax] + $reach}]
+    set y_low  [expr {[$box yMin] - $reach}]
+    set y_high [expr {[$box yMax] + $reach}]
+    foreach other [$block getInsts] {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] < $x_low || [$other_box xMin] > $x_high ||
+          [$other_box yMax] < $y_low || [$other_box yMin] > $y_high} {
+        continue
+      }
+      foreach iterm [$other getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+          lappend stuck [$iterm getNet]
+        }
       }
     }
   }
