@@ -98,3 +98,51 @@ u_lane1    output hold slack    86.2       143.9      +57.7
 
 The early derate and the input slew budget came after these figures, and
 change the top's layout, so they are judged on route-9.
+
+4 Route-8 and route-9
+=====================
+
+Two runs of the top were made from placement with the rewritten views.
+Route-8 read views with their wires, the clock slew and the single late
+derate. Route-9 also read the input slew budget and the early scaling. Both
+routed with no marker. In both, the tree stage delayed the top's register
+tree behind the partitions (two and four delay buffers in its first round).
+Route-8's repair stage stopped on DRT-1231 in its router's second
+iteration, and route-9's first attempt did too, on four lane-queue scan
+inputs. Route-9's layout without the repair stage was finished and signed
+off to measure the views, and its repair stage was still routing its second
+attempt when this record was written.
+
+The table below compares route-9 with route-7b, both without the repair
+stage. Flat timing is the project's check on the routed netlists and SPEF.
+
+=========================================  ============  ============
+Figure                                     route-7b      route-9
+=========================================  ============  ============
+Flat setup at SS                           -119.6 ps     -24.4 ps
+Flat hold at FF                            +0.3 ps       -11.0 ps
+Sign-off setup at SS (views)               +16.2 ps      -46.4 ps
+Sign-off hold at FF (views)                -14.3 ps      -5.5 ps
+Sign-off port skew at SS                   82.8 ps       149.4 ps
+Slew at SS over 0.32 ns                    27 pins       43 pins
+=========================================  ============  ============
+
+Flat timing now fails by tens of picoseconds, not by a hundred. Sign-off on
+the views reads setup worse than flat timing, and hold from the lanes into
+the top better (lane 3 to the top -11.3 ps flat at SS, +7.8 ps on the
+views), as section 3 predicts for the early arcs.
+
+Sign-off's SDC check also fails on route-9: it wants a late derate of at
+least 5% on every cell, the views included, and the top's SDC gives them
+1.0. The views are therefore to be written without derates and derated
+once by the top, which also makes their early arcs exact. Their input
+constraints then lack the partitions' own derates, by about 5% of the clock
+latency inside each partition. That change has not been run.
+
+The port skew of route-9 comes from eight lane-queue registers that the
+tree builder hung 114 um from their driver (net ``net3356``), which the
+clock-leaf stage reached with three repeaters, so that they sit 148 ps
+after the mean. The repair stage's move up one level (``port_skew.tcl``)
+brings them to 115 ps only. Far pins must instead hang on the nearest tree
+buffer of their own clock domain, which is the next change to
+``clock_leaf.tcl``.

@@ -74,7 +74,7 @@ exec env GDS_ALLOW_EMPTY=fakeram.* klayout -zz \
 # ----------------------------------------------------------------------------
 # Picture
 # ----------------------------------------------------------------------------
-save_image -width 600 \
+save_image -width 800 \
   -display_option {{Nets/Power} false} \
   -display_option {{Nets/Ground} false} \
   $reports/$level.png

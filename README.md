@@ -9,34 +9,31 @@ four identical lane partitions (`bconv_lane`, two table SRAMs each).
 
 ![Placed tile (run place-3): transpose partition west, four lanes east, M7 bands](runs/placement/bconv_tile.png)
 
-The routed lane is in `runs/route/bconv_lane.png` (run `route-4`, which
-`route-6` repeated with the same figures), the routed transpose partition in
-`runs/route/bconv_xpose.png` (`route-6`, whose layout `route-7` kept) and
-the routed top in `runs/route/bconv_tile.png` (`route-7b`).
+The routed pictures are in `runs/route/`: the lane (`bconv_lane.png`, run
+`route-6`), the transpose partition (`bconv_xpose.png`, `route-7`) and the
+top (`bconv_tile.png`, `route-9` without its repair stage), where the
+partitions, the channels and the M7 straps with the chip's bands between
+them can be read.
 
 ## Targets and results
 
 Each figure names the run that made it (`runs/runs.rst`). The design is
-**not signed off**. The lane (`route-6`) and the transpose partition
-(`route-7`) pass sign-off (`SIGNOFF PASS`). The top (`route-7b`) is routed
-with no router marker on a denser M7 grid and with its clock leaves
-rebuilt; its GDS and views come from the detailed route without the repair
-stage, whose detailed route stopped on pins without access (DRT-1231). Its
-sign-off is `SIGNOFF OPEN` with 25 checks passing, among them IR, DRC, LVS,
-routing, power, equivalence, gate-level simulation and levels, and is open
-on one hold endpoint, slew, port-register skew and the throughput goal
-(`runs/backend.rst`, section 3.4, and `signoff/pending`).
+**not signed off**. The lane (`route-6`), the transpose partition
+(`route-7`) and its ECO revision (`eco-4`) pass sign-off (`SIGNOFF PASS`).
+The top's run against the corrected partition views (`route-9`) is routed
+with no marker, and its sign-off is open on timing, slew, port-register
+skew and the views' derate (see status).
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1,000 ps, WNS >= 0 | lane +124.0 ps (sign-off, route-6); xpose +33.9 ps (sign-off; an input port, wr_data to the staging register); tile +16.2 ps (sign-off on the partitions' views); flat timing of the whole tile -119.6 ps (open) | route-6, route-7, route-7b |
-| Hold at SS and FF | >= 0 | lane +6.1 ps, xpose +4.6 ps over every mode and corner (sign-off); tile -14.3 ps at FF on one endpoint from the input in_valid (open), flat timing +0.3 ps at FF | route-6, route-7, route-7b |
+| Core clock, setup at SS | 1,000 ps, WNS >= 0 | lane +124.0 ps (sign-off, route-6); xpose +33.9 ps (sign-off; an input port, wr_data to the staging register); xpose ECO +35.1 ps; tile -46.4 ps on the views (open), flat timing -24.4 ps (open; route-7b: -119.6 ps) | route-6, route-7, eco-4, route-9 |
+| Hold at SS and FF | >= 0 | lane +6.1 ps, xpose +4.6 ps, xpose ECO +1.8 ps over every mode and corner (sign-off); tile -5.5 ps at FF on the views, flat timing -11.3 ps at SS from the lanes into the top (open) | route-6, route-7, eco-4, route-9 |
 | Scheduler loop | closed at 1.0 GHz, room for the ECO | 302 ps slack (base, place-3); routed at SS: 466.1 ps base, 399.9 ps with oldest first | place-3, eco-4 |
 | Grant trace against the model | cycle for cycle | 52,078 of 52,078 cycles, both policies | sched unit bench |
 | Granted read to lane input register | within 6 cycles | 5 cycles | tile bench, every case |
 | Sustained workload (S = 16, T = 24) | at most 102 tile cycles per coefficient (locked goal, one multiplier a lane) | 100 | workload case |
 | Lane period | (S + S T) / M plus stalls | within 0.4% for every S and T at M = 1 | doc/period_table.rst |
-| Cells (estimate 126,000) | lane 24,000, xpose 19,000, top 11,000 | placed: lane 22,044, xpose 14,358, top 13,266; routed: lane 24,121, xpose 12,826, top 14,729 (without its repair stage) | route-6, route-7b |
+| Cells (estimate 126,000) | lane 24,000, xpose 19,000, top 11,000 | placed: lane 22,044, xpose 14,358, top 13,266; routed: lane 24,121, xpose 12,826, top 15,333 (without its repair stage) | route-6, route-7, route-9 |
 | SRAMs | 24 | 24 (16 banks, 2 tables in each of 4 lanes) | place-3 |
 | Utilization (cells over core less macros) | lanes 54%, xpose 46% | 53.2%, 45.8% | route-6 (placed) |
 | Top channels | at most 12 um | west strip 12.00 um, channels A and B 8.90 um, south 10.26 um | route-6 |
@@ -96,16 +93,24 @@ has changed since.
 
 Open (each a row in `signoff/pending`, the one list of open items; rows
 keyed by a project check name the own checks that fail):
-- The top is not signed off. Its run with the corrected views (route-9)
-  routed with no marker, and its repair stage, GDS, views and sign-off were
-  running when this was written. The sign-off of record is still route-7b's
-  (`SIGNOFF OPEN`, 25 checks passing; one hold endpoint, slew and
-  port-register skew open), built against the faulty views.
-- The view comparison in flat timing fails on route-7b by more than 10 ps
-  where the view format can't follow the layout: one table serves early and
-  late (early output arrivals 23 to 33 ps late after the early scaling) and
-  input constraints are single values, blind to the slew delivered
-  (`flat-timing:views`).
+- The top is not signed off. Route-9, placed and routed against the
+  corrected views, routed with no marker. Its repair stage stopped on
+  DRT-1231 at four lane-queue scan inputs in its first attempt and was
+  still routing its retry when this was written, so its layout was finished
+  without that stage and signed off to measure the views:
+  `SIGNOFF FAIL` (`runs/route/bconv_tile_signoff.txt`, recorded). DRC, LVS,
+  IR, routing, power, equivalence and gate-level simulation pass. Open are
+  setup (-46.4 ps at SS from `out_ready`) and hold (-5.5 ps at FF), slew
+  (43 pins at SS, crossing buffers and the input queue's scan enable),
+  port-register skew (149.4 ps at SS: eight lane-queue registers hung
+  114 um from their driver behind three clock-leaf repeaters), and the SDC
+  check, which wants a 5% late derate on the views too
+  (`bconv_tile:sdc`). Flat timing on the same layout misses setup by
+  24.4 ps and hold by 11.3 ps (route-7b: -119.6 ps), and its comparison
+  with the views fails (`runs/views.rst`, section 4).
+- The views' format can't follow the layout within 10 ps: one table
+  serves early and late, and input constraints are single values for the
+  budgeted slew (`flat-timing:views`).
 - The second revision of the tile (`make eco-tile`,
   `signoff/bconv_tile_eco.toml`) and its flat timing have not run.
 - No release-grade `make signoff` from a clean checkout has run; the
