@@ -21,18 +21,6 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The partitions' timing views were written with these derates on their own
-# cells and wires, so their late arcs are not derated a second time (derated
-# twice, the transpose partition's clk to wr_idle read 25 ps later than
-# flat timing). A view has one table for early and late, the late one, so
-# early arcs are scaled by 0.95 / 1.05. Flat timing links the partitions'
-# cells instead, and finds no view here.
-set partition_views [get_lib_cells -quiet {*/bconv_xpose */bconv_lane}]
-if {[llength $partition_views] > 0} {
-  set_timing_derate -early 0.905 -cell_delay $partition_views
-  set_timing_derate -late  1.0   -cell_delay $partition_views
-}
-
 # ----------------------------------------------------------------------------
 # Port environment
 # ----------------------------------------------------------------------------

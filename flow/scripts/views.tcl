@@ -39,19 +39,26 @@ if {[info exists ::env(VIEW_PARASITICS)] && $::env(VIEW_PARASITICS) eq "global_r
 }
 
 # ----------------------------------------------------------------------------
-# Constraints without the port driver
+# Constraints without the port driver and the derates
 # ----------------------------------------------------------------------------
 # write_timing_model would count the driving cell into every arc of the
-# view, and the top would read hold from it about 25 ps too good.
+# view, and the top would read hold from it about 25 ps too good. The view
+# is also written without the level's derates, which the top applies to it
+# once, as sign-off requires of every cell. A view holds one table for
+# early and late, so derated here its early arcs came 67 to 79 ps late in
+# flat timing of route-7b. The SRAM's own derate for its typical-only view
+# stays.
 set file [open $project/constraints/$level.func.sdc]
 set lines [split [read $file] "\n"]
 close $file
 set views_sdc $build/${level}_views.sdc
 set file [open $views_sdc w]
 foreach line $lines {
-  if {![string match "set_driving_cell *" $line]} {
-    puts $file $line
+  if {[string match "set_driving_cell *" $line] ||
+      ([string match "set_timing_derate *" $line] && ![string match "*fakeram*" $line])} {
+    continue
   }
+  puts $file $line
 }
 close $file
 
