@@ -43,8 +43,9 @@ The view writer now reads the SPEF that it extracts, gives the clock port
 the slew of the top's tree (13, 10 and 8 ps at SS, TT and FF) and writes the
 views from an SDC without a driving cell, as before. A first rewrite gave a
 path 25 ps later than flat timing, because the view already holds the
-partition's derates and the top derated its arcs a second time. The top's
-SDC therefore sets a late derate of 1.0 on the views.
+partition's derates and the top derated its arcs a second time. For
+route-8 and route-9 the top's SDC set a late derate of 1.0 on the views
+(replaced since, section 4).
 
 The new comparison in flat timing (section 3) showed three more differences
 on route-7b, all from the view format, which has one table for early and
@@ -52,7 +53,8 @@ late and scalar input constraints.
 
 * Outputs' early arrival was 67 to 79 ps too late in the view, so the top
   read hold at the partitions' outputs too well. The view's arcs are late
-  arcs, and the top's SDC now scales them by 0.95 / 1.05 for early paths.
+  arcs, and for route-9 the top's SDC scaled them by 0.95 / 1.05 for early
+  paths (replaced since, section 4).
 * Input setup was 63 to 89 ps too good in the view. The view's constraints
   assume an ideal input, and the top delivered up to 636 ps of slew at the
   partitions' inputs (``cfg_data``, a bus to all five partitions), where no
@@ -135,9 +137,10 @@ views), as section 3 predicts for the early arcs.
 Sign-off's SDC check also fails on route-9: it wants a late derate of at
 least 5% on every cell, the views included, and the top's SDC gives them
 1.0. The views are therefore to be written without derates and derated
-once by the top, which also makes their early arcs exact. Their input
-constraints then lack the partitions' own derates, by about 5% of the clock
-latency inside each partition. That change has not been run.
+once by the top, which also makes their early arcs exact. The flow now
+writes them so, and the top's SDC has no line of its own for them. Their
+input constraints then lack the partitions' own derates, by about 5% of the
+clock latency inside each partition. That change has not been run.
 
 The port skew of route-9 comes from eight lane-queue registers that the
 tree builder hung 114 um from their driver (net ``net3356``), which the
