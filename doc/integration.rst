@@ -516,14 +516,14 @@ TT      95 ps
 FF      75 ps
 ======  ===========================
 
-The views already contain the partitions' own derates, and one table
-serves early and late paths, so the top's SDC (both modes) sets the
-following derates on the cells ``bconv_xpose`` and ``bconv_lane`` whenever
-their views are read: late 1.0, and early 0.905 (0.95 / 1.05). Flat
-timing links the partitions' cells instead and finds no view. Every other
-cell and net has 5% early and late derate, and the SRAM 10% inside the
-partitions, because its only view is typical. The tile's own views are
-written the same way, so a chip SDC that reads them needs the same rule.
+The views are written without the levels' derates, and one table serves
+early and late paths, so the level that reads a view derates it once, like
+any cell (5% early and late in the top's SDC). Only the SRAM's own derate
+of 10% for its typical-only view stays inside the partitions' views. The
+tile's own views are written the same way, so a chip SDC that reads them
+applies its derate to them. Runs route-8 and route-9 used an earlier rule
+(views written with their derates, late 1.0 and early 0.905 in the top),
+which sign-off's SDC check refuses.
 
 The late clock tree paths of the views written with the extracted SPEF
 are not measured in a run record. Before that change the route-7 view of
