@@ -112,8 +112,8 @@ tree behind the partitions (two and four delay buffers in its first round).
 Route-8's repair stage stopped on DRT-1231 in its router's second
 iteration, and route-9's first attempt did too, on four lane-queue scan
 inputs. Route-9's layout without the repair stage was finished and signed
-off to measure the views, and its repair stage was still routing its second
-attempt when this record was written.
+off to measure the views. The retry of its repair stage stuck at 559 markers,
+mostly rerouted clock nets against the supply rails, and was stopped.
 
 The table below compares route-9 with route-7b, both without the repair
 stage. Flat timing is the project's check on the routed netlists and SPEF.

@@ -41,8 +41,8 @@ skew and the views' derate (see status).
 | SLVT share | at most 35% at each level | routed: lane 7.57%, xpose 9.89%, top 4.91% | route-6, route-7, route-7b (`runs/route/own_checks_route7b.txt`) |
 | Scan | 16 chains, balanced | lane 3 x 1,284, xpose 1,045 / 1,046, top 1,494 / 1,494; each shifts in simulation on the routed netlists | route-6, route-7, route-7b |
 | Static IR drop | 1.5% per level (3% in all) | lane 0.47% (3.3 mV, estimate: SRAMs at 3 mW on a typical-only model); xpose 0.57% (4.0 mV, estimate); top 1.27% VDD, 1.42% VSS (8.9 and 10.0 mV, estimate; the partitions' abstracts loaded at their pins) | route-6, route-7, route-7b |
-| Power, sustained workload | reported | lane 21.3 mW (estimate, same model); xpose 95.6 mW, of which 93.1 mW in the 16 SRAMs (estimate, same model); tile 183.7 mW (estimate) | route-6, route-7, route-7b |
-| DRC, LVS, antennas | clean | lane and xpose clean (ASAP7 has no antenna rules); top clean (DRC on 90 of 450 windows, as the command samples) | route-6, route-7, route-7b |
+| Power, sustained workload | reported | lane 21.3 mW (estimate, same model); xpose 95.6 mW, of which 93.1 mW in the 16 SRAMs (estimate, same model); tile 183.8 mW (estimate) | route-6, route-7, route-9 |
+| DRC, LVS, antennas | clean | lane, xpose and xpose ECO clean (ASAP7 has no antenna rules); top clean (DRC on 90 of 450 windows, as the command samples) | route-6, route-7, eco-4, route-9 |
 | Functional ECO | oldest block first on the routed partition | 90 cells changed (limit 120) on the signed-off base of route-7, proved equal to the ECO netlist, no router marker; `SIGNOFF PASS` (setup +35.1 ps, hold +1.8 ps) | eco-4 |
 
 
@@ -95,9 +95,10 @@ Open (each a row in `signoff/pending`, the one list of open items; rows
 keyed by a project check name the own checks that fail):
 - The top is not signed off. Route-9, placed and routed against the
   corrected views, routed with no marker. Its repair stage stopped on
-  DRT-1231 at four lane-queue scan inputs in its first attempt and was
-  still routing its retry when this was written, so its layout was finished
-  without that stage and signed off to measure the views:
+  DRT-1231 at four lane-queue scan inputs in its first attempt, and its
+  retry stuck at 559 markers (rerouted clock nets against the supply
+  rails) and was stopped, so its layout was finished without that stage
+  and signed off to measure the views:
   `SIGNOFF FAIL` (`runs/route/bconv_tile_signoff.txt`, recorded). DRC, LVS,
   IR, routing, power, equivalence and gate-level simulation pass. Open are
   setup (-46.4 ps at SS from `out_ready`) and hold (-5.5 ps at FF), slew
