@@ -61,10 +61,10 @@ route-7b   bconv_tile   repair stage                                   0 at 0.10
 route-7b   bconv_tile   GDS, signoff    +16.2     0         -14.3      0 at 0.10       0               14,729  2,121       backend.rst 3.4 (no repair stage); SIGNOFF OPEN, IR, DRC, LVS, levels pass
 route-8    bconv_tile   global route    -49.8     -342.6    +5.1       0 at 0.10                       14,350              views.rst (views with their wires; register tree delayed behind the partitions)
 route-8    bconv_tile   detailed route  -23.7     -45.6     -24.7      0 at 0.10       0                                   views.rst (extracted; 118 min on eight threads)
-route-8    bconv_tile   repair stage                                   0 at 0.10       n/a                                 DRT-1231 on a lane queue's SE pin in its router's 2nd iteration; the retry read an unflushed log and stopped
+route-8    bconv_tile   repair stage                                   0 at 0.10       n/a                                 route/bconv_tile_route9_repair.txt; DRT-1231 on a lane queue's SE pin in its router's 2nd iteration; the retry read an unflushed log and stopped
 eco-4      bconv_xpose  GDS, signoff    +35.1     0         +1.8       0 at 0.05       0               12,639  1,744       eco.rst 6.2 (routes of nets that only lost loads kept); SIGNOFF PASS
 route-9    bconv_tile   global route    -6.0      -6.0      +4.0       0 at 0.10                       15,333              views.rst (views with an input slew budget as pin limit, early arcs scaled)
 route-9    bconv_tile   detailed route  -18.8     -55.5     -5.5       0 at 0.10       0                                   views.rst (extracted; about 120 min on six threads beside other runs)
-route-9    bconv_tile   repair stage                                   0 at 0.10       n/a                                 DRT-1231 on four lane-queue scan inputs in the 2nd iteration; the retry stuck at 559 markers (549 metal spacing, clock nets against VDD and VSS) from its 10th to its 64th iteration, stopped
+route-9    bconv_tile   repair stage                                   0 at 0.10       n/a                                 route/bconv_tile_route9_repair.txt; DRT-1231 on four lane-queue scan inputs in the 2nd iteration; the retry stuck at 559 markers (549 metal spacing, clock nets against VDD and VSS) from its 10th to its 64th iteration, stopped
 route-9    bconv_tile   GDS, signoff    -46.4     -308.7    -5.5       0 at 0.10       0               15,333              views.rst 4 (no repair stage; flat timing -24.4 ps setup, -11.0 ps hold); SIGNOFF FAIL on the views' derate (sdc)
 =========  ===========  ==============  ========  ========  =========  ==============  ==============  ======  ==========  ======================================================

@@ -114,6 +114,10 @@ keyed by a project check name the own checks that fail):
   budgeted slew (`flat-timing:views`).
 - The second revision of the tile (`make eco-tile`,
   `signoff/bconv_tile_eco.toml`) and its flat timing have not run.
+- Not run on route-9: the scan shift simulation, the four-state reset
+  check and the SLVT share (their figures in the table are route-7b's),
+  and of the bad-input cases of flat timing and the clock report only the
+  stale-view case (`tests/sta/test_bad.sh`).
 - No release-grade `make signoff` from a clean checkout has run; the
   figures come from runs of single stages, each named in the table above.
 - The project's floorplan check fails its macro-side item on the placed
