@@ -17,11 +17,94 @@
 # clock_leaf_step along an L (first along the driver's row, then up the
 # pins' channel, where the rows are free).
 
-# Distances in um
+# The chain may start higher up the tree than the far pins' own driver,
+# on the net whose arrival, plus the chain's estimated delay, comes
+# nearest the mean register arrival at SS. Route-9's tree stage hung eight
+# lane-queue registers in the south-west channel on net3356, which the
+# builder's repair_clock_nets drove through a max-length buffer 72 um from
+# its level-1 branch; chained from there with three repeaters they came
+# 118 ps after the mean at the tree stage and 148 ps after it at sign-off
+# (port skew limit 50 ps). Started from the tree's own insertion-delay
+# buffers, the same chain lands within about 20 ps of the mean.
+#
+# A chain's delay is estimated as clock_leaf_repeater_ps for each repeater
+# plus clock_leaf_wire_ps for each um of its length: route-9's tree stage
+# (placement parasitics, SS) gave 29 to 37 ps for repeaters 29 to 38 um
+# apart; with 20 ps and 0.30 ps/um, chains of two repeaters from upper
+# branches on route-9's placement came 0 to 36 ps later than estimated
+# (the last repeater drives its group), hence 26 ps and 0.35 ps/um. The chain never starts above a clock gate, a macro or the clock
+# port, and no net above the far pins' own takes more than
+# clock_leaf_taps chains, so that the upper branches' loads barely change.
+# The driver's own net is kept unless another start is nearer the mean by
+# clock_leaf_keep_ps. A buffer left without loads is removed, with those
+# above it that it leaves without loads.
+
+# Distances in um, times in ps at SS
 set clock_leaf_reach    30.0
 set clock_leaf_diameter 20.0
 set clock_leaf_step     50.0
+set clock_leaf_repeater_ps 26.0
+set clock_leaf_wire_ps     0.35
+set clock_leaf_keep_ps     15.0
+set clock_leaf_taps        3
+set clock_leaf_levels      8
 set clock_leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+
+# Arrival at SS of a driver's output pin, in ps, or "" where it is untimed
+proc clock_leaf_arrival {iterm} {
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  if {$pin eq ""} {
+    return ""
+  }
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $found clk slow]} {
+    return ""
+  }
+  return [sta::time_sta_ui [dict get $found clk slow]]
+}
+
+proc clock_leaf_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Candidate starts: the net itself, then the input net of each buffer
+# above it, {net driver_iterm arrival_ps}
+proc clock_leaf_starts {net} {
+  global clock_leaf_levels
+  set starts {}
+  for {set level 0} {$level < $clock_leaf_levels} {incr level} {
+    set driver [clock_leaf_driver $net]
+    if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} {
+      break
+    }
+    set arrival [clock_leaf_arrival $driver]
+    if {$arrival eq ""} {
+      break
+    }
+    lappend starts [list $net $driver $arrival]
+    # Up only through plain buffers, never through a clock gate
+    set master [[[$driver getInst] getMaster] getName]
+    if {![string match BUF* $master]} {
+      break
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return $starts
+}
+
+lassign [::clock_arrival::measure clk] clock_leaf_name clock_leaf_pins clock_leaf_means
+set clock_leaf_mean [sta::time_sta_ui [dict get $clock_leaf_means slow]]
+set clock_leaf_taken [dict create]
+set clock_leaf_emptied {}
 
 proc clock_leaf_xy {iterm} {
   lassign [$iterm getAvgXY] found x y
@@ -45,7 +128,8 @@ set clock_leaf_moved 0
 set clock_leaf_file $::env(BUILD_DIR)/$level/reports/$::env(STAGE)_clock_leaf.txt
 file mkdir [file dirname $clock_leaf_file]
 set clock_leaf_report [open $clock_leaf_file w]
-puts $clock_leaf_report [format "%-36s %-36s %6s %9s %8s" net leaf pins far_um repeaters]
+puts $clock_leaf_report [format "# mean register arrival at SS %.1f ps" $clock_leaf_mean]
+puts $clock_leaf_report [format "%-36s %-36s %6s %9s %8s %-36s %9s" net leaf pins far_um repeaters start estimate_ps]
 foreach net $clock_leaf_nets {
   set driver ""
   set far {}
@@ -94,22 +178,50 @@ foreach net $clock_leaf_nets {
     }
     set centre_x [expr {$sum_x / [llength $group]}]
     set centre_y [expr {$sum_y / [llength $group]}]
-    set run_x [expr {$centre_x - $driver_x}]
-    set run_y [expr {$centre_y - $driver_y}]
+
+    # The start whose estimated arrival at the group comes nearest the mean
+    set best ""
+    foreach start [clock_leaf_starts $net] {
+      lassign $start start_net start_driver arrival
+      if {$start_net ne $net && [dict exists $clock_leaf_taken [$start_net getName]] &&
+          [dict get $clock_leaf_taken [$start_net getName]] >= $clock_leaf_taps} {
+        continue
+      }
+      lassign [clock_leaf_xy $start_driver] start_x start_y
+      set length [expr {abs($centre_x - $start_x) + abs($centre_y - $start_y)}]
+      set count [expr {max(1, int(ceil($length / $clock_leaf_step)))}]
+      set estimate [expr {$arrival + $count * $clock_leaf_repeater_ps + $length * $clock_leaf_wire_ps}]
+      set error [expr {abs($estimate - $clock_leaf_mean)}]
+      if {$start_net eq $net} {
+        set error [expr {$error - $clock_leaf_keep_ps}]
+      }
+      if {$best eq "" || $error < [lindex $best 0]} {
+        set best [list $error $start_net $start_x $start_y $estimate]
+      }
+    }
+    if {$best eq ""} {
+      set best [list 0 $net $driver_x $driver_y 0]
+    }
+    lassign $best error start_net start_x start_y estimate
+    if {$start_net ne $net} {
+      dict incr clock_leaf_taken [$start_net getName]
+    }
+    set run_x [expr {$centre_x - $start_x}]
+    set run_y [expr {$centre_y - $start_y}]
     set length [expr {abs($run_x) + abs($run_y)}]
     set count [expr {max(1, int(ceil($length / $clock_leaf_step)))}]
 
     # Repeaters along the L, the last one at the group's centre
-    set upstream $net
+    set upstream $start_net
     for {set n 1} {$n <= $count} {incr n} {
       set along [expr {$length * $n / $count}]
       if {$along <= abs($run_x)} {
-        set x [expr {$driver_x + ($run_x < 0 ? -$along : $along)}]
-        set y $driver_y
+        set x [expr {$start_x + ($run_x < 0 ? -$along : $along)}]
+        set y $start_y
       } else {
         set x $centre_x
         set rise [expr {$along - abs($run_x)}]
-        set y [expr {$driver_y + ($run_y < 0 ? -$rise : $rise)}]
+        set y [expr {$start_y + ($run_y < 0 ? -$rise : $rise)}]
       }
       # The tree stage's leaves already hold the first names.
       while {[$clock_leaf_block findInst clock_leaf_$clock_leaf_index] ne "NULL" ||
@@ -133,10 +245,41 @@ foreach net $clock_leaf_nets {
       $iterm connect $upstream
       incr clock_leaf_moved
     }
-    puts $clock_leaf_report [format "%-36s %-36s %6d %9.1f %8d" [$net getName] \
-      [$upstream getName] [llength $group] $length $count]
+    puts $clock_leaf_report [format "%-36s %-36s %6d %9.1f %8d %-36s %9.1f" [$net getName] \
+      [$upstream getName] [llength $group] $length $count [$start_net getName] $estimate]
+  }
+  lappend clock_leaf_emptied [$net getName]
+}
+
+# Buffers left without loads, and those above that they leave so
+set clock_leaf_removed 0
+while {[llength $clock_leaf_emptied]} {
+  set net [$clock_leaf_block findNet [lindex $clock_leaf_emptied 0]]
+  set clock_leaf_emptied [lrange $clock_leaf_emptied 1 end]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  set driver [clock_leaf_driver $net]
+  if {$loads > 0 || [llength [$net getBTerms]] > 0 || $driver eq "" ||
+      ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set inst [$driver getInst]
+  set input_net [[$inst findITerm A] getNet]
+  puts $clock_leaf_report [format "# removed %s, which drove only %s" [$inst getName] [$net getName]]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  incr clock_leaf_removed
+  if {$input_net ne "NULL"} {
+    lappend clock_leaf_emptied [$input_net getName]
   }
 }
-puts $clock_leaf_report [format "%-36s %-36s %6d %9s %8d" all "" $clock_leaf_moved "" $clock_leaf_added]
+puts $clock_leaf_report [format "%-36s %-36s %6d %9s %8d removed %d" all "" $clock_leaf_moved "" $clock_leaf_added $clock_leaf_removed]
 close $clock_leaf_report
 puts [exec cat $clock_leaf_file]

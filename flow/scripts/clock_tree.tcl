@@ -93,6 +93,9 @@ clock_tree_synthesis \
   -repair_clock_nets {*}$tree_options
 
 if {[info exists clock_leaf]} {
+  # The leaves' starts are chosen by arrival: the tree is timed as built.
+  constrain_built_tree
+  estimate_parasitics -placement
   source $project/flow/scripts/clock_leaf.tcl
   detailed_placement
 }

@@ -49,11 +49,19 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Routing of the touched nets
 # ----------------------------------------------------------------------------
+# A clock net that is routed again loses the tree's non-default rule
+# (double spacing on ASAP7). In route-9's retry the rerouted clock nets kept
+# it, and 549 of its 559 markers stayed as metal spacing between them and
+# VDD or VSS beside the cells' pins, where the router found no room for the
+# double spacing; the rest of the tree keeps its rule.
 proc net_unroute {nets} {
   set count 0
   foreach net $nets {
     if {[$net getSigType] in {POWER GROUND}} {
       continue
+    }
+    if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -84,9 +92,13 @@ puts $summary [format "%-8s %-24s %8d" all nets_rerouted [net_unroute [dict valu
 
 global_route -end_incremental -congestion_report_file $reports/5_3_congestion.rpt
 
+# The router stops after 30 iterations: route-9's retry was still at 559
+# markers after 64. Markers left are written to the summary, and sign-off's
+# DRC judges the layout.
 set route_arguments [list \
   -output_drc $reports/5_3_route_drc.rpt \
   -drc_report_iter_step 5 \
+  -droute_end_iter 30 \
   -verbose 1]
 
 # The detailed router can stop on pins of untouched nets that lost their
@@ -131,10 +143,14 @@ for {set attempt 1} {$attempt <= 3} {incr attempt} {
           [$other_box yMax] < $y_low || [$other_box yMin] > $y_high} {
         continue
       }
+      # Clock nets stay routed unless they are the stuck cell's own: a
+      # neighbour's clock pin is reached from above and closes no access.
       foreach iterm [$other getITerms] {
-        if {[$iterm getNet] ne "NULL"} {
-          lappend stuck [$iterm getNet]
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ([$net getSigType] eq "CLOCK" && $other ne $inst)} {
+          continue
         }
+        lappend stuck $net
       }
     }
   }
