@@ -64,7 +64,6 @@ PARTITION_LEVELS := bconv_lane bconv_xpose
 SIGNOFF_CONFIGS := $(LEVELS) bconv_xpose_eco bconv_tile_eco
 
 signoff: handoff
-	$(MAKE) eco-bconv_xpose eco-tile || status=1; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  signoff run signoff/$$config.toml --out build/signoff/$$config || status=1; \
 	done; \
@@ -72,6 +71,9 @@ signoff: handoff
 	  check-floorplan-bconv_xpose check-floorplan-bconv_tile || status=1; \
 	exit $${status:-0}
 
+# Every level of both revisions to GDS and views, and the hand-off package
+# (build/handoff: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per
+# corner and SDC per mode for each level of each revision, with a MANIFEST).
 handoff:
 	for level in $(PARTITION_LEVELS); do \
 	  $(MAKE) synth-$$level floorplan-$$level place-$$level abstract-$$level \
@@ -79,6 +81,12 @@ handoff:
 	done
 	$(MAKE) synth-bconv_tile floorplan-bconv_tile place-bconv_tile \
 	  cts-bconv_tile route-bconv_tile finish-bconv_tile views-bconv_tile
+	$(MAKE) eco-bconv_xpose eco-tile eco-tile-views
+	$(MAKE) handoff-package
+
+.PHONY: handoff-package
+handoff-package:
+	flow/handoff.sh $(BUILD_DIR) $(BUILD_DIR)/handoff
 
 early: $(addprefix early-,$(LEVELS))
 

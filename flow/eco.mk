@@ -112,5 +112,18 @@ eco-tile: | $(BUILD_DIR)/bconv_tile/6_final.def
 	  -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(TILE_ECO)/merge.log 2>&1 || { tail -n 20 $(TILE_ECO)/merge.log; exit 1; }
 
+# Views of the second revision: the top's routed layout read with the ECO
+# partition's views, written into a build folder of its own (REV2_DIR), whose
+# partition folders link to the lane's and the ECO partition's.
+REV2_DIR = $(BUILD_DIR)/rev2
+
+.PHONY: eco-tile-views
+eco-tile-views: | $(BUILD_DIR)/bconv_tile/6_final.odb
+	mkdir -p $(REV2_DIR)/bconv_tile
+	ln -sfn $(BUILD_DIR)/bconv_lane $(REV2_DIR)/bconv_lane
+	ln -sfn $(ECO_LEVEL) $(REV2_DIR)/bconv_xpose
+	ln -sf $(BUILD_DIR)/bconv_tile/6_final.odb $(REV2_DIR)/bconv_tile/6_final.odb
+	$(MAKE) -f $(PROJECT_DIR)/flow/backend.mk views-bconv_tile BUILD_DIR=$(REV2_DIR) THREADS=$(THREADS)
+
 eco-tile-signoff: eco-tile
 	cd $(PROJECT_DIR) && signoff run signoff/bconv_tile_eco.toml --out build/signoff/bconv_tile_eco
