@@ -21,6 +21,21 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
+# The partitions' timing views hold one table an arc, written from the late
+# analysis of the routed partition, so their early arcs are too slow: with
+# the common 0.95, the lanes' outputs reached the top's registers 28.6 ps
+# later at SS and 17.1 ps later at FF than in flat timing, and the top read
+# hold from them 14 to 21 ps too well (route-9's layout, views of route-10;
+# runs/views.rst, section 5). Their early derate is 0.90, which brings both
+# within 10 ps of flat timing at SS and FF. The late derate stays the common
+# one. The figures are read by the flat-timing check as well.
+set ::views_early_derate 0.90
+set ::views_late_derate  1.05
+set view_cells [get_lib_cells -quiet {*/bconv_lane */bconv_xpose}]
+if {[llength $view_cells]} {
+  set_timing_derate -early $::views_early_derate -cell_delay $view_cells
+}
+
 # ----------------------------------------------------------------------------
 # Port environment
 # ----------------------------------------------------------------------------

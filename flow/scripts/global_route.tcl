@@ -129,7 +129,18 @@ legalize_repair
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 legalize_repair
-global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
+# The incremental route after repair runs fewer passes than a full one. In
+# route-10 it ended with overflow (GRT-0116) where the full route before
+# repair had needed 13 extra passes to clear it, at 17% of the tracks in
+# use. Should it fail, the whole level is routed again from scratch, and
+# only an overflow of that route stops the stage.
+if {[catch {global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt} message]} {
+  puts "global_route: WARNING incremental route after repair failed ($message), routing every net again"
+  if {[catch {global_route -congestion_report_file $reports/5_1_congestion_repair.rpt -verbose} message]} {
+    write_db $build/5_1_global_route_failed.odb
+    error "global route after repair overflowed, see $reports/5_1_congestion_repair.rpt: $message"
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Antennas

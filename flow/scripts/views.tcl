@@ -48,6 +48,14 @@ if {[info exists ::env(VIEW_PARASITICS)] && $::env(VIEW_PARASITICS) eq "global_r
 # early and late, so derated here its early arcs came 67 to 79 ps late in
 # flat timing of route-7b. The SRAM's own derate for its typical-only view
 # stays.
+#
+# The level's output load (set_load 10 fF) and clock uncertainty are left
+# out too: write_timing_model computes each output arc with the load already
+# on the pin and then indexes the table by the load that the top adds, so
+# the top read every output about 22 ps late at SS (route-9's lane:
+# clk->res_data[20] 480 ps in the view at the partition's own 10 fF, 458 ps
+# in the routed partition; 457 ps in a view written without the load). The
+# top applies its own uncertainty.
 set file [open $project/constraints/$level.func.sdc]
 set lines [split [read $file] "\n"]
 close $file
@@ -55,6 +63,8 @@ set views_sdc $build/${level}_views.sdc
 set file [open $views_sdc w]
 foreach line $lines {
   if {[string match "set_driving_cell *" $line] ||
+      [string match "set_load *" $line] ||
+      [string match "set_clock_uncertainty *" $line] ||
       ([string match "set_timing_derate *" $line] && ![string match "*fakeram*" $line])} {
     continue
   }

@@ -287,8 +287,16 @@ foreach {instance module} $partitions {
   # Register clock arrival
   if {$views} {
     set clock_pin [get_pins $instance/clk]
-    set late  [expr {[get_property $clock_pin arrival_max_rise] + [view_tree_path $module max]}]
-    set early [expr {[get_property $clock_pin arrival_min_rise] + [view_tree_path $module min]}]
+    # The view's tree path is a figure of the nominal routed partition; the
+    # top's timing derates the view's arcs, which hold that path, by the
+    # derates that its constraints give the views.
+    foreach name {views_late_derate views_early_derate} {
+      if {![info exists ::$name]} {
+        error "the constraints set no ::$name for the views"
+      }
+    }
+    set late  [expr {[get_property $clock_pin arrival_max_rise] + $::views_late_derate * [view_tree_path $module max]}]
+    set early [expr {[get_property $clock_pin arrival_min_rise] + $::views_early_derate * [view_tree_path $module min]}]
   } else {
     set late  -inf
     set early inf
