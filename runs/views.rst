@@ -149,3 +149,76 @@ after the mean. The repair stage's move up one level (``port_skew.tcl``)
 brings them to 115 ps only. Far pins must instead hang on the nearest tree
 buffer of their own clock domain, which is the next change to
 ``clock_leaf.tcl``.
+
+5 Output load, early arcs and input constraints (route-10's views)
+=================================================================
+
+Reading the view files of section 4 against each other showed that the
+views written with the partitions' derates (route-9's) and those written
+without them hold the same arcs, digit for digit: ``write_timing_model``
+does not apply ``set_timing_derate``. Section 4's reading of the derate was
+therefore wrong; what route-9's SDC check found is only that the top's SDC
+gave the views no derate.
+
+The remaining differences were traced on route-9's layout, with the flat
+session of ``make flat-timing`` as reference and the view-based session
+run again after each change (``tests/sta/flat_timing.tcl`` in views mode,
+SS and FF). Four causes, each fixed where it arises:
+
+* **Output load counted twice.** The partitions' SDC puts 10 fF on every
+  output. ``write_timing_model`` computes the arcs with that load on the
+  pin and indexes the table by the load that the top adds on top. The
+  lane's clk to ``res_data[20]`` was 480 ps in the view at 10 fF and
+  458 ps in the routed partition; written without ``set_load`` (and
+  without the partition's clock uncertainty, which the top applies
+  itself), the view gives 457 ps (``flow/scripts/views.tcl``).
+* **One table for both analyses.** The view's arcs come from the late
+  analysis, so its early arcs are too slow: under the top's common early
+  derate of 0.95 the view-based session read the lanes' outputs 28.6 ps
+  late at SS and 17.1 ps late at FF, and hold from the lanes into the top
+  14 to 21 ps too well. The top's constraints give the views an early
+  derate of 0.90, with its reason; the late derate stays the common 1.05
+  (``constraints/bconv_tile.func.sdc``).
+* **Input constraints at one slew and without derates.** The model's setup
+  and hold constraints are single values at the session's input slew (the
+  120 ps budget at SS) and without the partition's derates. Measured at an
+  input slew of 20 ps with the derates, hold moved by 43 to 47 ps and
+  agreed with flat timing, but setup then read up to 18 ps pessimistic. The
+  views now carry each data input's setup and hold as tables over the input
+  transition (10, 30, 60, 100 and 150 ps), measured in the views session
+  with the level's derates: hold as the arrival at the pin less the hold
+  slack, setup as the period less the arrival and the setup slack, for a
+  rising and a falling input each.
+* **The ports' reference.** The port budgets count from the mean register
+  clock arrival. The view-based session, like sign-off, sees only the top's
+  registers (532.9 ps at SS); the flat one sees every register (471.9 ps).
+  Paths that start or end at a top port therefore differ by about 61 ps by
+  construction, and the boundary figures of the comparison now leave them
+  out; each session judges them against its own reference in its own
+  verdict.
+
+The flat-timing check also derates the views' clock tree paths as the top's
+timing derates the arcs that hold them (before, it compared a nominal tree
+path with derated flat arrivals: -11 to -13 ps).
+
+Figures on route-9's layout, view-based minus flat, ps (worst over the five
+partition instances). "Before" is the views of section 4 under the top's
+common derates; "after" the views and constraints above.
+
+=====================  ===============  ===============  ==============
+Figure                 before (SS)      after (SS)       after (FF)
+=====================  ===============  ===============  ==============
+clock:late             -11.1 to -13.0   +1.7 to +2.0     +1.3 to +1.6
+clock:early            +8.6 to +10.0    -4.5 to -6.2     -2.8 to -3.8
+late outputs           +30.8 to +31.9   -3.1 to +2.2     -5.6 to +1.8
+early outputs          +41.2 to +54.8   -6.5 to -10.0    -8.7 to +4.5
+hold out of partition  +35.9 to +42.9   -3.4 to +1.6     -3.3 to +1.8
+setup out of partition -24.2 to -30.1   -0.9 to +1.2     -1.7 to +3.6
+hold into partition    +88.3 to +104.7  -0.8 to +0.3     -0.9 to -1.5
+setup into partition   -79.1 to +12.7   +1.0 to +2.4     +1.9 to +2.0
+=====================  ===============  ===============  ==============
+
+The comparison passes at SS and FF ("views agree within 10 ps"), on
+route-9's layout with these views; route-10 is the first run of the top to
+read them (from its repair stage on; its tree and global route read the
+views of section 4 without the output load).

@@ -270,14 +270,25 @@ proc view_tree_path {module side} {
   error "no ${side}_clock_tree_path in the view of $module"
 }
 
+# Paths that start or end at a top port are left out. Their budgets count
+# from the mean register arrival, which differs by construction between the
+# sessions: the view-based one sees only the top's registers (as sign-off
+# does), the flat one every register (route-9 at SS: 532.9 ps against
+# 471.9 ps). Each session judges those paths against its own reference in
+# its own verdict.
 proc worst_slack {side args} {
-  set found [find_timing_paths {*}$args -path_delay $side -group_path_count 1 -endpoint_path_count 1]
-  if {[llength $found] == 0} {
-    return ""
-  }
+  set found [find_timing_paths {*}$args -path_delay $side -group_path_count 2000 -endpoint_path_count 4]
   set worst inf
   foreach path_end $found {
+    set start [get_property $path_end startpoint]
+    set end   [get_property $path_end endpoint]
+    if {[$start is_top_level_port] || [$end is_top_level_port]} {
+      continue
+    }
     set worst [expr {min($worst, [sta::time_sta_ui [$path_end slack]])}]
+  }
+  if {$worst == inf} {
+    return ""
   }
   return [format "%.1f" $worst]
 }
