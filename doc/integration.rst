@@ -516,20 +516,28 @@ TT      95 ps
 FF      75 ps
 ======  ===========================
 
-The views are written without the levels' derates, and one table serves
-early and late paths, so the level that reads a view derates it once, like
-any cell (5% early and late in the top's SDC). Only the SRAM's own derate
-of 10% for its typical-only view stays inside the partitions' views. The
-tile's own views are written the same way, so a chip SDC that reads them
-applies its derate to them. Runs route-8 and route-9 used an earlier rule
-(views written with their derates, late 1.0 and early 0.905 in the top),
-which sign-off's SDC check refuses.
+The views are written without the levels' derates, output load and clock
+uncertainty: ``write_timing_model`` applies no derate, and it indexes each
+output arc by the reader's load on top of the load already on the pin, so a
+view written with the partition's 10 fF read every output about 22 ps late.
+Each data input's setup and hold constraint is then measured in the same
+session with the partition's derates, at input transitions of 10, 30, 60,
+100 and 150 ps, and written into the view as a table over the input
+transition (hold: the arrival at the pin less the hold slack; setup: the
+period less the arrival and the setup slack), so that the reader's actual
+slew selects the constraint.
 
-The late clock tree paths of the views written with the extracted SPEF
-are not measured in a run record. Before that change the route-7 view of
-the transpose partition gave 209.7 ps at SS, where its registers sit at up
-to 290 ps. In route-7b flat timing read the partition's registers about
-86 ps later than the top's view-based timing (section 9).
+The arcs of a view come from the late analysis, and one table serves early
+and late paths. The level that reads a view derates it like any cell, late
+by 5% (sign-off's SDC check wants at least that on every cell), and early by
+0.90 in the top's SDC, which brings the early output arrivals within 10 ps
+of flat timing at SS and FF. A chip SDC that reads the tile's views should
+do the same. Only the SRAM's own derate of 10% for its typical-only view
+stays inside the partitions' views. The record of these choices, with the
+figures before and after each on route-9's layout, is the run record
+"Partition views against flat timing", section 5: there every boundary
+figure of the view-based timing agrees with flat timing within 10 ps at SS
+and FF.
 
 6 Reset
 =======
