@@ -101,6 +101,50 @@ proc clock_leaf_starts {net} {
   return $starts
 }
 
+# Macro outlines (um), which a chain must not cross: repeaters placed
+# inside a macro are legalized away from their L, and the wire runs round
+# it. In route-10's tree stage a chain started east of the transpose
+# partition ran its first leg across it, and the eight south-west lane-queue
+# registers came 230 ps after the mean at global route.
+set clock_leaf_macros {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend clock_leaf_macros [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}] \
+                                    [expr {[$box xMax] / 1000.0}] [expr {[$box yMax] / 1000.0}]]
+  }
+}
+
+# Does the segment from (x0, y0) to (x1, y1), upright or level, cross a macro?
+proc clock_leaf_crosses {x0 y0 x1 y1} {
+  global clock_leaf_macros
+  set low_x  [expr {min($x0, $x1)}]
+  set high_x [expr {max($x0, $x1)}]
+  set low_y  [expr {min($y0, $y1)}]
+  set high_y [expr {max($y0, $y1)}]
+  foreach box $clock_leaf_macros {
+    lassign $box bx0 by0 bx1 by1
+    if {$high_x > $bx0 && $low_x < $bx1 && $high_y > $by0 && $low_y < $by1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The first leg of an L from the start to the centre that crosses no macro:
+# "x" (along the row first), "y" (upright first), or "" when both cross
+proc clock_leaf_leg {start_x start_y centre_x centre_y} {
+  if {![clock_leaf_crosses $start_x $start_y $centre_x $start_y] &&
+      ![clock_leaf_crosses $centre_x $start_y $centre_x $centre_y]} {
+    return x
+  }
+  if {![clock_leaf_crosses $start_x $start_y $start_x $centre_y] &&
+      ![clock_leaf_crosses $start_x $centre_y $centre_x $centre_y]} {
+    return y
+  }
+  return ""
+}
+
 lassign [::clock_arrival::measure clk] clock_leaf_name clock_leaf_pins clock_leaf_means
 set clock_leaf_mean [sta::time_sta_ui [dict get $clock_leaf_means slow]]
 set clock_leaf_taken [dict create]
@@ -129,7 +173,7 @@ set clock_leaf_file $::env(BUILD_DIR)/$level/reports/$::env(STAGE)_clock_leaf.tx
 file mkdir [file dirname $clock_leaf_file]
 set clock_leaf_report [open $clock_leaf_file w]
 puts $clock_leaf_report [format "# mean register arrival at SS %.1f ps" $clock_leaf_mean]
-puts $clock_leaf_report [format "%-36s %-36s %6s %9s %8s %-36s %9s" net leaf pins far_um repeaters start estimate_ps]
+puts $clock_leaf_report [format "%-36s %-36s %6s %9s %8s %-36s %9s %s" net leaf pins far_um repeaters start estimate_ps leg]
 foreach net $clock_leaf_nets {
   set driver ""
   set far {}
@@ -188,6 +232,14 @@ foreach net $clock_leaf_nets {
         continue
       }
       lassign [clock_leaf_xy $start_driver] start_x start_y
+      # Starts above the far pins' own net only with an L clear of macros
+      set leg [clock_leaf_leg $start_x $start_y $centre_x $centre_y]
+      if {$leg eq ""} {
+        if {$start_net ne $net} {
+          continue
+        }
+        set leg x
+      }
       set length [expr {abs($centre_x - $start_x) + abs($centre_y - $start_y)}]
       set count [expr {max(1, int(ceil($length / $clock_leaf_step)))}]
       set estimate [expr {$arrival + $count * $clock_leaf_repeater_ps + $length * $clock_leaf_wire_ps}]
@@ -196,13 +248,13 @@ foreach net $clock_leaf_nets {
         set error [expr {$error - $clock_leaf_keep_ps}]
       }
       if {$best eq "" || $error < [lindex $best 0]} {
-        set best [list $error $start_net $start_x $start_y $estimate]
+        set best [list $error $start_net $start_x $start_y $estimate $leg]
       }
     }
     if {$best eq ""} {
-      set best [list 0 $net $driver_x $driver_y 0]
+      set best [list 0 $net $driver_x $driver_y 0 x]
     }
-    lassign $best error start_net start_x start_y estimate
+    lassign $best error start_net start_x start_y estimate leg
     if {$start_net ne $net} {
       dict incr clock_leaf_taken [$start_net getName]
     }
@@ -215,13 +267,20 @@ foreach net $clock_leaf_nets {
     set upstream $start_net
     for {set n 1} {$n <= $count} {incr n} {
       set along [expr {$length * $n / $count}]
-      if {$along <= abs($run_x)} {
+      if {$leg eq "x" && $along <= abs($run_x)} {
         set x [expr {$start_x + ($run_x < 0 ? -$along : $along)}]
         set y $start_y
-      } else {
+      } elseif {$leg eq "x"} {
         set x $centre_x
         set rise [expr {$along - abs($run_x)}]
         set y [expr {$start_y + ($run_y < 0 ? -$rise : $rise)}]
+      } elseif {$along <= abs($run_y)} {
+        set x $start_x
+        set y [expr {$start_y + ($run_y < 0 ? -$along : $along)}]
+      } else {
+        set y $centre_y
+        set run [expr {$along - abs($run_y)}]
+        set x [expr {$start_x + ($run_x < 0 ? -$run : $run)}]
       }
       # The tree stage's leaves already hold the first names.
       while {[$clock_leaf_block findInst clock_leaf_$clock_leaf_index] ne "NULL" ||
@@ -245,8 +304,8 @@ foreach net $clock_leaf_nets {
       $iterm connect $upstream
       incr clock_leaf_moved
     }
-    puts $clock_leaf_report [format "%-36s %-36s %6d %9.1f %8d %-36s %9.1f" [$net getName] \
-      [$upstream getName] [llength $group] $length $count [$start_net getName] $estimate]
+    puts $clock_leaf_report [format "%-36s %-36s %6d %9.1f %8d %-36s %9.1f %s" [$net getName] \
+      [$upstream getName] [llength $group] $length $count [$start_net getName] $estimate $leg]
   }
   lappend clock_leaf_emptied [$net getName]
 }
