@@ -95,8 +95,12 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {$count <= 0} {
     continue
   }
+  # At most eight buffers (about 170 ps at SS): what a chain that long
+  # cannot cover is left to setup repair and written to the report.
   if {$count > 8} {
-    error "gate_skew: $name would take $count delay buffers"
+    puts "gate_skew: WARNING $name would take $count delay buffers, given 8"
+    puts $gate_skew_report [format "%-44s capped at 8 delay buffers" $name]
+    set count 8
   }
   # The chain sits beside the gate, between its clock pin and its driver.
   set net [$clock_pin getNet]

@@ -116,7 +116,9 @@ set hold_margin [expr {[info exists route_hold_margin] ? $route_hold_margin : 5}
 # beyond the legalizer's reach of any row (route-9: wire6963, DPL-0036 in
 # the hold repair's own legalization), so the repair's buffers are
 # legalized before timing repair, with a wider reach where that fails.
+source $project/flow/scripts/macro_escape.tcl
 proc legalize_repair {} {
+  move_off_macros
   if {[catch {detailed_placement -max_displacement {100 100}} message]} {
     puts "global_route: legalization failed ($message), again with a reach of 400 um"
     detailed_placement -max_displacement {400 400}

@@ -26,6 +26,8 @@ foreach inst [$block getInsts] {
 foreach inst $changed {
   dpl::set_padding_inst $inst 1 1
 }
+source $project/flow/scripts/macro_escape.tcl
+move_off_macros
 detailed_placement
 foreach inst $changed {
   dpl::set_padding_inst $inst 0 0

@@ -1,0 +1,83 @@
+# ============================================================================
+# macro_escape.tcl : repair buffers dropped on a macro, moved beside a pin
+# ============================================================================
+# repair_design puts a buffer on a long net at a point of the net's tree,
+# which can fall on a partition or SRAM. The legalizer then takes the
+# nearest free row, which may lie across the macro: in route-10's global
+# route stage the buffer wire7216, on the net from the crossing buffer at
+# the transpose partition's south-east corner (78.6, 0.5 um) to a gate in
+# the east channel (87.2, 93.2 um), was legalized into the west strip
+# (9.7, 78.3 um), and the net ran across the partition and back: 96 ps in
+# the buffer and 202 ps in the gate after it at SS, the worst setup path of
+# the top (-174.8 ps before its repair stage).
+#
+# Each cell whose origin lies inside a macro is moved, before legalization,
+# to the pin of its net that is nearest to it and outside every macro: its
+# driver or one of its loads. Sourced by global_route.tcl and
+# route_repair_eco.tcl; move_off_macros returns the names of the cells
+# moved.
+
+proc macro_escape_inside {x y boxes} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc move_off_macros {} {
+  set block [ord::get_db_block]
+  set boxes {}
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set moved {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {![macro_escape_inside $x $y $boxes]} {
+      continue
+    }
+    # The nearest pin outside every macro on any of the cell's nets
+    set best ""
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {[$other getInst] eq $inst || [[[$other getInst] getMaster] isBlock]} {
+          continue
+        }
+        lassign [$other getAvgXY] found px py
+        if {!$found || [macro_escape_inside $px $py $boxes]} {
+          continue
+        }
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $px $py]
+        }
+      }
+    }
+    if {$best eq ""} {
+      puts "macro_escape: WARNING [$inst getName] lies on a macro and has no pin outside one"
+      continue
+    }
+    lassign $best distance px py
+    $inst setLocation [expr {int($px)}] [expr {int($py)}]
+    lappend moved [$inst getName]
+  }
+  puts "macro_escape: [llength $moved] cells moved off macros[expr {[llength $moved] ? ": [lrange $moved 0 9]" : ""}]"
+  return $moved
+}
