@@ -37,7 +37,14 @@ proc move_off_macros {} {
       lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
+  # A chain of buffers on one long net may lie on a macro together: each
+  # pass moves those with a pin outside, and the next pass the ones beside
+  # them.
   set moved {}
+  set stuck {}
+  for {set pass 1} {$pass <= 8} {incr pass} {
+  set stuck {}
+  set moved_before [llength $moved]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
@@ -71,12 +78,19 @@ proc move_off_macros {} {
       }
     }
     if {$best eq ""} {
-      puts "macro_escape: WARNING [$inst getName] lies on a macro and has no pin outside one"
+      lappend stuck [$inst getName]
       continue
     }
     lassign $best distance px py
     $inst setLocation [expr {int($px)}] [expr {int($py)}]
     lappend moved [$inst getName]
+  }
+  if {![llength $stuck] || [llength $moved] == $moved_before} {
+    break
+  }
+  }
+  foreach name $stuck {
+    puts "macro_escape: WARNING $name lies on a macro and has no pin outside one"
   }
   puts "macro_escape: [llength $moved] cells moved off macros[expr {[llength $moved] ? ": [lrange $moved 0 9]" : ""}]"
   return $moved
