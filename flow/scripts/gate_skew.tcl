@@ -65,6 +65,38 @@ proc gate_skew_launch_slack {inst} {
   return $worst
 }
 
+# Port registers behind a gate are also held to the port-skew limit: in
+# route-10's repair stage eight buffers ahead of the input queue's second
+# gate put its 241 port registers 103 to 127 ps after the mean (limit
+# 50 ps). A chain is no longer than the earliest-to-limit port register
+# behind the gate allows, at gate_skew_port_limit above the mean at SS.
+set gate_skew_port_limit 40.0
+set gate_skew_inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni {clk scan_en}} {
+    lappend gate_skew_inputs $port
+  }
+}
+set gate_skew_ports [dict create]
+foreach cell [concat \
+    [get_fanout -from $gate_skew_inputs -endpoints_only -only_cells] \
+    [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {$inst ne "NULL"} {
+    dict set gate_skew_ports [$inst getName] 1
+  }
+}
+lassign [::clock_arrival::measure clk] gate_skew_clock gate_skew_pins gate_skew_means
+set gate_skew_mean [sta::time_sta_ui [dict get $gate_skew_means slow]]
+proc gate_skew_latency {inst} {
+  set pin [get_pins "[$inst getName]/CLK"]
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $found clk slow]} {
+    return ""
+  }
+  return [sta::time_sta_ui [dict get $found clk slow]]
+}
+
 set gate_skew_added 0
 set gate_skew_report [open $reports/5_3_gate_skew.txt w]
 puts $gate_skew_report [format "%-44s %9s %9s %9s %7s" gate enable_ps launch_ps registers buffers]
@@ -89,6 +121,14 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
   set wanted  [expr {$gate_skew_margin - $enable}]
   set allowed [expr {$launch - $gate_skew_margin}]
+  foreach register $registers {
+    if {[dict exists $gate_skew_ports [$register getName]]} {
+      set latency [gate_skew_latency $register]
+      if {$latency ne ""} {
+        set allowed [expr {min($allowed, $gate_skew_port_limit - ($latency - $gate_skew_mean))}]
+      }
+    }
+  }
   set count [expr {min(int(ceil($wanted / $gate_skew_step)), int(floor($allowed / $gate_skew_step)))}]
   puts $gate_skew_report [format "%-44s %9.1f %9.1f %9d %7d" $name \
     $enable $launch [llength $registers] [expr {max($count, 0)}]]
