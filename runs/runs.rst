@@ -67,4 +67,9 @@ route-9    bconv_tile   global route    -6.0      -6.0      +4.0       0 at 0.10
 route-9    bconv_tile   detailed route  -18.8     -55.5     -5.5       0 at 0.10       0                                   views.rst (extracted; about 120 min on six threads beside other runs)
 route-9    bconv_tile   repair stage                                   0 at 0.10       n/a                                 route/bconv_tile_route9_repair.txt; DRT-1231 on four lane-queue scan inputs in the 2nd iteration; the retry stuck at 559 markers (549 metal spacing, clock nets against VDD and VSS) from its 10th to its 64th iteration, stopped
 route-9    bconv_tile   GDS, signoff    -46.4     -308.7    -5.5       0 at 0.10       0               15,333              views.rst 4 (no repair stage; flat timing -24.4 ps setup, -11.0 ps hold); SIGNOFF FAIL on the views' derate (sdc)
+route-10   bconv_tile   placement       +1.0      0         n/a                                        14,068  1,753       views.rst 5 (views without derates; designed scan-enable tree)
+route-10   bconv_tile   clock tree      +1.0      0         -2.3                                       15,117              views.rst 5 (clock leaves started up the tree by arrival)
+route-10   bconv_tile   global route    -172.9    -4,026    -57.2      0 at 0.10                       15,354              incremental route after repair overflowed (GRT-0116), routed again in full; a leaf chain across the transpose partition (+230 ps) and a repair buffer legalized across it (wire7216)
+route-10   bconv_tile   detailed route  -174.8    -5,216    -18.4      0 at 0.10       0                                   extracted; 75 min on twelve threads
+route-10   bconv_tile   repair stage                                   0 at 0.10                                           first attempt stopped in gate_skew (nine buffers wanted); run again as a test with the chain capped at eight: the input queue's 241 port registers came 103 to 127 ps late, hold repair added 3,175 buffers and its incremental global route ran 25 min; stopped (gate chains now keep port registers within 40 ps)
 =========  ===========  ==============  ========  ========  =========  ==============  ==============  ======  ==========  ======================================================
