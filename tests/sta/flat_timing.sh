@@ -27,7 +27,7 @@ done
 # ----------------------------------------------------------------------------
 # The routed netlist is taken when it exists, else one is written from the
 # latest placed database. FLAT_NETLIST_<level> names another file, and
-# FLAT_SPEF_<level> another SPEF. With FLAT_ESTIMATE=1 a placed level also
+# FLAT_SPEF_<level> another SPEF (%C for the corner). With FLAT_ESTIMATE=1 a placed level also
 # gets a placement estimate of its parasitics.
 estimate=${FLAT_ESTIMATE:-0}
 netlists=()
@@ -88,7 +88,7 @@ for corner in SS FF; do
     spef=build/$level/${level}_$corner.spef
     [ -f "$spef" ] || spef=$build/${level}_estimate.spef
     override=FLAT_SPEF_$level
-    [ -n "${!override:-}" ] && spef=${!override}
+    [ -n "${!override:-}" ] && spef=${!override//%C/$corner}
     if [ -f "$spef" ]; then
       spefs+=("$instance" "$spef")
     elif [ $spef_expected -eq 1 ]; then

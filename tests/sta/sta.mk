@@ -12,6 +12,16 @@ STA_LEVELS = bconv_lane bconv_xpose bconv_tile
 flat-timing:
 	bash tests/sta/flat_timing.sh
 
+# The tile's second revision: the same top with the ECO partition's
+# netlist, parasitics and views
+ECO_PARTITION = build/bconv_xpose_eco/bconv_xpose
+.PHONY: flat-timing-eco
+flat-timing-eco:
+	env FLAT_BUILD=build/sta/flat_eco FLAT_NETLIST_bconv_xpose=$(ECO_PARTITION)/6_final.v \
+	  FLAT_SPEF_bconv_xpose=$(ECO_PARTITION)/bconv_xpose_%C.spef \
+	  FLAT_VIEW_bconv_xpose=$(ECO_PARTITION)/bconv_xpose_%C.lib \
+	  bash tests/sta/flat_timing.sh
+
 # ----------------------------------------------------------------------------
 # Clock insertion, skew and slew
 # ----------------------------------------------------------------------------
