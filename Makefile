@@ -67,7 +67,8 @@ signoff: handoff
 	for config in $(SIGNOFF_CONFIGS); do \
 	  signoff run signoff/$$config.toml --out build/signoff/$$config || status=1; \
 	done; \
-	$(MAKE) own-checks flat-timing flat-timing-eco sched-loop check-floorplan-bconv_lane \
+	$(MAKE) own-checks flat-timing flat-timing-eco clock-report-bconv_lane clock-report-bconv_xpose \
+	  clock-report-bconv_tile sched-loop check-floorplan-bconv_lane \
 	  check-floorplan-bconv_xpose check-floorplan-bconv_tile || status=1; \
 	exit $${status:-0}
 
