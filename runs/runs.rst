@@ -72,4 +72,7 @@ route-10   bconv_tile   clock tree      +1.0      0         -2.3                
 route-10   bconv_tile   global route    -172.9    -4,026    -57.2      0 at 0.10                       15,354              incremental route after repair overflowed (GRT-0116), routed again in full; a leaf chain across the transpose partition (+230 ps) and a repair buffer legalized across it (wire7216)
 route-10   bconv_tile   detailed route  -174.8    -5,216    -18.4      0 at 0.10       0                                   extracted; 75 min on twelve threads
 route-10   bconv_tile   repair stage                                   0 at 0.10                                           first attempt stopped in gate_skew (nine buffers wanted); run again as a test with the chain capped at eight: the input queue's 241 port registers came 103 to 127 ps late, hold repair added 3,175 buffers and its incremental global route ran 25 min; stopped (gate chains now keep port registers within 40 ps)
+route-11   bconv_tile   clock tree      -0.3      -0.3      -8.0                                       15,199              views.rst 5 (route-10's placement; clock leaves clear of macros; views with measured input constraints, early derate 0.90)
+route-11   bconv_tile   global route    +4.2      0         +3.1       0 at 0.10                       15,430              repair buffers kept off macros; spread 118 ps at SS
+route-11   bconv_tile   detailed route  -35.0     -44.8     +4.5       0 at 0.10       0                                   extracted; 81 min on ten threads
 =========  ===========  ==============  ========  ========  =========  ==============  ==============  ======  ==========  ======================================================
