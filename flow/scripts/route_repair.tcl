@@ -82,6 +82,27 @@ set before [cell_snapshot]
 set nets_before [net_snapshot]
 
 global_route -start_incremental
+# Partition inputs named like a top port that have no net are joined to
+# that port's net, and repair buffers them below. Route-11 was placed with a
+# scan-enable tree that left the lanes' scan_en pins without a net (fixed
+# in scan_enable_tree.tcl since); its layout got them back in a second
+# pass of this stage. On a layout without the fault this does nothing.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" || ![$iterm isInputSignal]} {
+      continue
+    }
+    set port [$block findBTerm [[$iterm getMTerm] getName]]
+    if {$port ne "NULL" && [$port getNet] ne "NULL" && [$port getIoType] eq "INPUT"} {
+      $iterm connect [$port getNet]
+      puts "route_repair: [$inst getName]/[[$iterm getMTerm] getName] had no net, joined to port [$port getName]"
+    }
+  }
+}
+
 if {[info exists clock_leaf]} {
   source $project/flow/scripts/clock_leaf.tcl
 }

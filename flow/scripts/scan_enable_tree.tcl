@@ -42,7 +42,12 @@ while {[llength $queue]} {
     if {[string match BUF* [[$inst getMaster] getName]]} {
       lappend old_buffers $inst
       lappend queue [[$inst findITerm Y] getNet]
-    } elseif {[[$iterm getMTerm] getName] eq "SE"} {
+    } else {
+      # Every other input is a sink: the registers' and gates' SE pins and
+      # the partitions' scan_en pins. Route-11 took the SE pins only, and
+      # the four lanes' scan_en pins, which hung on a buffer that this
+      # stage removes, were left without a net (sign-off: structure and
+      # equiv fail).
       lappend sink_pins $iterm
     }
   }
@@ -135,6 +140,17 @@ dict for {branch sinks} $branches {
   puts [format "scan enable tree: %-16s %5d pins, %3d leaves" $branch [llength $sinks] $index]
 }
 puts "scan enable tree: [dict size $branches] branches, $leaves leaves"
+
+# Every sink found is on the tree
+set unconnected 0
+foreach iterm $sink_pins {
+  if {[$iterm getNet] eq "NULL"} {
+    incr unconnected
+  }
+}
+if {$unconnected} {
+  error "scan enable tree: $unconnected sinks left without a net"
+}
 
 # Later repair would rebuild the tree in its own order.
 foreach net $tree_nets {
