@@ -78,9 +78,17 @@ Constraints            ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``   ``views-LEVEL``
 
 ``make handoff`` builds each partition from synthesis through
 ``views-LEVEL`` and then the top, whose tree and layout read the
-partitions' routed views and GDS. ``make signoff`` runs ``make handoff``
-and then the sign-off command and the project's own checks on the three
-levels.
+partitions' routed views and GDS; then the ECO revision of the transpose
+partition (``eco-bconv_xpose``), the merged GDS of the tile's second
+revision (``eco-tile``) and that revision's top views (``eco-tile-views``,
+in ``build/rev2/bconv_tile/``); and last the hand-off package
+(``handoff-package``, ``flow/handoff.sh``). The package holds, under
+``build/handoff/rev1/`` and ``build/handoff/rev2/``, for each level: GDS,
+LEF, Liberty at SS, TT and FF, netlist, SPEF at SS, TT and FF and the SDC
+of each mode, with a ``MANIFEST`` of sizes and SHA-256 sums; a missing or
+empty file fails it. ``make signoff`` runs ``make handoff`` and then the
+sign-off command on both revisions of every level and the project's own
+checks.
 
 The tile's netlist holds the partitions as instances, whose netlists are
 the partitions' own ``6_final.v``. The tile's ``6_final.gds`` is its merged
@@ -117,30 +125,24 @@ in ``build/bconv_xpose_eco/bconv_xpose/``. It applies the RTL patch to a copy
 (``eco-rtl``), synthesises it, patches and routes the base revision's routed
 database (``eco-patch``, ``eco-route``), and runs the finish and views
 stages on the result (``eco-views``). That folder then holds the same files
-as section 2.1 under the same names, with Liberty and SPEF at SS, TT and FF.
-``make eco-signoff`` runs its sign-off configuration. Neither ``make
-handoff`` nor ``make signoff`` runs the ECO.
+as section 2.1 under the same names. ``make eco-signoff`` runs its sign-off
+configuration. The base is ``build/bconv_xpose`` unless ``ECO_BASE`` names
+another. The ECO revision of record is eco-4, on the signed-off base of
+route-7 (section 8.3).
 
-The base is ``build/bconv_xpose`` unless ``ECO_BASE`` names another. On the
-current base (route-7) that run is eco-3, which did not converge, so the ECO
-revision of record is eco-2, made on the route-5 base. Its views were
-written before the changes to the views stage that are described in the
-run record "Partition views against flat timing", section 2, so they must
-be written again before a hierarchical sign-off.
+The tile's second revision keeps the top's routed layout and replaces the
+base partition by the ECO revision: ``make eco-tile`` merges the top's DEF
+with the lanes' and the ECO partition's GDS into
+``build/bconv_tile_eco/6_final.gds``, and ``signoff/bconv_tile_eco.toml``
+signs it off with the ECO partition's abstract, views and GDS. The two
+revisions of the transpose partition have the same abstract (sign-off's
+frozen check on eco-4).
 
-2.3 Views not yet built
------------------------
+2.3 Not in any stream
+---------------------
 
-The following hand-off items are not built by any target yet.
-
-* The tile of revision 2. No target builds the top against
-  ``bconv_xpose_eco``, and no sign-off configuration exists for it. Its
-  merged GDS, netlist, LEF, Liberty, SPEF and timing are therefore not
-  built and not measured. The top's settings read the partitions only from
-  ``build/bconv_lane`` and ``build/bconv_xpose``.
-* An ECO revision on the passing base of route-7 (section 9,
-  ``eco-bconv_xpose``).
-* SRAM layouts in any stream (section 2.1).
+The SRAM macros (``fakeram7_256x32``) have an abstract only and are empty in
+every GDS, so the chip must merge the SRAM layouts itself.
 
 3 Outline and pins
 ==================
@@ -633,33 +635,27 @@ be run on the other.
 -------------------
 
 The ECO is a patch of the routed base database, not a new place and route.
-The figures of eco-2 (run record "Functional ECO, oldest first", sections
-2 and 6) are listed in the following table.
+The figures of eco-4, on the signed-off base of route-7 (run record
+"Functional ECO, oldest first", section 6.2), are listed in the following
+table.
 
 =============================================  ==========================
 Item                                           Figure
 =============================================  ==========================
-Compare points that differ                     232 of 3,107
-New cells                                      90
-Spare cells used                               42
-Base cells removed                             235
-Flops added                                    0
-Nets routed again                              331
+Cells added / removed / resized / moved        90 / 277 / 42 / 0
 Cells added or moved (limit 120)               90
-Scheduler loop setup slack at SS               456.8 ps base, 377.8 ps ECO
-Cells                                          11,926
+Nets routed again                              84, and 247 cut back to their pins
+Router markers                                 0 (7 iterations)
+Scheduler loop setup slack at SS               466.1 ps base, 399.9 ps ECO
+Scheduler loop setup slack at FF               698.6 ps base, 652.7 ps ECO
+Sign-off setup / hold slack                    +35.1 ps / +1.8 ps
 =============================================  ==========================
 
-The patched netlist and the final layout's netlist of eco-2 were each
+The patched netlist and the final layout's netlist of eco-4 were each
 proved equal to the netlist synthesised from the ECO RTL (3,107 of 3,107
-points). Sign-off's frozen check passes in eco-2, so the ports, pins, pin
-order, outline, clock tree and placement are those of the base.
-
-The base of eco-2 is route-5, not route-7. Route-5's south-edge pins are on
-M5 and were placed before the fixes of route-6 (section 3.3), so its
-abstract differs from that of route-7, against which the revision 1 top
-was built, and the ECO revision of record carries route-5's open items
-(section 9). The ECO on route-7 (eco-3) did not converge.
+points). Sign-off's frozen check passes, so the ports, pins, pin order,
+outline, clock tree and placement are those of the base, and the abstract
+is the base's.
 
 9 Open items
 ============
