@@ -143,10 +143,11 @@ counts as signed off. `make model` also needs Debian's `rumur`.
 | `make cts-LEVEL`, `route-LEVEL`, `finish-LEVEL`, `views-LEVEL` | clock tree, routing (global, detailed, then the repair ECO on the routed database), GDS and hand-off views of one level |
 | `make repair-LEVEL` | the repair stage alone: setup, hold and slew misses fixed on the routed database against extracted parasitics (drivers near the slew limit first take their SLVT twin), with the touched nets routed again (and, in the top, clock leaves rebuilt and delay ahead of clock gates whose enables miss) |
 | `make views-early-LEVEL` | a partition's timing views from its global-routed database, so that the top's tree can be built while the partition is detail-routed; `views-LEVEL` replaces them |
-| `make handoff` | every level from synthesis to GDS, LEF, Liberty, netlist, SPEF and SDC |
-| `make signoff` | `make handoff`, then `signoff run` on every level and the project's own checks (hours; outside CI) |
+| `make handoff` | every level of both revisions from synthesis to GDS, LEF, Liberty, netlist, SPEF and SDC, the ECO partition, the second revision's merged GDS and views, and the hand-off package `build/handoff/` with its manifest |
+| `make signoff` | `make handoff`, then `signoff run` on every level of both revisions and the project's own checks (hours; outside CI) |
 | `make eco-bconv_xpose`, `eco-signoff` | the functional ECO on the routed transpose partition, and its sign-off |
-| `make own-checks`, `flat-timing`, `sched-loop`, `check-floorplan-LEVEL` | scan shift, four-state reset and SLVT share; flat timing across the hierarchy; scheduler-loop slack; floorplan and scan targets |
+| `make own-checks`, `flat-timing`, `flat-timing-eco`, `clock-report-LEVEL`, `sched-loop`, `check-floorplan-LEVEL` | scan shift, four-state reset and SLVT share; flat timing across the hierarchy, compared with the view-based timing of the same layout, for each revision of the tile; clock insertion, skew and port-register skew; scheduler-loop slack; floorplan and scan targets |
+| `make eco-tile`, `eco-tile-signoff`, `eco-tile-views` | the tile's second revision: merged GDS, sign-off, top views |
 | `make model` | the Murphi models of the block-buffer protocol (outside CI) |
 
 `build/` holds every generated file and is never committed.
