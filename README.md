@@ -11,7 +11,7 @@ four identical lane partitions (`bconv_lane`, two table SRAMs each).
 
 The routed pictures are in `runs/route/`: the lane (`bconv_lane.png`, run
 `route-6`), the transpose partition (`bconv_xpose.png`, `route-7`) and the
-top (`bconv_tile.png`, `route-9` without its repair stage), where the
+top (`bconv_tile.png`, `route-11` without its repair stage), where the
 partitions, the channels and the M7 straps with the chip's bands between
 them can be read.
 
@@ -20,29 +20,31 @@ them can be read.
 Each figure names the run that made it (`runs/runs.rst`). The design is
 **not signed off**. The lane (`route-6`), the transpose partition
 (`route-7`) and its ECO revision (`eco-4`) pass sign-off (`SIGNOFF PASS`).
-The top's run against the corrected partition views (`route-9`) is routed
-with no marker, and its sign-off is open on timing, slew, port-register
-skew and the views' derate (see status).
+The top's latest run (`route-11`) is routed with no marker; its repair
+stage had not finished when this was written, so its sign-off of record is
+that of its detailed route without repair (`route-11c`, see status).
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1,000 ps, WNS >= 0 | lane +124.0 ps (sign-off, route-6); xpose +33.9 ps (sign-off; an input port, wr_data to the staging register); xpose ECO +35.1 ps; tile -46.4 ps on the views (open), flat timing -24.4 ps (open; route-7b: -119.6 ps) | route-6, route-7, eco-4, route-9 |
-| Hold at SS and FF | >= 0 | lane +6.1 ps, xpose +4.6 ps, xpose ECO +1.8 ps over every mode and corner (sign-off); tile -5.5 ps at FF on the views, flat timing -11.3 ps at SS from the lanes into the top (open) | route-6, route-7, eco-4, route-9 |
-| Scheduler loop | closed at 1.0 GHz, room for the ECO | 302 ps slack (base, place-3); routed at SS: 466.1 ps base, 399.9 ps with oldest first | place-3, eco-4 |
+| Core clock, setup at SS | 1,000 ps, WNS >= 0 | lane +124.0 ps (sign-off); xpose +33.9 ps (sign-off); xpose ECO +35.1 ps (sign-off); tile -35.0 ps on two clock-gate enables before its repair stage (open; route-9: -46.4 ps) | route-6, route-7, eco-4, route-11c |
+| Hold at SS and FF | >= 0 | lane +6.1 ps, xpose +4.6 ps, xpose ECO +1.8 ps, tile +4.5 ps, over every mode and corner (sign-off) | route-6, route-7, eco-4, route-11c |
+| Views against flat timing | within 10 ps at every partition boundary | every figure (clock arrival, output arrivals, boundary setup and hold) within 10 ps at SS and FF on route-9's layout with route-10's views (`runs/route/flat_views_route9.txt`); input hold was 88 to 105 ps optimistic before | route-9 layout, route-10 views |
+| Scheduler loop | closed at 1.0 GHz, room for the ECO | routed at SS: 466.1 ps base, 399.9 ps with oldest first | eco-4 |
 | Grant trace against the model | cycle for cycle | 52,078 of 52,078 cycles, both policies | sched unit bench |
 | Granted read to lane input register | within 6 cycles | 5 cycles | tile bench, every case |
 | Sustained workload (S = 16, T = 24) | at most 102 tile cycles per coefficient (locked goal, one multiplier a lane) | 100 | workload case |
 | Lane period | (S + S T) / M plus stalls | within 0.4% for every S and T at M = 1 | doc/period_table.rst |
-| Cells (estimate 126,000) | lane 24,000, xpose 19,000, top 11,000 | placed: lane 22,044, xpose 14,358, top 13,266; routed: lane 24,121, xpose 12,826, top 15,333 (without its repair stage) | route-6, route-7, route-9 |
+| Cells (estimate 126,000) | lane 24,000, xpose 19,000, top 11,000 | placed: lane 22,044, xpose 14,358, top 14,068; routed: lane 24,121, xpose 12,826, top 15,430 (before its repair stage) | route-6, route-7, route-11 |
 | SRAMs | 24 | 24 (16 banks, 2 tables in each of 4 lanes) | place-3 |
 | Utilization (cells over core less macros) | lanes 54%, xpose 46% | 53.2%, 45.8% | route-6 (placed) |
 | Top channels | at most 12 um | west strip 12.00 um, channels A and B 8.90 um, south 10.26 um | route-6 |
 | Outline | 2:1 | 299.16 x 149.58 um | place-3 |
+| Port-register skew (top) | at most 50 ps from the mean at SS | 51.2 ps on 1 of 665 registers before the repair stage (route-9: 149.4 ps) | route-11c |
 | SLVT share | at most 35% at each level | routed: lane 7.57%, xpose 9.89%, top 4.91% | route-6, route-7, route-7b (`runs/route/own_checks_route7b.txt`) |
 | Scan | 16 chains, balanced | lane 3 x 1,284, xpose 1,045 / 1,046, top 1,494 / 1,494; each shifts in simulation on the routed netlists | route-6, route-7, route-7b |
 | Static IR drop | 1.5% per level (3% in all) | lane 0.47% (3.3 mV, estimate: SRAMs at 3 mW on a typical-only model); xpose 0.57% (4.0 mV, estimate); top 1.27% VDD, 1.42% VSS (8.9 and 10.0 mV, estimate; the partitions' abstracts loaded at their pins) | route-6, route-7, route-7b |
 | Power, sustained workload | reported | lane 21.3 mW (estimate, same model); xpose 95.6 mW, of which 93.1 mW in the 16 SRAMs (estimate, same model); tile 183.8 mW (estimate) | route-6, route-7, route-9 |
-| DRC, LVS, antennas | clean | lane, xpose and xpose ECO clean (ASAP7 has no antenna rules); top clean (DRC on 90 of 450 windows, as the command samples) | route-6, route-7, eco-4, route-9 |
+| DRC, LVS, antennas | clean | lane, xpose and xpose ECO clean (ASAP7 has no antenna rules); top clean (DRC on 90 of 450 windows, as the command samples) | route-6, route-7, eco-4, route-11c |
 | Functional ECO | oldest block first on the routed partition | 90 cells changed (limit 120) on the signed-off base of route-7, proved equal to the ECO netlist, no router marker; `SIGNOFF PASS` (setup +35.1 ps, hold +1.8 ps) | eco-4 |
 
 
@@ -66,26 +68,30 @@ Closed:
   `runs/route/bconv_xpose_signoff.txt`, recorded);
 - the functional ECO on that signed-off base: `SIGNOFF PASS` (`eco-4`,
   `runs/route/bconv_xpose_eco_signoff.txt`, recorded; 90 cells changed,
-  no router marker, proved equal to the ECO netlist). Nets that only lose
-  loads keep their routes, which cured eco-3's 52 markers
-  (`runs/eco.rst`, section 6.2);
-- the partitions' timing views: they were written without their wires, so
-  the top was balanced to a transpose-partition latency about 80 ps short
-  and sign-off passed a path that flat timing missed by 119.6 ps. Views are
-  now written on the extracted SPEF with the top's clock slew, an input
-  slew budget that they carry as pin limits, and the top's SDC derates them
-  once (`runs/views.rst`);
-- flat timing now compares itself with a view-based session of the same
-  layout, instance by instance (clock arrival, output arrivals, boundary
-  slacks, 10 ps), and fails on a view whose arcs are a third short;
-- the top's flow: the register tree is delayed behind late partitions, the
-  repair stage pads its new cells, retries DRT-1231 with the pin read from
-  the router's own output, and brings port registers to the mean clock
-  arrival (`port_skew.tcl`); the tile's abstract leaves the M7 bands open;
-  the scan enable has a designed tree (committed after route-9 was placed,
-  so not yet in a routed run);
-- the second revision's sign-off configuration (`signoff/bconv_tile_eco.toml`)
-  and its GDS merge (`make eco-tile`), not yet run.
+  no router marker, proved equal to the ECO netlist);
+- the partitions' timing views against flat timing (`runs/views.rst`,
+  section 5): views are written on the extracted SPEF, without the
+  partition's output load (which `write_timing_model` counted twice, 22 ps
+  late at SS), with each data input's setup and hold measured with the
+  partition's derates as tables over the input transition; the top derates
+  the views early by 0.90, since a view's one table comes from the late
+  analysis. On route-9's layout every boundary figure of the view-based
+  timing agrees with flat timing within 10 ps at SS and FF, and the
+  stale-view bad case fails as it should (`runs/route/flat_views_route9.txt`);
+- the top's flow, run in route-10 and route-11: clock leaves start where
+  their arrival fits and never cross a macro (the eight south-west
+  lane-queue registers, 148 ps late in route-9, are within the port-skew
+  limit); repair buffers that repair_design drops on a macro are moved
+  beside a pin of their net before legalization (route-10's worst path ran
+  across the transpose partition and back); a failed incremental global
+  route is routed again in full; clock-gate delay chains keep port
+  registers within 40 ps; the repair stage's retry leaves neighbours'
+  clock nets routed and drops the double-spacing rule of rerouted ones;
+- the hand-off package (`make handoff`: both revisions, GDS, LEF, Liberty
+  at three corners, netlist, SPEF, SDC per mode, with a manifest) and the
+  second revision's targets (`eco-tile`, `eco-tile-views`,
+  `flat-timing-eco`); `make signoff` runs both revisions and the clock
+  report of every level.
 
 **RTL freeze** is declared at commit b651d68 (coverage 90% of lines and
 branches, mutants caught at every level; `runs/rtl_freeze.rst`). No RTL
@@ -93,36 +99,36 @@ has changed since.
 
 Open (each a row in `signoff/pending`, the one list of open items; rows
 keyed by a project check name the own checks that fail):
-- The top is not signed off. Route-9, placed and routed against the
-  corrected views, routed with no marker. Its repair stage stopped on
-  DRT-1231 at four lane-queue scan inputs in its first attempt, and its
-  retry stuck at 559 markers (rerouted clock nets against the supply
-  rails) and was stopped, so its layout was finished without that stage
-  and signed off to measure the views:
-  `SIGNOFF FAIL` (`runs/route/bconv_tile_signoff.txt`, recorded). DRC, LVS,
-  IR, routing, power, equivalence and gate-level simulation pass. Open are
-  setup (-46.4 ps at SS from `out_ready`) and hold (-5.5 ps at FF), slew
-  (43 pins at SS, crossing buffers and the input queue's scan enable),
-  port-register skew (149.4 ps at SS: eight lane-queue registers hung
-  114 um from their driver behind three clock-leaf repeaters), and the SDC
-  check, which wants a 5% late derate on the views too
-  (`bconv_tile:sdc`). Flat timing on the same layout misses setup by
-  24.4 ps and hold by 11.3 ps (route-7b: -119.6 ps), and its comparison
-  with the views fails (`runs/views.rst`, section 4).
-- The views' format can't follow the layout within 10 ps: one table
-  serves early and late, and input constraints are single values for the
-  budgeted slew (`flat-timing:views`).
-- The second revision of the tile (`make eco-tile`,
+- The top is not signed off. Route-11 (placement of route-10, tree, global
+  and detailed route with the fixes above) routed with no marker, with
+  -35.0 ps setup at SS and +4.5 ps hold at FF before its repair stage. Its
+  detailed route signed off as it stands (`route-11c`,
+  `runs/route/bconv_tile_signoff_route11_norepair.txt`, not recorded):
+  `SIGNOFF FAIL`. DRC, LVS, IR, routing and the SDC check pass; setup
+  misses by 35.0 ps on two clock-gate enables, one port register is
+  51.2 ps from the mean, 13 pins at SS exceed the slew limit (all repaired
+  by the repair stage's first attempt before its router stopped); and the
+  designed scan-enable tree had left the four lanes' `scan_en` pins without
+  a net, which structure, equivalence, RTL match, constrained and
+  gate-level simulation catch. The tree script now takes every sink and
+  stops on a pin left without a net, and the repair stage joins such a pin
+  to its port.
+- Route-11's repair stage stopped on DRT-1231 at two lane-queue scan
+  inputs in the third iteration of its detailed route, in both attempts;
+  the second attempt's fallback retry was running when this was written
+  (`repair-bconv_tile`).
+- Flat timing has not run on route-11 (its figures are route-9's:
+  `flat-timing`); the second revision of the tile (`make eco-tile`,
   `signoff/bconv_tile_eco.toml`) and its flat timing have not run.
-- Not run on route-9: the scan shift simulation, the four-state reset
-  check and the SLVT share (their figures in the table are route-7b's),
-  and of the bad-input cases of flat timing and the clock report only the
-  stale-view case (`tests/sta/test_bad.sh`).
+- Not run on route-11: the scan shift simulation, the four-state reset
+  check, the SLVT share and the clock report (their figures in the table
+  are route-7b's and route-9's).
 - No release-grade `make signoff` from a clean checkout has run; the
   figures come from runs of single stages, each named in the table above.
 - The project's floorplan check fails its macro-side item on the placed
   transpose partition: banks 10 and 11 have 48% and 7% of their input
-  drivers on their pin side.
+  drivers on their pin side. The fix needs a rebuild of that partition,
+  of the ECO on it and of the top.
 
 ## Tools
 
