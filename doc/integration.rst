@@ -39,15 +39,17 @@ Level            Revision  Run of record  Verdict     Setup (ps)    Hold (ps)
 ===============  ========  =============  ==========  ============  ================
 bconv_lane       1 and 2   route-6        PASS        +124.0        +6.1
 bconv_xpose      1         route-7        PASS        +33.9         +4.6
-bconv_xpose_eco  2         eco-2          OPEN        +19.1         -4.7 at FF
-bconv_tile       1         route-7b       OPEN        +16.2         -14.3 at FF
-bconv_tile       2         none           not built   not measured  not measured
+bconv_xpose_eco  2         eco-4          PASS        +35.1         +1.8
+bconv_tile       1         route-11c      FAIL        -35.0         +4.5
+bconv_tile       2         none           not run     not measured  not measured
 ===============  ========  =============  ==========  ============  ================
 
-The top's layout of record (route-7b) is its detailed route without the
-repair stage, whose detailed route stopped on pins without access
-(section 9). The ECO revision of record (eco-2) was made on the base
-database of route-5, not on route-7 (section 8.3).
+The top's layout of record (route-11c) is route-11's detailed route without
+its repair stage, whose detailed route stopped on pins without access
+(section 9). It fails sign-off on the four lanes' ``scan_en`` pins, which the
+scan-enable tree of its placement left without a net (fixed in the flow
+since), besides two clock-gate enables, one port register and 13 slew
+limits that the repair stage repairs.
 
 2 Hand-off views
 ================
@@ -660,30 +662,17 @@ is the base's.
 9 Open items
 ============
 
-The open items that affect integration are listed in the following table,
-each with its key in the project's list of open items.
+The open items that affect integration are those of the project's list of
+open items (``signoff/pending``), one row each with its figure and cause.
+In short, at the time of writing:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Key
-     - Item
-   * - ``bconv_tile:slack``
-     - Hold misses by 14.3 ps at FF and 2.3 ps at TT on one endpoint, the input ``in_valid`` into ``u_queue_input.head_valid`` (route-7b), against the budget's minimum input delay of 0.
-   * - ``bconv_tile:clocks``, ``clock-report-bconv_tile``
-     - Port registers up to 82.8 ps from the mean at SS (limit 50 ps), 15 of 665, in the lane queues' gated registers (route-7b). The port budgets of section 5.2 assume them at the mean.
-   * - ``bconv_tile:electrical``
-     - Slew over 320 ps on 27 pins at SS and 51 at FF (route-7b).
-   * - ``repair-bconv_tile``
-     - The top's repair stage did not finish in route-7 or route-7b (DRT-1231), so its layout of record is the detailed route without repair.
-   * - ``flat-timing``, ``flat-timing:views``
-     - Flat timing misses setup at SS by 119.6 ps (``u_xpose/wr_idle`` into the clock gate ``u_config.u_word_gate``), where sign-off on the views passes. The views and flat timing disagree by about 86 ps on the transpose partition's clock (route-7b).
-   * - ``eco-bconv_xpose``
-     - No ECO layout on the passing base of route-7. eco-2, on route-5, remains the ECO revision of record.
-   * - ``bconv_xpose_eco:lvs``, ``bconv_xpose_eco:routing``
-     - ``scan_in[1]`` of the ECO revision's transpose partition is shorted to a VSS strap at its pin, and one M4 marker stands beside bank 12 (eco-2, from the route-5 base).
-   * - ``bconv_xpose_eco:slack``
-     - Hold misses by 4.7 ps at FF on two scan shift endpoints of the base (eco-2).
-   * - ``bconv_xpose_eco:electrical``
-     - The base's slew misses, 9 pins at SS (eco-2).
+* the top is not signed off: its layout of record misses setup by 35.0 ps
+  on two clock-gate enables, one port register is 51.2 ps from the mean
+  (limit 50 ps), 13 pins at SS exceed the slew limit, and the lanes'
+  ``scan_en`` pins are without a net (route-11c); the repair stage, which
+  repairs the first three and joins the last, has not finished on that
+  layout (DRT-1231 at two lane-queue scan inputs);
+* the second revision of the tile has not been merged or signed off;
+* flat timing has not run on the layout of record;
+* the transpose partition's banks 10 and 11 have most of their input
+  drivers off their pin side (floorplan check).
