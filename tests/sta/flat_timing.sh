@@ -60,6 +60,9 @@ for level in $levels; do
   fi
   [ -s "$netlist" ] || fail "netlist of $level is missing ($netlist)"
 
+  # A given netlist counts as routed when its SPEF is given too.
+  spef_given=FLAT_SPEF_$level
+  [ "$stage" = given ] && [ -n "${!spef_given:-}" ] && stage=6_final
   case $stage in
     6_final) routed=$((routed + 1)); built_trees=$((built_trees + 1)) ;;
     [45]_*)  built_trees=$((built_trees + 1)) ;;
