@@ -83,6 +83,8 @@ spef_expected=0
 # ----------------------------------------------------------------------------
 status=0
 for corner in SS FF; do
+  # No figure of an earlier run may stand in for this one's
+  rm -f $build/$corner/boundary.txt $build/${corner}_views/boundary.txt
   # Parasitics of each level, the partitions' under every instance
   spefs=()
   for pair in -:bconv_tile u_xpose:bconv_xpose u_lane0:bconv_lane u_lane1:bconv_lane u_lane2:bconv_lane u_lane3:bconv_lane; do
@@ -138,12 +140,20 @@ for corner in SS FF; do
   if [ $result -eq 124 ]; then
     echo "FLAT $corner FAIL view-based session: time-out after $limit s"
     status=1
-  elif [ $result -ne 0 ] || [ ! -s $build/${corner}_views/boundary.txt ] || [ ! -s $build/$corner/boundary.txt ]; then
+  elif [ ! -s $build/${corner}_views/boundary.txt ] || [ ! -s $build/$corner/boundary.txt ]; then
     echo "FLAT $corner FAIL view-based session or boundary figures missing, see $log"
     status=1
-  elif ! python3 tests/sta/compare_boundary.py --corner $corner --limit ${FLAT_VIEW_LIMIT:-10} \
+  else
+    # The view-based session's own verdict fails the check too, and the
+    # comparison still runs on the figures that it wrote.
+    if [ $result -ne 0 ]; then
+      echo "FLAT $corner FAIL view-based session: $(grep -m 1 "^FLAT $corner FAIL" $log || echo "stopped, see $log")"
+      status=1
+    fi
+    if ! python3 tests/sta/compare_boundary.py --corner $corner --limit ${FLAT_VIEW_LIMIT:-10} \
          --flat $build/$corner/boundary.txt --views $build/${corner}_views/boundary.txt; then
-    status=1
+      status=1
+    fi
   fi
 done
 
