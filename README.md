@@ -28,7 +28,7 @@ that of its detailed route without repair (`route-11c`, see status).
 |---|---|---|---|
 | Core clock, setup at SS | 1,000 ps, WNS >= 0 | lane +124.0 ps (sign-off); xpose +33.9 ps (sign-off); xpose ECO +35.1 ps (sign-off); tile -35.0 ps on two clock-gate enables before its repair stage (open; route-9: -46.4 ps) | route-6, route-7, eco-4, route-11c |
 | Hold at SS and FF | >= 0 | lane +6.1 ps, xpose +4.6 ps, xpose ECO +1.8 ps, tile +4.5 ps, over every mode and corner (sign-off) | route-6, route-7, eco-4, route-11c |
-| Views against flat timing | within 10 ps at every partition boundary | every figure (clock arrival, output arrivals, boundary setup and hold) within 10 ps at SS and FF on route-9's layout with route-10's views (`runs/route/flat_views_route9.txt`); input hold was 88 to 105 ps optimistic before | route-9 layout, route-10 views |
+| Flat timing, and views against it | flat setup and hold >= 0; views within 10 ps at every partition boundary | flat: setup -36.0 ps at SS (sign-off on the views: -35.0 ps), hold +8.0 ps at SS and +4.5 ps at FF (open); every boundary figure (clock arrival, output arrivals, boundary setup and hold) of the view-based timing within 10 ps of flat at SS and FF (`runs/route/flat_timing_route11c.txt`; on route-9's layout too, where input hold had been 88 to 105 ps optimistic) | route-11c |
 | Scheduler loop | closed at 1.0 GHz, room for the ECO | routed at SS: 466.1 ps base, 399.9 ps with oldest first | eco-4 |
 | Grant trace against the model | cycle for cycle | 52,078 of 52,078 cycles, both policies | sched unit bench |
 | Granted read to lane input register | within 6 cycles | 5 cycles | tile bench, every case |
@@ -117,9 +117,11 @@ keyed by a project check name the own checks that fail):
   inputs in the third iteration of its detailed route, in both attempts;
   the second attempt's fallback retry was running when this was written
   (`repair-bconv_tile`).
-- Flat timing has not run on route-11 (its figures are route-9's:
-  `flat-timing`); the second revision of the tile (`make eco-tile`,
-  `signoff/bconv_tile_eco.toml`) and its flat timing have not run.
+- Flat timing on route-11c misses setup by 36.0 ps at SS on the same
+  clock-gate enable as sign-off (-35.0 ps) and counts the lanes' scan-enable
+  pins as unconstrained (`flat-timing`); hold passes. The second revision of
+  the tile (`make eco-tile`, `signoff/bconv_tile_eco.toml`) and its flat
+  timing have not run.
 - Not run on route-11: the scan shift simulation, the four-state reset
   check, the SLVT share and the clock report (their figures in the table
   are route-7b's and route-9's).
