@@ -41,7 +41,7 @@ that of its detailed route without repair (`route-11c`, see status).
 | Outline | 2:1 | 299.16 x 149.58 um | place-3 |
 | Port-register skew (top) | at most 50 ps from the mean at SS | 51.2 ps on 1 of 665 registers before the repair stage (route-9: 149.4 ps) | route-11c |
 | SLVT share | at most 35% at each level | routed: lane 7.57%, xpose 9.89%, top 4.61% | route-6, route-7, route-11c (`runs/route/own_checks_route11c.txt`) |
-| Scan | 16 chains, balanced | lane 3 x 1,284, xpose 1,045 / 1,046, top 1,494 / 1,494; each shifts in simulation on the routed netlists (the top's two chains on route-11c, whose lanes' scan_en pins are without a net; the simulation drives each partition's chains through its own stub) | route-6, route-7, route-11c |
+| Scan | 16 chains, balanced | lane 3 x 1,284, xpose 1,045 / 1,046, top 1,494 / 1,494; each shifts in simulation on the routed netlists (the top's own two chains on route-11c, where the partitions are stubs) | route-6, route-7, route-11c |
 | Static IR drop | 1.5% per level (3% in all) | lane 0.47% (3.3 mV, estimate: SRAMs at 3 mW on a typical-only model); xpose 0.57% (4.0 mV, estimate); top 1.27% VDD, 1.42% VSS (8.9 and 10.0 mV, estimate; the partitions' abstracts loaded at their pins) | route-6, route-7, route-7b |
 | Power, sustained workload | reported | lane 21.3 mW (estimate, same model); xpose 95.6 mW, of which 93.1 mW in the 16 SRAMs (estimate, same model); tile 183.8 mW (estimate) | route-6, route-7, route-9 |
 | DRC, LVS, antennas | clean | lane, xpose and xpose ECO clean (ASAP7 has no antenna rules); top clean (DRC on 90 of 450 windows, as the command samples) | route-6, route-7, eco-4, route-11c |
