@@ -62,7 +62,10 @@ proc net_unroute {nets} {
     if {[$net getSigType] in {POWER GROUND}} {
       continue
     }
-    if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
+    # The tree builder's nets carry the rule but not always the CLOCK
+    # type (route-11's retry: 525 spacing markers between clknet_0_* nets
+    # and the rails), so the rule itself is the test.
+    if {[$net getNonDefaultRule] ne "NULL"} {
       $net setNonDefaultRule NULL
     }
     set wire [$net getWire]
@@ -149,7 +152,8 @@ for {set attempt 1} {$attempt <= 3} {incr attempt} {
       # neighbour's clock pin is reached from above and closes no access.
       foreach iterm [$other getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || ([$net getSigType] eq "CLOCK" && $other ne $inst)} {
+        if {$net eq "NULL" || (([$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL") &&
+                               $other ne $inst)} {
           continue
         }
         lappend stuck $net
