@@ -77,5 +77,5 @@ route-11   bconv_tile   global route    +4.2      0         +3.1       0 at 0.10
 route-11   bconv_tile   detailed route  -35.0     -44.8     +4.5       0 at 0.10       0                                   extracted; 81 min on ten threads
 route-11   bconv_tile   repair stage                                   0 at 0.10                                           first attempt: 32 cells changed (26 slew buffers, 1 hold, port registers 2 moved and 4 delay buffers); DRT-1231 on two lane-queue SI pins in the router's 3rd iteration, the retry (168 nets more) stopped to run the stage again with the lanes' scan_en joined
 route-11c  bconv_tile   GDS, signoff    -35.0     -44.8     >= 0       0 at 0.10       0               15,430              route/bconv_tile_signoff_route11_norepair.txt (no repair stage); SIGNOFF FAIL: the lanes' scan_en undriven by the scan-enable tree (structure, equiv, rtl, constrained, gatesim); port skew 51.2 ps on one register, slew 13 pins at SS; DRC, LVS, IR, routing, sdc pass
-route-11   bconv_tile   repair stage                                   0 at 0.10                                           second attempt from the detailed route, the lanes' scan_en joined to their port: DRT-1231 at the same two SI pins in the router's 3rd iteration; its retry (168 nets more unrouted, neighbours' clock nets kept) passed that iteration with 1,085 markers and was routing when this was written
+route-11   bconv_tile   repair stage                                   0 at 0.10                                           second attempt from the detailed route, the lanes' scan_en joined to their port: DRT-1231 at the same two SI pins in the router's 3rd iteration; its retry (168 nets more unrouted) passed that iteration but held at 546 markers from its 5th iteration on (525 metal spacing between the tree builder's clknet_0_* nets, typed as signals and so rerouted with their double-spacing rule, and VDD or VSS), running to its 30-iteration stop when this was written
 =========  ===========  ==============  ========  ========  =========  ==============  ==============  ======  ==========  ======================================================

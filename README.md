@@ -115,7 +115,10 @@ keyed by a project check name the own checks that fail):
   to its port.
 - Route-11's repair stage stopped on DRT-1231 at two lane-queue scan
   inputs in the third iteration of its detailed route, in both attempts;
-  the second attempt's fallback retry was running when this was written
+  the second attempt's retry held at 546 markers, clock-tree nets with
+  their double-spacing rule against the supply rails, as in route-9: the
+  tree builder's nets are typed as signals, so the stage's rule-dropping
+  missed them; it now tests the rule itself, not yet run
   (`repair-bconv_tile`).
 - Flat timing on route-11c misses setup by 36.0 ps at SS on the same
   clock-gate enable as sign-off (-35.0 ps) and counts the lanes' scan-enable
