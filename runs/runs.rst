@@ -69,13 +69,13 @@ route-9    bconv_tile   repair stage                                   0 at 0.10
 route-9    bconv_tile   GDS, signoff    -46.4     -308.7    -5.5       0 at 0.10       0               15,333              views.rst 4 (no repair stage; flat timing -24.4 ps setup, -11.0 ps hold); SIGNOFF FAIL on the views' derate (sdc)
 route-10   bconv_tile   placement       +1.0      0         n/a                                        14,068  1,753       views.rst 5 (views without derates; designed scan-enable tree)
 route-10   bconv_tile   clock tree      +1.0      0         -2.3                                       15,117              views.rst 5 (clock leaves started up the tree by arrival)
-route-10   bconv_tile   global route    -172.9    -4,026    -57.2      0 at 0.10                       15,354              incremental route after repair overflowed (GRT-0116), routed again in full; a leaf chain across the transpose partition (+230 ps) and a repair buffer legalized across it (wire7216)
+route-10   bconv_tile   global route    -172.9    -4,026    -57.2      0 at 0.10                       15,354              route/bconv_tile_route10.txt; incremental route after repair overflowed (GRT-0116), routed again in full; a leaf chain across the transpose partition (+230 ps) and a repair buffer legalized across it (wire7216)
 route-10   bconv_tile   detailed route  -174.8    -5,216    -18.4      0 at 0.10       0                                   extracted; 75 min on twelve threads
 route-10   bconv_tile   repair stage                                   0 at 0.10                                           first attempt stopped in gate_skew (nine buffers wanted); run again as a test with the chain capped at eight: the input queue's 241 port registers came 103 to 127 ps late, hold repair added 3,175 buffers and its incremental global route ran 25 min; stopped (gate chains now keep port registers within 40 ps)
 route-11   bconv_tile   clock tree      -0.3      -0.3      -8.0                                       15,199              views.rst 5 (route-10's placement; clock leaves clear of macros; views with measured input constraints, early derate 0.90)
 route-11   bconv_tile   global route    +4.2      0         +3.1       0 at 0.10                       15,430              repair buffers kept off macros; spread 118 ps at SS
 route-11   bconv_tile   detailed route  -35.0     -44.8     +4.5       0 at 0.10       0                                   extracted; 81 min on ten threads
 route-11   bconv_tile   repair stage                                   0 at 0.10                                           first attempt: 32 cells changed (26 slew buffers, 1 hold, port registers 2 moved and 4 delay buffers); DRT-1231 on two lane-queue SI pins in the router's 3rd iteration, the retry (168 nets more) stopped to run the stage again with the lanes' scan_en joined
-route-11c  bconv_tile   GDS, signoff    -35.0     -44.8     >= 0       0 at 0.10       0               15,430              route/bconv_tile_signoff_route11_norepair.txt (no repair stage); SIGNOFF FAIL: the lanes' scan_en undriven by the scan-enable tree (structure, equiv, rtl, constrained, gatesim); port skew 51.2 ps on one register, slew 13 pins at SS; DRC, LVS, IR, routing, sdc pass
+route-11c  bconv_tile   GDS, signoff    -35.0     -44.8     >= 0       0 at 0.10       0               15,430              route/bconv_tile_signoff_route11_norepair.txt, flat_timing_route11c.txt, own_checks_route11c.txt, picture route/bconv_tile.png (no repair stage); SIGNOFF FAIL: the lanes' scan_en undriven by the scan-enable tree (structure, equiv, rtl, constrained, gatesim); port skew 51.2 ps on one register, slew 13 pins at SS; DRC, LVS, IR, routing, sdc pass
 route-11   bconv_tile   repair stage                                   0 at 0.10                                           second attempt from the detailed route, the lanes' scan_en joined to their port: DRT-1231 at the same two SI pins in the router's 3rd iteration; its retry (168 nets more unrouted) passed that iteration but held at 546 markers from its 5th iteration on (525 metal spacing between the tree builder's clknet_0_* nets, typed as signals and so rerouted with their double-spacing rule, and VDD or VSS), running to its 30-iteration stop when this was written
 =========  ===========  ==============  ========  ========  =========  ==============  ==============  ======  ==========  ======================================================
