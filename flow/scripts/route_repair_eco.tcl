@@ -51,22 +51,24 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Routing of the touched nets
 # ----------------------------------------------------------------------------
-# A clock net that is routed again loses the tree's non-default rule
-# (double spacing on ASAP7). In route-9's retry the rerouted clock nets kept
-# it, and 549 of its 559 markers stayed as metal spacing between them and
-# VDD or VSS beside the cells' pins, where the router found no room for the
-# double spacing; the rest of the tree keeps its rule.
+# Every net loses the tree's non-default rule (double spacing on ASAP7)
+# before the ECO route; the wires keep the spacing they were routed with.
+# With the rule kept, route-9's and route-11's retries held at 546 to 559
+# markers, 525 of them metal spacing on M1 and M2 between clock nets and VDD
+# or VSS at cell pins: 186 of route-11's marked nets were tree nets that
+# the repair had not touched and that the first route had left clean, which
+# the ECO route ripped up and could not route again under the rule.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 proc net_unroute {nets} {
   set count 0
   foreach net $nets {
     if {[$net getSigType] in {POWER GROUND}} {
       continue
-    }
-    # The tree builder's nets carry the rule but not always the CLOCK
-    # type (route-11's retry: 525 spacing markers between clknet_0_* nets
-    # and the rails), so the rule itself is the test.
-    if {[$net getNonDefaultRule] ne "NULL"} {
-      $net setNonDefaultRule NULL
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -152,8 +154,7 @@ for {set attempt 1} {$attempt <= 3} {incr attempt} {
       # neighbour's clock pin is reached from above and closes no access.
       foreach iterm [$other getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || (([$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL") &&
-                               $other ne $inst)} {
+        if {$net eq "NULL" || ([$net getSigType] eq "CLOCK" && $other ne $inst)} {
           continue
         }
         lappend stuck $net
