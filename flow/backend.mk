@@ -17,6 +17,10 @@ KIT_CORNER_slow    = SS
 KIT_CORNER_typical = TT
 KIT_CORNER_fast    = FF
 
+# Levels whose repair stage runs twice, and the routed database of each level
+REPAIR_TWICE = bconv_tile
+routed = $(if $(filter $(1),$(REPAIR_TWICE)),5_4_route_repair,5_3_route_repair)
+
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
@@ -24,7 +28,7 @@ KIT_CORNER_fast    = FF
 # database is built by the target that makes it.
 define backend_rules
 
-.PHONY: cts-$(1) route-$(1) route-stages-$(1) repair-$(1) repair-stages-$(1) finish-$(1) views-$(1) views-early-$(1)
+.PHONY: cts-$(1) route-$(1) route-stages-$(1) repair-$(1) repair-stages-$(1) repair2-$(1) repair2-stages-$(1) finish-$(1) views-$(1) views-early-$(1)
 
 cts-$(1): | $(BUILD_DIR)/$(1)/3_6_repair_timing.odb
 	$(call stage,$(1),4_0_clock_tree,,,3_6_repair_timing)
@@ -40,26 +44,38 @@ route-$(1): | $(BUILD_DIR)/$(1)/4_1_cts.odb
 
 # The last setup, hold and slew misses are repaired on the routed database,
 # as an ECO with its own routing (5_3_route_repair); a clean database passes
-# through it unchanged. repair-LEVEL restarts there.
+# through it unchanged. repair-LEVEL restarts there. The top takes a second
+# round (5_4_route_repair) on the parasitics of the first round's routes,
+# because the first round times its new nets without wires: route-11's
+# repair reached +8.5 ps that way and -23.7 ps once routed.
 route-stages-$(1):
 	$(call stage,$(1),5_1_global_route,,,4_1_cts)
 	$(call stage,$(1),5_2_detail_route,,,5_1_global_route)
 	$(call stage,$(1),5_3_route_repair,,,5_2_detail_route)
+	$(if $(filter $(1),$(REPAIR_TWICE)),$(call stage,$(1),5_4_route_repair,,,5_3_route_repair))
 
 repair-$(1): | $(BUILD_DIR)/$(1)/5_2_detail_route.odb
 	$(BACKEND) THREADS=$(ROUTE_THREADS) repair-stages-$(1)
 
 repair-stages-$(1):
 	$(call stage,$(1),5_3_route_repair,,,5_2_detail_route)
+	$(if $(filter $(1),$(REPAIR_TWICE)),$(call stage,$(1),5_4_route_repair,,,5_3_route_repair))
+
+# The second round alone, from the first round's database
+repair2-$(1): | $(BUILD_DIR)/$(1)/5_3_route_repair.odb
+	$(BACKEND) THREADS=$(ROUTE_THREADS) repair2-stages-$(1)
+
+repair2-stages-$(1):
+	$(call stage,$(1),5_4_route_repair,,,5_3_route_repair)
 
 $(BUILD_DIR)/$(1)/5_2_detail_route.odb:
 	$(BACKEND) route-$(1)
 
-$(BUILD_DIR)/$(1)/5_3_route_repair.odb:
+$(BUILD_DIR)/$(1)/$(call routed,$(1)).odb:
 	$(BACKEND) repair-$(1)
 
-finish-$(1): | $(BUILD_DIR)/$(1)/5_3_route_repair.odb
-	$(call stage,$(1),6_1_finish,,,5_3_route_repair)
+finish-$(1): | $(BUILD_DIR)/$(1)/$(call routed,$(1)).odb
+	$(call stage,$(1),6_1_finish,,,$(call routed,$(1)))
 
 $(BUILD_DIR)/$(1)/6_final.odb:
 	$(BACKEND) finish-$(1)

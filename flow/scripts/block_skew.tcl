@@ -41,7 +41,7 @@ lassign [::clock_arrival::measure clk] name pins means
 set block_skew_target [sta::time_sta_ui [dict get $means slow]]
 
 set block_skew_added 0
-set block_skew_report [open $reports/5_3_block_skew.txt w]
+set block_skew_report [open $reports/${round}_block_skew.txt w]
 puts $block_skew_report [format "%-10s %12s %12s %7s" partition registers_ps top_mean_ps buffers]
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock] || [string match fakeram* [[$inst getMaster] getName]]} {
@@ -66,8 +66,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   lassign [$inst getLocation] x y
   set pin_box [$clock_pin getBBox]
   for {set n 0} {$n < $count} {incr n} {
-    set delay [odb::dbInst_create [ord::get_db_block] $block_skew_master "[$inst getName]_clock_skew_$n"]
-    set next [odb::dbNet_create [ord::get_db_block] "[$inst getName]_clock_skew_${n}_net"]
+    set delay [odb::dbInst_create [ord::get_db_block] $block_skew_master "[$inst getName]_clock_skew_${round}_$n"]
+    set next [odb::dbNet_create [ord::get_db_block] "[$inst getName]_clock_skew_${round}_${n}_net"]
     $next setSigType CLOCK
     [$delay findITerm A] connect $net
     [$delay findITerm Y] connect $next
@@ -87,4 +87,4 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts $block_skew_report [format "%-10s %12s %12s %7d" all "" "" $block_skew_added]
 close $block_skew_report
-puts [exec cat $reports/5_3_block_skew.txt]
+puts [exec cat $reports/${round}_block_skew.txt]

@@ -98,7 +98,7 @@ proc gate_skew_latency {inst} {
 }
 
 set gate_skew_added 0
-set gate_skew_report [open $reports/5_3_gate_skew.txt w]
+set gate_skew_report [open $reports/${round}_gate_skew.txt w]
 puts $gate_skew_report [format "%-44s %9s %9s %9s %7s" gate enable_ps launch_ps registers buffers]
 foreach inst [[ord::get_db_block] getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
@@ -146,8 +146,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   set net [$clock_pin getNet]
   lassign [$inst getLocation] x y
   for {set n 0} {$n < $count} {incr n} {
-    set delay [odb::dbInst_create [ord::get_db_block] $gate_skew_master "${name}_skew_$n"]
-    set next [odb::dbNet_create [ord::get_db_block] "${name}_skew_${n}_net"]
+    set delay [odb::dbInst_create [ord::get_db_block] $gate_skew_master "${name}_skew_${round}_$n"]
+    set next [odb::dbNet_create [ord::get_db_block] "${name}_skew_${round}_${n}_net"]
     $next setSigType CLOCK
     [$delay findITerm A] connect $net
     [$delay findITerm Y] connect $next
@@ -161,4 +161,4 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts $gate_skew_report [format "%-44s %9s %9s %9s %7d" all "" "" "" $gate_skew_added]
 close $gate_skew_report
-puts [exec cat $reports/5_3_gate_skew.txt]
+puts [exec cat $reports/${round}_gate_skew.txt]

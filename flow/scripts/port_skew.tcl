@@ -66,7 +66,7 @@ foreach cell [concat \
 lassign [::clock_arrival::measure clk] name pins means
 set port_skew_mean [sta::time_sta_ui [dict get $means slow]]
 
-set port_skew_report [open $reports/5_3_port_skew.txt w]
+set port_skew_report [open $reports/${round}_port_skew.txt w]
 puts $port_skew_report [format "%-72s %9s %9s %s" register before_ps after_ps change]
 
 # ----------------------------------------------------------------------------
@@ -173,8 +173,8 @@ dict for {net_name entries} $port_skew_early {
   set y [expr {$y / $count}]
   set source $net
   for {set n 0} {$n < $chain} {incr n} {
-    set delay [odb::dbInst_create $block $port_skew_master "port_skew_${port_skew_added}"]
-    set next [odb::dbNet_create $block "port_skew_${port_skew_added}_net"]
+    set delay [odb::dbInst_create $block $port_skew_master "port_skew_${round}_${port_skew_added}"]
+    set next [odb::dbNet_create $block "port_skew_${round}_${port_skew_added}_net"]
     $next setSigType CLOCK
     [$delay findITerm A] connect $source
     [$delay findITerm Y] connect $next
@@ -196,4 +196,4 @@ dict for {net_name entries} $port_skew_early {
 puts $port_skew_report [format "%-72s %9.1f %9s moved %d, delay buffers %d" mean $port_skew_mean "" \
   $port_skew_moved $port_skew_added]
 close $port_skew_report
-puts [exec cat $reports/5_3_port_skew.txt]
+puts [exec cat $reports/${round}_port_skew.txt]

@@ -20,6 +20,9 @@ set reports $build/reports
 file mkdir $reports
 set block [ord::get_db_block]
 
+# Reports and parasitics are named by the round (5_3, 5_4)
+set round [string range $::env(STAGE) 0 2]
+
 # ----------------------------------------------------------------------------
 # Parasitics of the detailed routes
 # ----------------------------------------------------------------------------
@@ -36,7 +39,7 @@ proc read_routed_parasitics {db spef} {
     read_spef -corner $name $spef
   }
 }
-read_routed_parasitics $build/$::env(PREVIOUS).odb $build/5_3_before.spef
+read_routed_parasitics $build/$::env(PREVIOUS).odb $build/${round}_before.spef
 report_stage _before
 
 # ----------------------------------------------------------------------------
@@ -159,7 +162,7 @@ foreach name [dict keys $before] {
   }
 }
 
-set summary [open $reports/5_3_route_repair.txt w]
+set summary [open $reports/${round}_route_repair.txt w]
 puts $summary [format "%-8s %-24s %8d" all cells_new_or_resized [llength $changed]]
 puts $summary [format "%-8s %-24s %8d" all cells_removed $removed]
 puts $summary [format "%-8s %-24s %8d" all cells_vt_swapped $swapped]
@@ -171,7 +174,7 @@ if {[llength $changed] == 0 && $removed == 0 && $swapped == 0} {
   global_route -end_incremental
   puts $summary [format "%-8s %-24s %8s" all routing unchanged]
   close $summary
-  puts [exec cat $reports/5_3_route_repair.txt]
+  puts [exec cat $reports/${round}_route_repair.txt]
 } else {
   source $project/flow/scripts/route_repair_eco.tcl
 }

@@ -97,13 +97,13 @@ foreach inst [concat $changed $moved] {
 puts $summary [format "%-8s %-24s %8d" all cells_moved [llength $moved]]
 puts $summary [format "%-8s %-24s %8d" all nets_rerouted [net_unroute [dict values $touched]]]
 
-global_route -end_incremental -congestion_report_file $reports/5_3_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/${round}_congestion.rpt
 
 # The router stops after 30 iterations: route-9's retry was still at 559
 # markers after 64. Markers left are written to the summary, and sign-off's
 # DRC judges the layout.
 set route_arguments [list \
-  -output_drc $reports/5_3_route_drc.rpt \
+  -output_drc $reports/${round}_route_drc.rpt \
   -drc_report_iter_step 5 \
   -droute_end_iter 30 \
   -verbose 1]
@@ -167,15 +167,15 @@ for {set attempt 1} {$attempt <= 3} {incr attempt} {
   puts "route_repair: [net_unroute $stuck] more nets unrouted"
 }
 
-if {[check_antennas -report_file $reports/5_3_antennas.rpt]} {
+if {[check_antennas -report_file $reports/${round}_antennas.rpt]} {
   repair_antennas -iterations 3
   detailed_route {*}$route_arguments
-  check_antennas -report_file $reports/5_3_antennas.rpt
+  check_antennas -report_file $reports/${round}_antennas.rpt
 }
 
 set markers 0
-if {[file exists $reports/5_3_route_drc.rpt]} {
-  set file [open $reports/5_3_route_drc.rpt]
+if {[file exists $reports/${round}_route_drc.rpt]} {
+  set file [open $reports/${round}_route_drc.rpt]
   set markers [regexp -all -line {^\s*violation type:} [read $file]]
   close $file
 }
@@ -185,7 +185,7 @@ close $summary
 # Slack after the repair, on the new routes: the database is written first,
 # and extracted in a session of its own.
 save_stage
-read_routed_parasitics $build/$::env(STAGE).odb $build/5_3_after.spef
+read_routed_parasitics $build/$::env(STAGE).odb $build/${round}_after.spef
 report_stage
-puts [exec cat $reports/5_3_route_repair.txt]
+puts [exec cat $reports/${round}_route_repair.txt]
 
