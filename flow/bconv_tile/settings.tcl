@@ -70,6 +70,11 @@ set eco_block_skew 1
 # stage). Route-7b signed off with 15 of them up to 82.8 ps from the mean.
 set eco_port_skew 1
 
+# A sink of a failing path far out on a wide net gets a buffer of its own
+# (sink_split.tcl, in the route repair stage): route-11's clock-gate enable
+# u_config.u_word_gate hung 74 um from the driver of a 44-pin net.
+set eco_sink_split 1
+
 # Route-6 signed off with 10 pins over the slew limit at SS and 31 at FF.
 # Drivers within 15% of the limit take their SLVT twin in the repair stage
 # (vt_slew.tcl); those still over its 5% margin are buffered.

@@ -106,7 +106,11 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
   set name [$inst getName]
   set enable [get_property [get_pins $name/ENA] slack_max]
-  if {$enable >= $gate_skew_margin} {
+  # Only a missing enable gets a chain: the chain also delays the gate's
+  # registers, and the repair times their hold without the chain's wires
+  # (route-11's second round gave u_held_gate, at +9.1 ps, one buffer, and
+  # a scan path into its registers missed hold by 10.6 ps at FF once routed).
+  if {$enable >= 0.0} {
     continue
   }
   set gated [[$inst findITerm GCLK] getNet]

@@ -12,8 +12,8 @@
 # the top (-174.8 ps before its repair stage).
 #
 # Each cell whose origin lies inside a macro is moved, before legalization,
-# to the pin of its net that is nearest to it and outside every macro: its
-# driver or one of its loads. Sourced by global_route.tcl and
+# to a pin of its nets outside every macro or just outside an edge of the
+# macro, whichever needs the least wire. Sourced by global_route.tcl and
 # route_repair_eco.tcl; move_off_macros returns the names of the cells
 # moved.
 
@@ -56,32 +56,66 @@ proc move_off_macros {} {
     if {![macro_escape_inside $x $y $boxes]} {
       continue
     }
-    # The nearest pin outside every macro on any of the cell's nets
-    set best ""
+    # Candidates: each pin of the cell's nets that lies outside every
+    # macro, and the points just outside each edge of the macro under the
+    # cell. The one with the least wire to all those pins is taken, so that
+    # a buffer that repair_design put halfway along a long net stays
+    # halfway, at the macro's edge (route-11's second round moved a scan
+    # enable buffer over a lane back to the port, and the lane's scan_en
+    # pin got 426 ps of slew at SS).
+    set pins {}
+    set candidates {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
         continue
       }
       foreach other [$net getITerms] {
-        if {[$other getInst] eq $inst || [[[$other getInst] getMaster] isBlock]} {
+        if {[$other getInst] eq $inst} {
           continue
         }
         lassign [$other getAvgXY] found px py
-        if {!$found || [macro_escape_inside $px $py $boxes]} {
+        if {!$found} {
           continue
         }
-        set distance [expr {abs($px - $x) + abs($py - $y)}]
-        if {$best eq "" || $distance < [lindex $best 0]} {
-          set best [list $distance $px $py]
+        lappend pins [list $px $py]
+        if {![[[$other getInst] getMaster] isBlock] && ![macro_escape_inside $px $py $boxes]} {
+          lappend candidates [list $px $py]
         }
+      }
+    }
+    set gap [$block getDbUnitsPerMicron]
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+        foreach point [list [list [expr {$x0 - $gap}] $y] [list [expr {$x1 + $gap}] $y] \
+                            [list $x [expr {$y0 - $gap}]] [list $x [expr {$y1 + $gap}]]] {
+          lassign $point px py
+          if {![macro_escape_inside $px $py $boxes] &&
+              $px > [[$block getCoreArea] xMin] && $px < [[$block getCoreArea] xMax] &&
+              $py > [[$block getCoreArea] yMin] && $py < [[$block getCoreArea] yMax]} {
+            lappend candidates $point
+          }
+        }
+      }
+    }
+    set best ""
+    foreach point $candidates {
+      lassign $point px py
+      set wire 0
+      foreach pin $pins {
+        lassign $pin qx qy
+        set wire [expr {$wire + abs($px - $qx) + abs($py - $qy)}]
+      }
+      if {$best eq "" || $wire < [lindex $best 0]} {
+        set best [list $wire $px $py]
       }
     }
     if {$best eq ""} {
       lappend stuck [$inst getName]
       continue
     }
-    lassign $best distance px py
+    lassign $best wire px py
     $inst setLocation [expr {int($px)}] [expr {int($py)}]
     lappend moved [$inst getName]
   }

@@ -118,6 +118,9 @@ if {[info exists eco_gate_skew]} {
 if {[info exists eco_port_skew]} {
   source $project/flow/scripts/port_skew.tcl
 }
+if {[info exists eco_sink_split]} {
+  source $project/flow/scripts/sink_split.tcl
+}
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
