@@ -13,7 +13,7 @@
 #
 # Each cell whose origin lies inside a macro is moved, before legalization,
 # to a pin of its nets outside every macro or just outside an edge of the
-# macro, whichever needs the least wire. Sourced by global_route.tcl and
+# macro, whichever needs the least wire and the shortest longest segment. Sourced by global_route.tcl and
 # route_repair_eco.tcl; move_off_macros returns the names of the cells
 # moved.
 
@@ -99,23 +99,31 @@ proc move_off_macros {} {
         }
       }
     }
+    # Points along a straight net tie on wire, so the longest segment is
+    # added: a buffer that splits a net stays near its middle (route-11's
+    # second round put wire7408 to wire7410 at the far end of 80 um nets
+    # into the transpose partition, 94 to 102 ps of slew at FF).
     set best ""
     foreach point $candidates {
       lassign $point px py
       set wire 0
+      set longest 0
       foreach pin $pins {
         lassign $pin qx qy
-        set wire [expr {$wire + abs($px - $qx) + abs($py - $qy)}]
+        set segment [expr {abs($px - $qx) + abs($py - $qy)}]
+        set wire [expr {$wire + $segment}]
+        set longest [expr {max($longest, $segment)}]
       }
-      if {$best eq "" || $wire < [lindex $best 0]} {
-        set best [list $wire $px $py]
+      set cost [expr {$wire + $longest}]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $px $py]
       }
     }
     if {$best eq ""} {
       lappend stuck [$inst getName]
       continue
     }
-    lassign $best wire px py
+    lassign $best cost px py
     $inst setLocation [expr {int($px)}] [expr {int($py)}]
     lappend moved [$inst getName]
   }
