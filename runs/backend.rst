@@ -587,3 +587,93 @@ passes that path. The clock report (``runs/route/own_checks_route7b.txt``)
 passes clock slew (35.7 ps at TT, limit 60 ps) and fails the port
 registers' offset from the mean (82.8 ps at SS), as sign-off does. Scan
 shift and the SLVT share pass on the top and on the transpose partition.
+
+3.5 Run route-11: the repair stage
+----------------------------------
+
+Route-11's detailed route (0 markers, 81 minutes on ten threads) missed
+setup by 35.0 ps at SS before repair. Its repair stage had stopped in every
+earlier run of the top, and two causes were found in this run.
+
+*Stuck markers and DRT-1231.* Route-9's and route-11's retries held at
+546 to 559 markers, 525 of them metal spacing on M1 and M2 between clock
+nets and VDD or VSS at cell pins. 186 of the 225 nets named in route-11's
+markers were clock-tree nets that the repair had not touched, each with the
+tree builder's double-spacing rule (they are typed CLOCK, so the earlier
+reading of this record, that they were typed as signals, was wrong, and the
+fix built on it changed nothing: the retry repeated 2,054 and 1,088
+markers exactly). The ECO route rips up such nets where it repairs its
+neighbours and cannot route them again under the rule. The stage now
+drops every net's non-default rule before the ECO route; the wires keep the
+spacing they were routed with. The third attempt then routed with 553, 15,
+16 and 0 markers in 13 minutes, and DRT-1231 did not occur. The two scan
+inputs that DRT-1231 had named had no new or moved cell within 3 um (read
+on the stage's legalized placement), so the padding of new cells was not
+its cause; it came from the router ripping up their nets in the stuck
+regions. The retry stays as a fallback that writes a warning and a line in
+the stage's summary.
+
+*Estimates of changed nets.* The repair times a net that it makes or
+changes without parasitics (wire-load models, EST-0027), while every other
+net carries its extraction. The first round met setup at +8.5 ps on that
+basis and missed by 23.7 ps once routed. The top now takes a second round
+(`5_4_route_repair`) on the first round's routes. Its first run met on
+paper again and missed once routed, for three reasons that the flow now
+handles:
+
+* the enable of `u_config.u_word_gate` hung 74 um from the driver of a
+  44-pin net, where the extraction gave 118.6 ps and a placement estimate
+  84.6 ps. `sink_split.tcl` reads the failing paths on the extracted
+  routes and gives such a sink a buffer of its own beside the driver;
+* `gate_skew.tcl` delayed `u_held_gate`, whose enable passed at +9.1 ps,
+  and a scan path into its registers missed hold by 10.6 ps at FF. Only
+  failing enables are delayed now;
+* `macro_escape.tcl` moved three repair buffers on 80 um nets into the
+  transpose partition to the far end of their nets, leaving 94 to 102 ps of
+  slew at FF on `u_xpose/wr_group[1]`, `wr_limb[0]` and `wr_limb[3]` (limit
+  75 ps). A buffer now goes to a pin or a macro edge by wire and longest
+  segment, so that it stays near the net's middle.
+
+Placement estimates before the extraction (`estimate_parasitics -placement`)
+were tried for the changed nets and stopped repair_design with EST-0104
+once the skew steps had edited the netlist; they are not used.
+
+The stage's figures, the flow's own at SS (hold at FF), are given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup (ps)
+     - Hold at FF (ps)
+     - Changes
+   * - Detailed route, extracted
+     - -35.0
+     - +4.5
+     -
+   * - First round
+     - -23.7
+     - +3.3
+     - 11 SLVT swaps, the lanes' `scan_en` joined to their port, 1
+       partition clock buffer, 2 port registers moved and 4 delay buffers,
+       26 slew buffers, 1 pin swap, 1 hold buffer; 553, 15, 16, 0 markers
+   * - Second round, first run
+     - -9.6
+     - -10.6
+     - 2 SLVT swaps, 1 gate delay, 2 port delay buffers, 17 slew buffers,
+       2 resized, 1 pin swap, 3 hold buffers
+   * - Second round, with the sink split
+     - +6.0
+     - +4.0
+     - 1 sink split, 17 slew buffers, 2 resized, 1 hold buffer; slew over
+       the partition's input limit on three pins
+   * - Second round, final
+     - +5.9
+     - +4.3
+     - as above, with the buffers kept near the nets' middle; 298, 2, 0
+       markers in 13 minutes; 15,481 cells
+
+The first round ran with the flow of commit 5a39a26 and the final second
+round with that of 426e741; a rebuild runs both rounds with the later
+flow, which changes the first round's gate delays and buffer locations.

@@ -77,5 +77,9 @@ route-11   bconv_tile   global route    +4.2      0         +3.1       0 at 0.10
 route-11   bconv_tile   detailed route  -35.0     -44.8     +4.5       0 at 0.10       0                                   extracted; 81 min on ten threads
 route-11   bconv_tile   repair stage                                   0 at 0.10                                           first attempt: 32 cells changed (26 slew buffers, 1 hold, port registers 2 moved and 4 delay buffers); DRT-1231 on two lane-queue SI pins in the router's 3rd iteration, the retry (168 nets more) stopped to run the stage again with the lanes' scan_en joined
 route-11c  bconv_tile   GDS, signoff    -35.0     -44.8     >= 0       0 at 0.10       0               15,430              route/bconv_tile_signoff_route11_norepair.txt, flat_timing_route11c.txt, own_checks_route11c.txt, picture route/bconv_tile.png (no repair stage); SIGNOFF FAIL: the lanes' scan_en undriven by the scan-enable tree (structure, equiv, rtl, constrained, gatesim); port skew 51.2 ps on one register, slew 13 pins at SS; DRC, LVS, IR, routing, sdc pass
-route-11   bconv_tile   repair stage                                   0 at 0.10                                           second attempt from the detailed route, the lanes' scan_en joined to their port: DRT-1231 at the same two SI pins in the router's 3rd iteration; its retry (168 nets more unrouted) passed that iteration but held at 546 markers from its 5th iteration on (525 metal spacing between the tree builder's clknet_0_* nets, typed as signals and so rerouted with their double-spacing rule, and VDD or VSS), running to its 30-iteration stop when this was written
+route-11   bconv_tile   repair stage                                   0 at 0.10                                           second attempt from the detailed route, the lanes' scan_en joined to their port: DRT-1231 at the same two SI pins in the router's 3rd iteration; its retry (168 nets more unrouted) passed that iteration but held at 546 markers from its 5th iteration on (525 metal spacing between clock-tree nets with their double-spacing rule and VDD or VSS; backend.rst 3.5), stopped
+route-11   bconv_tile   repair stage    -23.7     -43.8     +3.3       0 at 0.10       0               15,462              backend.rst 3.5 (third attempt: every net's double-spacing rule dropped before the ECO route; 0 markers in 13 min, no DRT-1231)
+route-11   bconv_tile   repair round 2  -9.6      -9.6      -10.6      0 at 0.10       0               15,485              backend.rst 3.5 (second round on the first round's routes; its estimates met, routed it missed)
+route-11   bconv_tile   repair round 2  +6.0      0         +4.0       0 at 0.10       0               15,481              backend.rst 3.5 (far sink split off a 44-pin net, gate delay only on failing enables); 3 transpose-partition inputs over the slew limit
+route-11   bconv_tile   repair round 2  +5.9      0         +4.3       0 at 0.10       0               15,481              backend.rst 3.5 (macro_escape keeps a splitting buffer near the net's middle); slack, clocks, electrical pass in sign-off
 =========  ===========  ==============  ========  ========  =========  ==============  ==============  ======  ==========  ======================================================

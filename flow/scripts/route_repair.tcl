@@ -165,7 +165,7 @@ foreach name [dict keys $before] {
   }
 }
 
-set summary [open $reports/${round}_route_repair.txt w]
+set summary [open $reports/${round}_route_repair_summary.txt w]
 puts $summary [format "%-8s %-24s %8d" all cells_new_or_resized [llength $changed]]
 puts $summary [format "%-8s %-24s %8d" all cells_removed $removed]
 puts $summary [format "%-8s %-24s %8d" all cells_vt_swapped $swapped]
@@ -177,7 +177,7 @@ if {[llength $changed] == 0 && $removed == 0 && $swapped == 0} {
   global_route -end_incremental
   puts $summary [format "%-8s %-24s %8s" all routing unchanged]
   close $summary
-  puts [exec cat $reports/${round}_route_repair.txt]
+  puts [exec cat $reports/${round}_route_repair_summary.txt]
 } else {
   source $project/flow/scripts/route_repair_eco.tcl
 }

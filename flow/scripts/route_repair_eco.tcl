@@ -187,5 +187,5 @@ close $summary
 save_stage
 read_routed_parasitics $build/$::env(STAGE).odb $build/${round}_after.spef
 report_stage
-puts [exec cat $reports/${round}_route_repair.txt]
+puts [exec cat $reports/${round}_route_repair_summary.txt]
 
