@@ -30,8 +30,8 @@ clocking in the Trammel-BCONV specification.
 1 Status of the levels
 ======================
 
-The design is not signed off. The run of record of each level and its
-sign-off verdict are listed in the following table. Timing is sign-off's
+The run of record of each level and its sign-off verdict are listed in the
+following table. Timing is sign-off's
 worst slack over every mode and corner.
 
 ===============  ========  =============  ==========  ============  ================
@@ -40,16 +40,16 @@ Level            Revision  Run of record  Verdict     Setup (ps)    Hold (ps)
 bconv_lane       1 and 2   route-6        PASS        +124.0        +6.1
 bconv_xpose      1         route-7        PASS        +33.9         +4.6
 bconv_xpose_eco  2         eco-4          PASS        +35.1         +1.8
-bconv_tile       1         route-11c      FAIL        -35.0         +4.5
-bconv_tile       2         none           not run     not measured  not measured
+bconv_tile       1         route-11       PASS        +5.9          +4.3
+bconv_tile       2         route-11       PASS        +5.9          +4.3
 ===============  ========  =============  ==========  ============  ================
 
-The top's layout of record (route-11c) is route-11's detailed route without
-its repair stage, whose detailed route stopped on pins without access
-(section 9). It fails sign-off on the four lanes' ``scan_en`` pins, which the
-scan-enable tree of its placement left without a net (fixed in the flow
-since), besides two clock-gate enables, one port register and 13 slew
-limits that the repair stage repairs.
+The top's layout of record is route-11, repaired in two rounds on its routed
+database. Its second revision is the same layout with the ECO partition
+(eco-4) in place of the base partition. Flat timing across the hierarchy
+passes on both revisions, and the views agree with it within 10 ps at
+every partition boundary. No release-grade run from a clean checkout has
+been made.
 
 2 Hand-off views
 ================
@@ -404,9 +404,10 @@ bconv_lane         route-6   21.3 mW (estimate)             0.47%, 3.3 mV (estim
 bconv_xpose        route-7   95.6 mW, 93.1 mW of it in the  0.57%, 4.0 mV (estimate)
                              SRAMs (estimate)
 bconv_xpose_eco    eco-2     95.6 mW (estimate)             not measured
-bconv_tile, rev 1  route-7b  183.7 mW (estimate)            VDD 1.27%, 8.9 mV, VSS 1.42%,
+bconv_tile, rev 1  route-11  183.8 mW (estimate)            VDD 1.27%, 8.9 mV, VSS 1.42%,
                                                             10.0 mV (estimate)
-bconv_tile, rev 2  none      not measured                   not measured
+bconv_tile, rev 2  route-11  183.9 mW (estimate)            VDD 1.27%, 8.9 mV, VSS 1.42%,
+                                                            10.0 mV (estimate)
 =================  ========  =============================  ================================
 
 The top's worst drop lies in the middle of the transpose partition, with
@@ -432,15 +433,15 @@ root buffer at each south corner of the transpose partition, so that no
 branch crosses it.
 
 The clock figures of the top's own registers, from the clock report of
-route-7b, are listed in the following table.
+route-11, are listed in the following table.
 
 ======  ==============  ==============  ========  ==================  ==============
 Corner  Insertion mean  Min to max      Skew      Port register       Clock pin slew
         (ps)            (ps)            (ps)      offset (limit 50)   (limit 60)
 ======  ==============  ==============  ========  ==================  ==============
-SS      490.2           428.3 to 576.4  148.0     82.8 ps             44.7 ps
-TT      352.0           306.2 to 418.2  111.9     63.0 ps             35.7 ps
-FF      275.8           238.2 to 330.8  92.6      51.8 ps             31.9 ps
+SS      546.7           495.5 to 597.9  102.3     33.5 ps             45.1 ps
+TT      396.8           360.0 to 442.2  82.2      26.3 ps             38.0 ps
+FF      312.7           283.2 to 353.9  70.7      22.8 ps             35.8 ps
 ======  ==============  ==============  ========  ==================  ==============
 
 Inside the partitions, measured from their own clock pins, the registers'
@@ -572,7 +573,7 @@ record.
 =============  ===========  ===============  =========================  ===========
 Tile chains    Level        Level's ports    Length (flops)             Run
 =============  ===========  ===============  =========================  ===========
-0, 1           bconv_tile   own registers    1,494 and 1,494            route-7b
+0, 1           bconv_tile   own registers    1,494 and 1,494            route-11
 2, 3           bconv_xpose  scan_in[1:0]     1,045 and 1,046            route-7
 4 to 15        bconv_lane   scan_in[2:0]     1,284 each                 route-6
                (3 a lane)   per lane
@@ -666,13 +667,8 @@ The open items that affect integration are those of the project's list of
 open items (``signoff/pending``), one row each with its figure and cause.
 In short, at the time of writing:
 
-* the top is not signed off: its layout of record misses setup by 35.0 ps
-  on two clock-gate enables, one port register is 51.2 ps from the mean
-  (limit 50 ps), 13 pins at SS exceed the slew limit, and the lanes'
-  ``scan_en`` pins are without a net (route-11c); the repair stage, which
-  repairs the first three and joins the last, has not finished on that
-  layout (DRT-1231 at two lane-queue scan inputs);
-* the second revision of the tile has not been merged or signed off;
-* flat timing has not run on the layout of record;
+* no release-grade run from a clean checkout has been made;
+* hold at FF has little room in the top: +4.3 ps in sign-off, +0.5 ps in
+  flat timing of the first revision and +0.1 ps in the second;
 * the transpose partition's banks 10 and 11 have most of their input
   drivers off their pin side (floorplan check).

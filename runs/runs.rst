@@ -83,4 +83,5 @@ route-11   bconv_tile   repair round 2  -9.6      -9.6      -10.6      0 at 0.10
 route-11   bconv_tile   repair round 2  +6.0      0         +4.0       0 at 0.10       0               15,481              backend.rst 3.5 (far sink split off a 44-pin net, gate delay only on failing enables); 3 transpose-partition inputs over the slew limit
 route-11   bconv_tile   repair round 2  +5.9      0         +4.3       0 at 0.10       0               15,481              backend.rst 3.5 (macro_escape keeps a splitting buffer near the net's middle); slack, clocks, electrical pass in sign-off
 route-11   bconv_tile   GDS, signoff    +5.9      0         +4.3       0 at 0.10       0               15,481  2,189       route/bconv_tile_signoff_route11.txt, flat_timing_route11.txt, own_checks_route11.txt, picture route/bconv_tile.png; SIGNOFF PASS (29 checks, recorded); flat timing, scan shift, four-state reset, SLVT share and clock report pass
+route-11   bconv_tile   rev 2 signoff   +5.9      0         +4.3       0 at 0.10       0               15,481  2,189       route/bconv_tile_eco_signoff_route11.txt, flat_timing_eco_route11.txt (route-11 with eco-4); SIGNOFF PASS (29 checks, recorded); hand-off package of both revisions, route/handoff_manifest_route11.txt
 =========  ===========  ==============  ========  ========  =========  ==============  ==============  ======  ==========  ======================================================

@@ -33,6 +33,23 @@ bconv_tile,setup_slack_ns,0.005914
 bconv_tile,synth_cells,9123
 bconv_tile,timed_endpoints,13804
 bconv_tile,wire_length_um,157583
+bconv_tile_eco,bench_cycles,52079
+bconv_tile_eco,bench_cycles_per_coefficient,100
+bconv_tile_eco,bench_period_port_s1t24,25
+bconv_tile_eco,bench_period_small_s2t1,3.98
+bconv_tile_eco,bench_period_small_s2t3,8
+bconv_tile_eco,cell_area_um2,2188.72
+bconv_tile_eco,core_area_um2,44264.9
+bconv_tile_eco,die_area_um2,44748.4
+bconv_tile_eco,excepted_endpoints,0
+bconv_tile_eco,exceptions,2
+bconv_tile_eco,hold_slack_ns,0.004262
+bconv_tile_eco,period_ns,1
+bconv_tile_eco,power_mw,183.862
+bconv_tile_eco,setup_slack_ns,0.005914
+bconv_tile_eco,synth_cells,9123
+bconv_tile_eco,timed_endpoints,13804
+bconv_tile_eco,wire_length_um,157583
 bconv_xpose,bench_cycles,52079
 bconv_xpose,bench_cycles_per_coefficient,100
 bconv_xpose,bench_period_port_s1t24,25

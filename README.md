@@ -7,44 +7,45 @@ moduli, in ASAP7 at 1.0 GHz. The tile is a top (`bconv_tile`) with one
 transpose partition (`bconv_xpose`, 16 SRAM banks and the bank scheduler) and
 four identical lane partitions (`bconv_lane`, two table SRAMs each).
 
-![Placed tile (run place-3): transpose partition west, four lanes east, M7 bands](runs/placement/bconv_tile.png)
+![Routed tile (run route-11): transpose partition west, four lanes east, channels between them, M7 straps with the chip's bands between](runs/route/bconv_tile.png)
 
-The routed pictures are in `runs/route/`: the lane (`bconv_lane.png`, run
-`route-6`), the transpose partition (`bconv_xpose.png`, `route-7`) and the
-top (`bconv_tile.png`, `route-11` without its repair stage), where the
-partitions, the channels and the M7 straps with the chip's bands between
-them can be read.
+The routed pictures of the partitions are in `runs/route/`: the lane
+(`bconv_lane.png`, run `route-6`) and the transpose partition
+(`bconv_xpose.png`, `route-7`).
 
 ## Targets and results
 
-Each figure names the run that made it (`runs/runs.rst`). The design is
-**not signed off**. The lane (`route-6`), the transpose partition
-(`route-7`) and its ECO revision (`eco-4`) pass sign-off (`SIGNOFF PASS`).
-The top's latest run (`route-11`) is routed with no marker; its repair
-stage had not finished when this was written, so its sign-off of record is
-that of its detailed route without repair (`route-11c`, see status).
+Each figure names the run that made it (`runs/runs.rst`). Every level of the
+first revision passes sign-off (`SIGNOFF PASS`): the lane (`route-6`), the
+transpose partition (`route-7`) and the top (`route-11`), each with its
+sign-off recorded in `runs/signoff.csv`. The second revision, the same top
+with the ECO partition (`eco-4`), passes too
+(`signoff/bconv_tile_eco.toml`, recorded). These figures come from runs of single stages at the commits
+named in `runs/runs.rst`, not from one release-grade run (see status).
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1,000 ps, WNS >= 0 | lane +124.0 ps (sign-off); xpose +33.9 ps (sign-off); xpose ECO +35.1 ps (sign-off); tile -35.0 ps on two clock-gate enables before its repair stage (open; route-9: -46.4 ps) | route-6, route-7, eco-4, route-11c |
-| Hold at SS and FF | >= 0 | lane +6.1 ps, xpose +4.6 ps, xpose ECO +1.8 ps, tile +4.5 ps, over every mode and corner (sign-off) | route-6, route-7, eco-4, route-11c |
-| Flat timing, and views against it | flat setup and hold >= 0; views within 10 ps at every partition boundary | flat: setup -36.0 ps at SS (sign-off on the views: -35.0 ps), hold +8.0 ps at SS and +4.5 ps at FF (open); every boundary figure (clock arrival, output arrivals, boundary setup and hold) of the view-based timing within 10 ps of flat at SS and FF (`runs/route/flat_timing_route11c.txt`; on route-9's layout too, where input hold had been 88 to 105 ps optimistic) | route-11c |
+| Core clock, setup at SS | 1,000 ps, WNS >= 0 | lane +124.0 ps; xpose +33.9 ps; xpose ECO +35.1 ps; tile +5.9 ps (sign-off, every mode) | route-6, route-7, eco-4, route-11 |
+| Hold at SS and FF | >= 0 | lane +6.1 ps, xpose +4.6 ps, xpose ECO +1.8 ps, tile +4.3 ps, over every mode and corner (sign-off) | route-6, route-7, eco-4, route-11 |
+| Flat timing, and views against it | flat setup and hold >= 0; views within 10 ps at every partition boundary | revision 1: setup +4.0 ps at SS, hold +7.6 ps at SS and +0.5 ps at FF, no unconstrained endpoint; revision 2: setup +4.0 ps, hold +7.2 ps at SS and +0.1 ps at FF; every boundary figure of the view-based timing within 10 ps of flat at SS and FF in both (`runs/route/flat_timing_route11.txt`) | route-11 |
 | Scheduler loop | closed at 1.0 GHz, room for the ECO | routed at SS: 466.1 ps base, 399.9 ps with oldest first | eco-4 |
 | Grant trace against the model | cycle for cycle | 52,078 of 52,078 cycles, both policies | sched unit bench |
 | Granted read to lane input register | within 6 cycles | 5 cycles | tile bench, every case |
-| Sustained workload (S = 16, T = 24) | at most 102 tile cycles per coefficient (locked goal, one multiplier a lane) | 100 | workload case |
+| Sustained workload (S = 16, T = 24) | at most 102 tile cycles per coefficient (locked goal, one multiplier a lane) | 100 | workload case, route-11 sign-off |
 | Lane period | (S + S T) / M plus stalls | within 0.4% for every S and T at M = 1 | doc/period_table.rst |
-| Cells (estimate 126,000) | lane 24,000, xpose 19,000, top 11,000 | placed: lane 22,044, xpose 14,358, top 14,068; routed: lane 24,121, xpose 12,826, top 15,430 (before its repair stage) | route-6, route-7, route-11 |
+| Cells (estimate 126,000) | lane 24,000, xpose 19,000, top 11,000 | placed: lane 22,044, xpose 14,358, top 14,068; routed: lane 24,121, xpose 12,826, top 15,481 (about 125,000 in all) | route-6, route-7, route-11 |
 | SRAMs | 24 | 24 (16 banks, 2 tables in each of 4 lanes) | place-3 |
 | Utilization (cells over core less macros) | lanes 54%, xpose 46% | 53.2%, 45.8% | route-6 (placed) |
-| Top channels | at most 12 um | west strip 12.00 um, channels A and B 8.90 um, south 10.26 um | route-6 |
+| Top channels | at most 12 um | west strip 11.56 um, channels 9.07 um, south 10.26 um (`make check-floorplan-bconv_tile`) | route-11 |
 | Outline | 2:1 | 299.16 x 149.58 um | place-3 |
-| Port-register skew (top) | at most 50 ps from the mean at SS | 51.2 ps on 1 of 665 registers before the repair stage (route-9: 149.4 ps) | route-11c |
-| SLVT share | at most 35% at each level | routed: lane 7.57%, xpose 9.89%, top 4.61% | route-6, route-7, route-11c (`runs/route/own_checks_route11c.txt`) |
-| Scan | 16 chains, balanced | lane 3 x 1,284, xpose 1,045 / 1,046, top 1,494 / 1,494; each shifts in simulation on the routed netlists (the top's own two chains on route-11c, where the partitions are stubs) | route-6, route-7, route-11c |
-| Static IR drop | 1.5% per level (3% in all) | lane 0.47% (3.3 mV, estimate: SRAMs at 3 mW on a typical-only model); xpose 0.57% (4.0 mV, estimate); top 1.27% VDD, 1.42% VSS (8.9 and 10.0 mV, estimate; the partitions' abstracts loaded at their pins) | route-6, route-7, route-7b |
-| Power, sustained workload | reported | lane 21.3 mW (estimate, same model); xpose 95.6 mW, of which 93.1 mW in the 16 SRAMs (estimate, same model); tile 183.8 mW (estimate) | route-6, route-7, route-9 |
-| DRC, LVS, antennas | clean | lane, xpose and xpose ECO clean (ASAP7 has no antenna rules); top clean (DRC on 90 of 450 windows, as the command samples) | route-6, route-7, eco-4, route-11c |
+| Port-register skew (top) | at most 50 ps from the mean at SS | 33.5 ps at SS, 26.3 ps at TT, 22.8 ps at FF over 665 port registers | route-11 (`runs/route/own_checks_route11.txt`) |
+| Clock (top's own registers) | reported | insertion 396.8 ps mean at TT, skew 102.3 ps at SS, clock pin slew 45.1 ps at SS | route-11 |
+| SLVT share | at most 35% at each level | routed: lane 7.57%, xpose 9.89%, top 4.78% | route-6, route-7, route-11 |
+| Scan | 16 chains, balanced | lane 3 x 1,284, xpose 1,045 / 1,046, top 1,494 / 1,494; each shifts in simulation on the routed netlists | route-6, route-7, route-11 |
+| Four-state reset | no X after reset | passes on the top's routed netlist (1,118 cycles after a reset of 1 cycle, 1,125 after 8) | route-11 |
+| Static IR drop | 1.5% per level (3% in all) | lane 0.47% (3.3 mV, estimate: SRAMs at 3 mW on a typical-only model); xpose 0.57% (4.0 mV, estimate); top 1.27% VDD, 1.42% VSS (8.9 and 10.0 mV, estimate; the partitions' abstracts loaded at their pins) | route-6, route-7, route-11 |
+| Power, sustained workload | reported | lane 21.3 mW (estimate, same model); xpose 95.6 mW, of which 93.1 mW in the 16 SRAMs (estimate, same model); tile 183.8 mW (estimate) | route-6, route-7, route-11 |
+| DRC, LVS, antennas | clean | every level clean (ASAP7 has no antenna rules; the top's DRC on 90 of 450 windows, as the command samples) | route-6, route-7, eco-4, route-11 |
 | Functional ECO | oldest block first on the routed partition | 90 cells changed (limit 120) on the signed-off base of route-7, proved equal to the ECO netlist, no router marker; `SIGNOFF PASS` (setup +35.1 ps, hold +1.8 ps) | eco-4 |
 
 
@@ -78,20 +79,31 @@ Closed:
   analysis. On route-9's layout every boundary figure of the view-based
   timing agrees with flat timing within 10 ps at SS and FF, and the
   stale-view bad case fails as it should (`runs/route/flat_views_route9.txt`);
-- the top's flow, run in route-10 and route-11: clock leaves start where
-  their arrival fits and never cross a macro (the eight south-west
-  lane-queue registers, 148 ps late in route-9, are within the port-skew
-  limit); repair buffers that repair_design drops on a macro are moved
-  beside a pin of their net before legalization (route-10's worst path ran
-  across the transpose partition and back); a failed incremental global
-  route is routed again in full; clock-gate delay chains keep port
-  registers within 40 ps; the repair stage's retry leaves neighbours'
-  clock nets routed and drops the double-spacing rule of rerouted ones;
-- the hand-off package (`make handoff`: both revisions, GDS, LEF, Liberty
-  at three corners, netlist, SPEF, SDC per mode, with a manifest) and the
-  second revision's targets (`eco-tile`, `eco-tile-views`,
-  `flat-timing-eco`); `make signoff` runs both revisions and the clock
-  report of every level.
+- the top: route-11 (placement of route-10, tree, global and detailed
+  route, then two rounds of the repair stage on the routed database, GDS
+  and views) passes sign-off, `SIGNOFF PASS` with 29 checks
+  (`runs/route/bconv_tile_signoff_route11.txt`, recorded); flat timing
+  across the hierarchy, the scan shift simulation, the four-state reset
+  check, the SLVT share and the clock report pass on it
+  (`runs/route/flat_timing_route11.txt`, `own_checks_route11.txt`);
+- the top's flow (`runs/backend.rst`, sections 3.4 and 3.5): clock leaves
+  start where their arrival fits and never cross a macro; repair buffers
+  that repair_design drops on a macro are moved to a pin or a macro edge
+  near the middle of their net; a failed incremental global route is routed
+  again in full; clock-gate delay chains act only on failing enables and
+  keep port registers within 40 ps; the repair stage drops the tree's
+  double-spacing rule before its ECO route (the cause of the stuck markers
+  and of DRT-1231 in every earlier run), splits far sinks of wide nets off
+  on failing paths, and runs a second round on the first round's routes;
+- the tile's second revision (route-11's top with the ECO partition):
+  `SIGNOFF PASS` with 29 checks (`runs/route/bconv_tile_eco_signoff_route11.txt`,
+  recorded), and flat timing passes on it
+  (`runs/route/flat_timing_eco_route11.txt`);
+- the hand-off package of both revisions (`make handoff-package` on
+  route-11: GDS, LEF, Liberty at three corners, netlist, SPEF, SDC per mode,
+  66 files with their SHA-256 in `runs/route/handoff_manifest_route11.txt`);
+  `make handoff` builds it from a clean checkout, and `make signoff` runs
+  both revisions and the clock report of every level.
 
 **RTL freeze** is declared at commit b651d68 (coverage 90% of lines and
 branches, mutants caught at every level; `runs/rtl_freeze.rst`). No RTL
@@ -99,42 +111,23 @@ has changed since.
 
 Open (each a row in `signoff/pending`, the one list of open items; rows
 keyed by a project check name the own checks that fail):
-- The top is not signed off. Route-11 (placement of route-10, tree, global
-  and detailed route with the fixes above) routed with no marker, with
-  -35.0 ps setup at SS and +4.5 ps hold at FF before its repair stage. Its
-  detailed route signed off as it stands (`route-11c`,
-  `runs/route/bconv_tile_signoff_route11_norepair.txt`, not recorded):
-  `SIGNOFF FAIL`. DRC, LVS, IR, routing and the SDC check pass; setup
-  misses by 35.0 ps on two clock-gate enables, one port register is
-  51.2 ps from the mean, 13 pins at SS exceed the slew limit (all repaired
-  by the repair stage's first attempt before its router stopped); and the
-  designed scan-enable tree had left the four lanes' `scan_en` pins without
-  a net, which structure, equivalence, RTL match, constrained and
-  gate-level simulation catch. The tree script now takes every sink and
-  stops on a pin left without a net, and the repair stage joins such a pin
-  to its port.
-- Route-11's repair stage stopped on DRT-1231 at two lane-queue scan
-  inputs in the third iteration of its detailed route, in both attempts;
-  the second attempt's retry held at 546 markers, clock-tree nets with
-  their double-spacing rule against the supply rails, as in route-9: the
-  tree builder's nets are typed as signals, so the stage's rule-dropping
-  missed them; it now tests the rule itself, not yet run
-  (`repair-bconv_tile`).
-- Flat timing on route-11c misses setup by 36.0 ps at SS on the same
-  clock-gate enable as sign-off (-35.0 ps) and counts the lanes' scan-enable
-  pins as unconstrained (`flat-timing`); hold passes. The second revision of
-  the tile (`make eco-tile`, `signoff/bconv_tile_eco.toml`) and its flat
-  timing have not run.
-- On route-11c the SLVT share (4.61%) and the scan shift simulation of the
-  top's chains pass, and the clock report fails on one port register
-  (51.2 ps from the mean at SS, limit 50 ps; `clock-report-bconv_tile`);
-  the four-state reset check was not run on it.
-- No release-grade `make signoff` from a clean checkout has run; the
-  figures come from runs of single stages, each named in the table above.
+- No release-grade `make signoff` from a clean checkout has run, so no
+  release is declared. The figures above come from runs of single stages,
+  each named in the table; the top's repair rounds ran with the flow of two
+  commits (5a39a26 and 426e741, `runs/backend.rst` 3.5), and a rebuild runs
+  both rounds with the later flow.
 - The project's floorplan check fails its macro-side item on the placed
   transpose partition: banks 10 and 11 have 48% and 7% of their input
-  drivers on their pin side. The fix needs a rebuild of that partition,
-  of the ECO on it and of the top.
+  drivers on their pin side (`check-floorplan-bconv_xpose`). The fix
+  needs a rebuild of that partition, of the ECO on it and of the top.
+- Hold at FF has little room: +4.3 ps in the top's sign-off, +0.5 ps in
+  flat timing of the first revision and +0.1 ps in the second.
+- The top's mutation check passes, and its report names two survivors:
+  `u_lane1.realign` stuck at 1 (`rtl/bconv_lane.sv`, line 172) and bit 6
+  of the scheduler's `distance` register of port 4 stuck at 0
+  (`rtl/bconv_sched.sv`, line 270). The RTL-freeze record calls the tile
+  draw's survivors unreachable from the tile's inputs; that was not
+  examined again for these two, and no test was added for them.
 
 ## Tools
 
@@ -153,7 +146,7 @@ counts as signed off. `make model` also needs Debian's `rumur`.
 | `make cases` | regenerates the vector cases in `tests/cases/` from the model |
 | `make synth-LEVEL`, `floorplan-LEVEL`, `place-LEVEL` | one stage of one level (`bconv_lane`, `bconv_xpose`, `bconv_tile`) |
 | `make cts-LEVEL`, `route-LEVEL`, `finish-LEVEL`, `views-LEVEL` | clock tree, routing (global, detailed, then the repair ECO on the routed database), GDS and hand-off views of one level |
-| `make repair-LEVEL` | the repair stage alone: setup, hold and slew misses fixed on the routed database against extracted parasitics (drivers near the slew limit first take their SLVT twin), with the touched nets routed again (and, in the top, clock leaves rebuilt and delay ahead of clock gates whose enables miss) |
+| `make repair-LEVEL`, `repair2-LEVEL` | the repair stage alone (the top takes a second round, `5_4_route_repair`, which `repair2-LEVEL` runs by itself): setup, hold and slew misses fixed on the routed database against extracted parasitics (drivers near the slew limit first take their SLVT twin), with the touched nets routed again (and, in the top, clock leaves rebuilt and delay ahead of clock gates whose enables miss) |
 | `make views-early-LEVEL` | a partition's timing views from its global-routed database, so that the top's tree can be built while the partition is detail-routed; `views-LEVEL` replaces them |
 | `make handoff` | every level of both revisions from synthesis to GDS, LEF, Liberty, netlist, SPEF and SDC, the ECO partition, the second revision's merged GDS and views, and the hand-off package `build/handoff/` with its manifest |
 | `make signoff` | `make handoff`, then `signoff run` on every level of both revisions and the project's own checks (hours; outside CI) |
