@@ -17,9 +17,11 @@ KIT_CORNER_slow    = SS
 KIT_CORNER_typical = TT
 KIT_CORNER_fast    = FF
 
-# Levels whose repair stage runs twice, and the routed database of each level
-REPAIR_TWICE = bconv_tile
-routed = $(if $(filter $(1),$(REPAIR_TWICE)),5_4_route_repair,5_3_route_repair)
+# Rounds of the repair stage, each on the routes of the round before, and
+# the routed database of each level
+REPAIR_ROUNDS_bconv_tile = 5_3_route_repair 5_4_route_repair 5_5_route_repair
+repair_rounds = $(or $(REPAIR_ROUNDS_$(1)),5_3_route_repair)
+routed = $(lastword $(call repair_rounds,$(1)))
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -44,29 +46,29 @@ route-$(1): | $(BUILD_DIR)/$(1)/4_1_cts.odb
 
 # The last setup, hold and slew misses are repaired on the routed database,
 # as an ECO with its own routing (5_3_route_repair); a clean database passes
-# through it unchanged. repair-LEVEL restarts there. The top takes a second
-# round (5_4_route_repair) on the parasitics of the first round's routes,
-# because the first round times its new nets without wires: route-11's
-# repair reached +8.5 ps that way and -23.7 ps once routed.
+# through it unchanged. repair-LEVEL restarts there. The top takes two more
+# rounds, each on the extracted routes of the round before, because a round
+# times the nets that it changes without wires: route-11's first round
+# reached +8.5 ps that way and -23.7 ps once routed, and in its rebuild
+# (route-11b) the second round left 1.5 ps of hold at FF behind a new gate
+# delay, which the third repaired.
 route-stages-$(1):
 	$(call stage,$(1),5_1_global_route,,,4_1_cts)
 	$(call stage,$(1),5_2_detail_route,,,5_1_global_route)
-	$(call stage,$(1),5_3_route_repair,,,5_2_detail_route)
-	$(if $(filter $(1),$(REPAIR_TWICE)),$(call stage,$(1),5_4_route_repair,,,5_3_route_repair))
+	$(call stages,$(1),5_2_detail_route,$(call repair_rounds,$(1)))
 
 repair-$(1): | $(BUILD_DIR)/$(1)/5_2_detail_route.odb
 	$(BACKEND) THREADS=$(ROUTE_THREADS) repair-stages-$(1)
 
 repair-stages-$(1):
-	$(call stage,$(1),5_3_route_repair,,,5_2_detail_route)
-	$(if $(filter $(1),$(REPAIR_TWICE)),$(call stage,$(1),5_4_route_repair,,,5_3_route_repair))
+	$(call stages,$(1),5_2_detail_route,$(call repair_rounds,$(1)))
 
-# The second round alone, from the first round's database
+# The rounds after the first, from the first round's database
 repair2-$(1): | $(BUILD_DIR)/$(1)/5_3_route_repair.odb
 	$(BACKEND) THREADS=$(ROUTE_THREADS) repair2-stages-$(1)
 
 repair2-stages-$(1):
-	$(call stage,$(1),5_4_route_repair,,,5_3_route_repair)
+	$(call stages,$(1),5_3_route_repair,$(wordlist 2,9,$(call repair_rounds,$(1))))
 
 $(BUILD_DIR)/$(1)/5_2_detail_route.odb:
 	$(BACKEND) route-$(1)

@@ -677,3 +677,20 @@ following table.
 The first round ran with the flow of commit 5a39a26 and the final second
 round with that of 426e741; a rebuild runs both rounds with the later
 flow, which changes the first round's gate delays and buffer locations.
+
+*Rebuild (route-11b).* The repair rounds were run again from route-11's
+detailed route with the flow of commit e651c03, so that one flow carries
+the whole stage. The first round now splits the clock-gate enable's sink
+itself and ended at -19.8 ps setup (the input-queue and lane-configuration
+paths) and +3.3 ps hold at FF. The second ended at +2.3 ps setup and
+-1.5 ps hold at FF: its gate step delayed `u_held_gate`, whose enable now
+missed by 2.7 ps, and the hold repair timed the new delay's net without
+wires. A third round, on the second round's routes, added 56 hold buffers
+(hold +2.8 ps at FF). Its own report gives -17.3 ps setup, on the port path
+`out_ready` into `lane_res_ready[2]`, whose input delay the stage counts
+from a clock pin at 603.9 ps; sign-off counts it from the mean register
+arrival and passes slack, clocks and electrical on that database (setup
++2.1 ps, hold +2.8 ps over every mode and corner; the other checks were not
+run). The top therefore takes three rounds in the committed flow. The
+stage's port-path figures disagree with sign-off's, and were not traced
+further; the layout of record stays route-11.

@@ -84,4 +84,7 @@ route-11   bconv_tile   repair round 2  +6.0      0         +4.0       0 at 0.10
 route-11   bconv_tile   repair round 2  +5.9      0         +4.3       0 at 0.10       0               15,481              backend.rst 3.5 (macro_escape keeps a splitting buffer near the net's middle); slack, clocks, electrical pass in sign-off
 route-11   bconv_tile   GDS, signoff    +5.9      0         +4.3       0 at 0.10       0               15,481  2,189       route/bconv_tile_signoff_route11.txt, flat_timing_route11.txt, own_checks_route11.txt, picture route/bconv_tile.png; SIGNOFF PASS (29 checks, recorded); flat timing, scan shift, four-state reset, SLVT share and clock report pass
 route-11   bconv_tile   rev 2 signoff   +5.9      0         +4.3       0 at 0.10       0               15,481  2,189       route/bconv_tile_eco_signoff_route11.txt, flat_timing_eco_route11.txt (route-11 with eco-4); SIGNOFF PASS (29 checks, recorded); hand-off package of both revisions, route/handoff_manifest_route11.txt
+route-11b  bconv_tile   repair stage    -19.8               +3.3       0 at 0.10       0               15,463              backend.rst 3.5 (route-11's detailed route, first round again with the flow of e651c03)
+route-11b  bconv_tile   repair round 2  +2.3      0         -1.5       0 at 0.10       0                                   backend.rst 3.5 (hold into u_config.held_words behind a new delay on u_held_gate)
+route-11b  bconv_tile   repair round 3  -17.3               +2.8       0 at 0.10       0               15,535              backend.rst 3.5 (56 hold buffers; the stage's setup figure is a port path that sign-off times at +2.1 ps); sign-off's slack, clocks and electrical pass (setup +2.1 ps, hold +2.8 ps); other checks not run
 =========  ===========  ==============  ========  ========  =========  ==============  ==============  ======  ==========  ======================================================

@@ -120,6 +120,12 @@ keyed by a project check name the own checks that fail):
   transpose partition: banks 10 and 11 have 48% and 7% of their input
   drivers on their pin side (`check-floorplan-bconv_xpose`). The fix
   needs a rebuild of that partition, of the ECO on it and of the top.
+- The top's repair stage, rebuilt from route-11's detailed route with the
+  committed flow (route-11b), needed a third round; after it, sign-off's
+  slack, clocks and electrical pass (setup +2.1 ps, hold +2.8 ps), and its
+  other checks were not run. The stage's own timing of port paths
+  disagrees with sign-off's (-17.3 ps against +2.1 ps on `out_ready`),
+  which was not traced further (`runs/backend.rst` 3.5).
 - Hold at FF has little room: +4.3 ps in the top's sign-off, +0.5 ps in
   flat timing of the first revision and +0.1 ps in the second.
 - The top's mutation check passes, and its report names two survivors:
@@ -146,7 +152,7 @@ counts as signed off. `make model` also needs Debian's `rumur`.
 | `make cases` | regenerates the vector cases in `tests/cases/` from the model |
 | `make synth-LEVEL`, `floorplan-LEVEL`, `place-LEVEL` | one stage of one level (`bconv_lane`, `bconv_xpose`, `bconv_tile`) |
 | `make cts-LEVEL`, `route-LEVEL`, `finish-LEVEL`, `views-LEVEL` | clock tree, routing (global, detailed, then the repair ECO on the routed database), GDS and hand-off views of one level |
-| `make repair-LEVEL`, `repair2-LEVEL` | the repair stage alone (the top takes a second round, `5_4_route_repair`, which `repair2-LEVEL` runs by itself): setup, hold and slew misses fixed on the routed database against extracted parasitics (drivers near the slew limit first take their SLVT twin), with the touched nets routed again (and, in the top, clock leaves rebuilt and delay ahead of clock gates whose enables miss) |
+| `make repair-LEVEL`, `repair2-LEVEL` | the repair stage alone (the top takes two more rounds, `5_4_route_repair` and `5_5_route_repair`, which `repair2-LEVEL` runs by themselves): setup, hold and slew misses fixed on the routed database against extracted parasitics (drivers near the slew limit first take their SLVT twin), with the touched nets routed again (and, in the top, clock leaves rebuilt and delay ahead of clock gates whose enables miss) |
 | `make views-early-LEVEL` | a partition's timing views from its global-routed database, so that the top's tree can be built while the partition is detail-routed; `views-LEVEL` replaces them |
 | `make handoff` | every level of both revisions from synthesis to GDS, LEF, Liberty, netlist, SPEF and SDC, the ECO partition, the second revision's merged GDS and views, and the hand-off package `build/handoff/` with its manifest |
 | `make signoff` | `make handoff`, then `signoff run` on every level of both revisions and the project's own checks (hours; outside CI) |
