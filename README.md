@@ -20,8 +20,12 @@ first revision passes sign-off (`SIGNOFF PASS`): the lane (`route-6`), the
 transpose partition (`route-7`) and the top (`route-11`), each with its
 sign-off recorded in `runs/signoff.csv`. The second revision, the same top
 with the ECO partition (`eco-4`), passes too
-(`signoff/bconv_tile_eco.toml`, recorded). These figures come from runs of single stages at the commits
-named in `runs/runs.rst`, not from one release-grade run (see status).
+(`signoff/bconv_tile_eco.toml`, recorded). These figures come from runs of single stages, not from one
+release-grade run (see status). The sign-offs were recorded at these
+commits: lane route-6 at 353ee9e, transpose partition route-7 at 32b0083,
+ECO partition eco-4 at 32c8411, the top route-11 at e651c03 and the tile's
+second revision at 1a45dda; route-11's repair rounds ran with the flow of
+5a39a26 (first round) and 426e741 (second round).
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
