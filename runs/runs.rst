@@ -86,5 +86,9 @@ route-11   bconv_tile   GDS, signoff    +5.9      0         +4.3       0 at 0.10
 route-11   bconv_tile   rev 2 signoff   +5.9      0         +4.3       0 at 0.10       0               15,481  2,189       route/bconv_tile_eco_signoff_route11.txt, flat_timing_eco_route11.txt (route-11 with eco-4); SIGNOFF PASS (29 checks, recorded); hand-off package of both revisions, route/handoff_manifest_route11.txt
 route-11b  bconv_tile   repair stage    -19.8               +3.3       0 at 0.10       0               15,463              backend.rst 3.5 (route-11's detailed route, first round again with the flow of e651c03)
 route-11b  bconv_tile   repair round 2  +2.3      0         -1.5       0 at 0.10       0                                   backend.rst 3.5 (hold into u_config.held_words behind a new delay on u_held_gate)
-route-11b  bconv_tile   repair round 3  -17.3               +2.8       0 at 0.10       0               15,535              backend.rst 3.5 (56 hold buffers; the stage's setup figure is a port path that sign-off times at +2.1 ps); sign-off's slack, clocks and electrical pass (setup +2.1 ps, hold +2.8 ps); other checks not run
+route-11b  bconv_tile   repair round 3  -17.3               +2.8       0 at 0.10       0               15,535              backend.rst 3.5 route/bconv_tile_route11b.txt (56 hold buffers; the stage's setup figure is a port path that sign-off times at +2.1 ps); sign-off's slack, clocks and electrical pass (setup +2.1 ps, hold +2.8 ps); other checks not run
+xb         bconv_xpose  placement       +98.3     0         n/a                                        14,382  1,542       drive_registers.rst, placement/bconv_xpose_xb.png (scripts on branch xpose-banks: drive registers held at their pins, banks 4 and 11 facing the scheduler; logic side 16 of 16)
+xb         bconv_xpose  clock tree      +34.3     0         +8.6                                       12,570              drive_registers.rst (SRAM tree without dummy loads)
+xb         bconv_xpose  global route    +38.2     0         -0.7       0 at 0.05                       12,589              drive_registers.rst
+xb         bconv_xpose  detailed route                                                 8 (11 passes)                       drive_registers.rst (stopped, not converging: clock-gate nets under their double-spacing rule against the rails; no repair, finish or sign-off)
 =========  ===========  ==============  ========  ========  =========  ==============  ==============  ======  ==========  ======================================================

@@ -122,8 +122,11 @@ keyed by a project check name the own checks that fail):
   both rounds with the later flow.
 - The project's floorplan check fails its macro-side item on the placed
   transpose partition: banks 10 and 11 have 48% and 7% of their input
-  drivers on their pin side (`check-floorplan-bconv_xpose`). The fix
-  needs a rebuild of that partition, of the ECO on it and of the top.
+  drivers on their pin side (`check-floorplan-bconv_xpose`). Run xb
+  (`runs/drive_registers.rst`, scripts on branch `xpose-banks`) passes the
+  check after placement, 16 of 16, and its detailed route held at 8
+  markers and was stopped; adopting it needs a rebuild of that partition,
+  of the ECO on it and of the top.
 - The top's repair stage, rebuilt from route-11's detailed route with the
   committed flow (route-11b), needed a third round; after it, sign-off's
   slack, clocks and electrical pass (setup +2.1 ps, hold +2.8 ps), and its
