@@ -364,8 +364,11 @@ the macro-drive registers sit in the channel between them. The read
 crossbar joins banks of both columns and sits beside its output registers
 at the east edge and in the open middle of the second pair.
 The middle pair holds two banks a column at the north and south edges, and
-the scheduler sits between them, with the spare cells for the ECO. The write
-side's pins face west and the read ports east.
+the scheduler sits between them, with the spare cells for the ECO. The
+middle banks of the two columns beside it (banks 4 and 11) face the
+scheduler's space. Each macro-drive register stands in the row of the pin
+that it drives, next to the bank's keep-out. The write side's pins face
+west and the read ports east.
 
 Every macro has a keep-out of 1.08 um. The routing layers are M1 to M5 in
 the lanes, M1 to M6 in the transpose partition and M1 to M7 in the top.

@@ -27,6 +27,13 @@ if {[llength $banks] != 16} {
 # edges, and the scheduler sits between them. Half a channel is left at the
 # west edge for the write staging and at the east edge for the crossbar
 # output registers.
+#
+# The middle banks of the two columns beside the scheduler (banks 4 and 11)
+# face the scheduler's space instead. With their backs to it, the placer put
+# their drive registers there all the same (all of bank 11's in route-10),
+# and their wires ran round the bank. The channels behind them then carry
+# one bank less, which matters most in the east channel, where the crossbar
+# output registers and the port buffers of the east edge also stand.
 set core [$block getCoreArea]
 set core_x [expr {[$core xMin] / 1000.0}]
 set core_y [expr {[$core yMin] / 1000.0}]
@@ -56,8 +63,13 @@ for {set pair 0} {$pair < 3} {incr pair} {
   set rows [expr {$pair == 1 ? $rows_middle : $rows_full}]
   foreach {orientation space} [list MY $channel R0 0] {
     set x [snap_up $x 0.432]
+    set inner [expr {($pair == 0 && $orientation eq "R0") || ($pair == 2 && $orientation eq "MY")}]
     foreach y $rows {
-      place_macro -macro_name [lindex $banks $index] -location [list $x [snap_up $y 2.16]] -orientation $orientation
+      set facing $orientation
+      if {$inner && $y == [lindex $rows 1]} {
+        set facing [dict get {R0 MY MY R0} $orientation]
+      }
+      place_macro -macro_name [lindex $banks $index] -location [list $x [snap_up $y 2.16]] -orientation $facing
       incr index
     }
     set x [expr {$x + $macro_width + $space}]
