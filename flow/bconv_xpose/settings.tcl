@@ -51,6 +51,11 @@ set cts_hold_margin   15
 # twin instead, which needs no routing (vt_slew.tcl).
 set eco_vt_slew_margin 15
 
+# With banks 4 and 11 facing the scheduler, the SRAM clock tree splits the
+# banks 7 and 9, and the builder crashed placing a dummy load to balance
+# them. The tree is built without dummy loads.
+set sram_tree_without_dummy_loads 1
+
 # Highest routing and supply layer of the level
 set top_layer M6
 

@@ -68,12 +68,16 @@ if {[llength $sram_pins]} {
     [$clock_buffer findITerm A] connect $sram_root
     [$clock_buffer findITerm Y] connect $net
     $iterm connect $net
-    # Beside the pin: an SRAM's 1 um to its west, a partition's outside
-    # the partition, west of a pin on its west edge, below one on its south
-    # edge
+    # Beside the pin: an SRAM's 1 um beyond the edge that holds the pin, a
+    # partition's outside the partition, west of a pin on its west edge,
+    # below one on its south edge
     set macro_box [[$iterm getInst] getBBox]
     if {[string match fakeram* [[[$iterm getInst] getMaster] getName]]} {
-      $clock_buffer setLocation [expr {$x - 1000}] $y
+      if {$x - [$macro_box xMin] < [$macro_box xMax] - $x} {
+        $clock_buffer setLocation [expr {$x - 1000}] $y
+      } else {
+        $clock_buffer setLocation [expr {$x + 1000}] $y
+      }
     } elseif {$x - [$macro_box xMin] < $y - [$macro_box yMin]} {
       $clock_buffer setLocation [expr {[$macro_box xMin] - 2000}] $y
     } else {
@@ -83,10 +87,11 @@ if {[llength $sram_pins]} {
     incr index
   }
 
-  # The partitions' tree at the top is a star of five buffers, on which the
-  # builder crashed while placing a dummy load (placeDummyCell, signal 11).
+  # The builder crashed while placing a dummy load (placeDummyCell, signal
+  # 11) on the partitions' tree at the top, a star of five buffers, and on
+  # a level's SRAMs where they split unevenly (sram_tree_without_dummy_loads).
   set tree_options {}
-  if {[info exists clock_taps_for_blocks]} {
+  if {[info exists clock_taps_for_blocks] || [info exists sram_tree_without_dummy_loads]} {
     lappend tree_options -dont_use_dummy_load
   }
   clock_tree_synthesis \
