@@ -78,4 +78,7 @@ route-11   bconv_tile   detailed route  -35.0     -44.8     +4.5       0 at 0.10
 route-11   bconv_tile   repair stage                                   0 at 0.10                                           first attempt: 32 cells changed (26 slew buffers, 1 hold, port registers 2 moved and 4 delay buffers); DRT-1231 on two lane-queue SI pins in the router's 3rd iteration, the retry (168 nets more) stopped to run the stage again with the lanes' scan_en joined
 route-11c  bconv_tile   GDS, signoff    -35.0     -44.8     >= 0       0 at 0.10       0               15,430              route/bconv_tile_signoff_route11_norepair.txt, flat_timing_route11c.txt, own_checks_route11c.txt, picture route/bconv_tile.png (no repair stage); SIGNOFF FAIL: the lanes' scan_en undriven by the scan-enable tree (structure, equiv, rtl, constrained, gatesim); port skew 51.2 ps on one register, slew 13 pins at SS; DRC, LVS, IR, routing, sdc pass
 route-11   bconv_tile   repair stage                                   0 at 0.10                                           second attempt from the detailed route, the lanes' scan_en joined to their port: DRT-1231 at the same two SI pins in the router's 3rd iteration; its retry (168 nets more unrouted) passed that iteration but held at 546 markers from its 5th iteration on (525 metal spacing between the tree builder's clknet_0_* nets, typed as signals and so rerouted with their double-spacing rule, and VDD or VSS), running to its 30-iteration stop when this was written
+xb         bconv_xpose  placement       +98.3     0         n/a                                        14,382  1,542       drive_registers.rst (drive registers held at their pins, banks 4 and 11 facing the scheduler; logic side 16 of 16)
+xb         bconv_xpose  clock tree      +34.3     0         +8.6                                       12,570              drive_registers.rst (SRAM tree without dummy loads)
+xb         bconv_xpose  global route    +38.2     0         -0.7       0 at 0.05                       12,589              drive_registers.rst
 =========  ===========  ==============  ========  ========  =========  ==============  ==============  ======  ==========  ======================================================
