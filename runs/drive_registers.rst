@@ -116,3 +116,24 @@ Route-10 had +53.6 and +54.9 ps of setup at the same stages, on the same
 kind of input path. The hold miss at global route is a path from the
 scheduler to the write register (``u_write.write_words[152]``), left to the
 repair stage.
+
+The detailed route was still running after 2 h 50 min on three threads,
+with its router markers at 12,093, 4,849, 3,829, 1,264, 812, 549, 442, 345,
+242, 117, 11 and 8 after iterations 0 to 11. At iteration 5, 298 of the 549
+markers lay at the back of bank 11 and in the 1.2 um gap between banks 11
+and 12 (x 44 to 60, y 86 to 94 um), mostly on crossbar nets, 180 elsewhere
+in the east channel and 69 in the west channel beside the gaps above and
+below bank 4. Before the turn no bank showed its back to a channel. Of the
+11 markers after iteration 10, eight are spacing between the east channel's
+crossbar clock-gate nets (``clknet_0_u_crossbar.g_port[*].output_clk``, on
+their double-spacing rule) and the rails, at y 81 to 90 um.
+
+4 Not run
+=========
+
+The repair and finish stages and ``signoff run`` were not reached, so the
+run has no sign-off verdict. Whether banks 4 and 11 should stay turned
+rests on the detailed route's end and on sign-off: without the turn the
+check passes as well (first row of the placement table), at the cost of
+the east channel's ``rd_data`` outputs.
+

@@ -81,4 +81,5 @@ route-11   bconv_tile   repair stage                                   0 at 0.10
 xb         bconv_xpose  placement       +98.3     0         n/a                                        14,382  1,542       drive_registers.rst (drive registers held at their pins, banks 4 and 11 facing the scheduler; logic side 16 of 16)
 xb         bconv_xpose  clock tree      +34.3     0         +8.6                                       12,570              drive_registers.rst (SRAM tree without dummy loads)
 xb         bconv_xpose  global route    +38.2     0         -0.7       0 at 0.05                       12,589              drive_registers.rst
+xb         bconv_xpose  detailed route                                                 8 (12 passes)                       drive_registers.rst (still running at 2 h 50 min on three threads; no repair, finish or sign-off)
 =========  ===========  ==============  ========  ========  =========  ==============  ==============  ======  ==========  ======================================================
