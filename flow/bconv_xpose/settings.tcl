@@ -77,3 +77,7 @@ set spare_cells {
   SDFHx1_ASAP7_75t_L   8
 }
 set spare_region u_sched
+
+# The detailed route takes the tree's nets at the default spacing
+# (detail_route.tcl).
+set detail_route_drop_ndr 1

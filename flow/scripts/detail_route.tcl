@@ -13,6 +13,23 @@ file mkdir $reports
 # ----------------------------------------------------------------------------
 # Route
 # ----------------------------------------------------------------------------
+# A level that sets detail_route_drop_ndr routes every net at the default
+# width and spacing. The clock tree's double-spacing rule on the transpose
+# partition's crossbar clock-gate nets, beside the rails in the east channel,
+# held its detailed route at 8 markers after 11 passes (run xb), and route-6
+# took 45 passes, the last ones on the same nets. The repair stage drops the
+# rule on every net for the same reason (route_repair_eco.tcl).
+if {[info exists detail_route_drop_ndr] && $detail_route_drop_ndr} {
+  set dropped 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr dropped
+    }
+  }
+  puts "detail_route: double-spacing rule dropped on $dropped nets"
+}
+
 set route_arguments [list \
   -output_drc $reports/5_2_route_drc.rpt \
   -drc_report_iter_step 5 \
