@@ -85,7 +85,10 @@ $(BUILD_DIR)/$(1)/6_final.odb:
 views-$(1): | $(BUILD_DIR)/$(1)/6_final.odb
 	$(foreach c,$(VIEW_CORNERS),$(call stage,$(1),6_2_views,CORNERS=$(c),_$(KIT_CORNER_$(c)),6_final) && ) true
 	$(call stage,$(1),6_3_abstract,,,6_final)
-	cp $(PROJECT_DIR)/constraints/$(1).func.sdc $(PROJECT_DIR)/constraints/$(1).shift.sdc $(BUILD_DIR)/$(1)/
+	for mode in func shift; do \
+	  cmp -s $(PROJECT_DIR)/constraints/$(1).$$$$mode.sdc $(BUILD_DIR)/$(1)/$(1).$$$$mode.sdc || \
+	  cp $(PROJECT_DIR)/constraints/$(1).$$$$mode.sdc $(BUILD_DIR)/$(1)/ || exit 1; \
+	done
 
 # Early timing views from the global-routed database, with the global
 # router's parasitics, so that the top's tree can be built while the level

@@ -23,7 +23,17 @@ eco_session = cd $(PROJECT_DIR) && mkdir -p $(ECO_LEVEL)/logs $(ECO_WORK) && \
 .PHONY: eco-bconv_xpose eco-rtl eco-synth eco-compare eco-patch eco-route eco-views \
   eco-prove eco-timing eco-signoff
 
-eco-bconv_xpose: eco-views eco-prove eco-timing
+# The whole ECO is one step for its stamp (flow/stamp.sh): its inputs are
+# the sources, the ECO's scripts and the routed base.
+ECO_STAMP = $(ECO_LEVEL) eco $(STAMP_COMMON) src:flow/bconv_xpose src:flow/eco src:flow/eco.mk \
+  built:$(ECO_BASE)/6_final.odb built:$(ECO_BASE)/6_final.v "text:eco THREADS=$(THREADS)"
+
+.PHONY: eco-stages
+eco-bconv_xpose:
+	cd $(PROJECT_DIR) && flow/stamp.sh fresh $(ECO_STAMP) || { \
+	  $(MAKE) -j1 -f $(PROJECT_DIR)/Makefile eco-stages && flow/stamp.sh write $(ECO_STAMP); }
+
+eco-stages: eco-views eco-prove eco-timing
 
 # ----------------------------------------------------------------------------
 # RTL and netlist of the ECO revision
@@ -100,8 +110,12 @@ CELL_GDS  = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_
 
 .PHONY: eco-tile eco-tile-signoff
 
+ECO_TILE_STAMP = $(TILE_ECO) merge src:flow/eco.mk built:$(BUILD_DIR)/bconv_tile/6_final.def \
+  built:$(BUILD_DIR)/bconv_tile/6_final.lyt built:$(BUILD_DIR)/bconv_lane/6_final.gds built:$(ECO_LEVEL)/6_final.gds
+
 eco-tile: | $(BUILD_DIR)/bconv_tile/6_final.def
 	mkdir -p $(TILE_ECO)
+	cd $(PROJECT_DIR) && flow/stamp.sh fresh $(ECO_TILE_STAMP) || { \
 	cd $(BUILD_DIR)/bconv_tile && env GDS_ALLOW_EMPTY=fakeram.* QT_QPA_PLATFORM=offscreen klayout -zz \
 	  -rd design_name=bconv_tile \
 	  -rd in_def=$(BUILD_DIR)/bconv_tile/6_final.def \
@@ -110,7 +124,8 @@ eco-tile: | $(BUILD_DIR)/bconv_tile/6_final.def
 	  -rd out_file=$(TILE_ECO)/6_final.gds \
 	  -rd tech_file=$(BUILD_DIR)/bconv_tile/6_final.lyt \
 	  -rd layer_map= \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(TILE_ECO)/merge.log 2>&1 || { tail -n 20 $(TILE_ECO)/merge.log; exit 1; }
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TILE_ECO)/merge.log 2>&1 || { tail -n 20 $(TILE_ECO)/merge.log; exit 1; }; \
+	cd $(PROJECT_DIR) && flow/stamp.sh write $(ECO_TILE_STAMP); }
 
 # Views of the second revision: the top's routed layout read with the ECO
 # partition's views, written into a build folder of its own (REV2_DIR), whose
