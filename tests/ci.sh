@@ -46,6 +46,7 @@ synth_all() {
 # Model and unit tests
 step model-test        python3 model/test_model.py
 step sched-unit        bash tests/bench/run_sched.sh
+step stamps            bash tests/stamp/run.sh
 
 # Sign-off of sources, bench and mutants, every level
 for level in bconv_tile bconv_xpose bconv_lane; do
