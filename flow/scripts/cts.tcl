@@ -247,6 +247,9 @@ foreach iterm $sram_pins {
 # Repair with propagated clocks
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
+
+# Port budgets from the mean arrival with the tree's wire estimates
+constrain_built_tree
 report_stage _tree
 
 repair_timing -setup -setup_margin 10 -repair_tns 100

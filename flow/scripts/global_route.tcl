@@ -106,6 +106,9 @@ if {[catch {global_route -congestion_report_file $reports/5_1_congestion.rpt -ve
 # Repair on routed parasitics
 # ----------------------------------------------------------------------------
 estimate_parasitics -global_routing
+
+# Port budgets from the mean arrival with the routed estimates
+constrain_built_tree
 report_stage _routed
 
 # Margins: the level's settings may raise them (route_slew_margin,

@@ -40,6 +40,12 @@ proc read_routed_parasitics {db spef} {
   }
 }
 read_routed_parasitics $build/$::env(PREVIOUS).odb $build/${round}_before.spef
+# The port budgets count from the register nearest the tree's mean arrival,
+# which the constraints pick when they are read. Read before any wire
+# parasitics, they picked u_config.cfg_addr[0] in route-11b, whose routed
+# arrival lies 17 ps after the mean, and the stage chased a port path that
+# sign-off times as met. They are read again once the parasitics are in.
+constrain_built_tree
 report_stage _before
 
 # ----------------------------------------------------------------------------

@@ -186,6 +186,7 @@ close $summary
 # and extracted in a session of its own.
 save_stage
 read_routed_parasitics $build/$::env(STAGE).odb $build/${round}_after.spef
+constrain_built_tree
 report_stage
 puts [exec cat $reports/${round}_route_repair_summary.txt]
 
