@@ -694,3 +694,36 @@ arrival and passes slack, clocks and electrical on that database (setup
 run). The top therefore takes three rounds in the committed flow. The
 stage's port-path figures disagree with sign-off's, and were not traced
 further; the layout of record stays route-11.
+
+3.6 Port budgets in the repair stage
+------------------------------------
+
+The constraints give every port its budget from the register whose clock
+arrives nearest the tree's mean (`at_mean_arrival`, read with the SDC). The
+stages read the SDC with the database, before any wire parasitics, so the
+reference was picked from latencies without wires. Route-11b's third round
+was read both ways in a scratch session (its `5_5_route_repair` database
+and SPEF, SS and FF loaded):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order
+     - Reference register
+     - out_ready to lane_res_ready[2] at SS
+   * - SDC, then SPEF (the stage)
+     - `u_config.cfg_addr[0]`
+     - -17.3 ps
+   * - SPEF, then SDC (as sign-off)
+     - `g_lane_queue[0].g_slot[0].u_queue.g_entry[4].entry[17]`
+     - 0.0 ps (met)
+   * - SDC, SPEF, SDC again
+     - the same lane-queue register
+     - 0.0 ps (met)
+
+Reading the constraints a second time once the parasitics are in gives the
+sign-off reference. The repair stage now does so after it reads the
+extracted SPEF, and again after its ECO route for its report; the tree's
+repair and the global route's repair do so after their wire estimates.
+The change took effect with commit 3e7c5b5, so no layout of record has it;
+the release run is the first one built with it.
