@@ -154,7 +154,7 @@ counts as signed off. `make model` also needs Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
-| `bash tests/ci.sh` | the test command: model self-test, scheduler grant trace, `signoff run --only lock,design,bench` at every level, synthesis and global placement of the transpose partition with its gate, `signoff run --early` at every level, floorplan and scan check |
+| `bash tests/ci.sh` | the test command: model self-test, scheduler grant trace, the stamp cases, `signoff run --only lock,design,bench` at every level, synthesis and global placement of the transpose partition with its gate, `signoff run --early` at every level, floorplan and scan check |
 | `make test` | model self-test, scheduler unit bench, tile bench |
 | `make cases` | regenerates the vector cases in `tests/cases/` from the model |
 | `make synth-LEVEL`, `floorplan-LEVEL`, `place-LEVEL` | one stage of one level (`bconv_lane`, `bconv_xpose`, `bconv_tile`) |
@@ -162,13 +162,18 @@ counts as signed off. `make model` also needs Debian's `rumur`.
 | `make repair-LEVEL`, `repair2-LEVEL` | the repair stage alone (the top takes two more rounds, `5_4_route_repair` and `5_5_route_repair`, which `repair2-LEVEL` runs by themselves): setup, hold and slew misses fixed on the routed database against extracted parasitics (drivers near the slew limit first take their SLVT twin), with the touched nets routed again (and, in the top, clock leaves rebuilt and delay ahead of clock gates whose enables miss) |
 | `make views-early-LEVEL` | a partition's timing views from its global-routed database, so that the top's tree can be built while the partition is detail-routed; `views-LEVEL` replaces them |
 | `make handoff` | every level of both revisions from synthesis to GDS, LEF, Liberty, netlist, SPEF and SDC, the ECO partition, the second revision's merged GDS and views, and the hand-off package `build/handoff/` with its manifest |
-| `make signoff` | `make handoff`, then `signoff run` on every level of both revisions and the project's own checks (hours; outside CI) |
+| `make signoff` | every level of both revisions built and signed off: the two partitions side by side, then the top while the ECO and the partitions' sign-off run beside it, then `signoff run` on the top and the second revision and the project's own checks (hours; outside CI). `RELEASE=1` runs the sign-off command with its release bars. Routing runs on 7 threads per partition and 12 for the top, every other stage on 4 (pinned, because a layout repeats exactly only at the same count) |
 | `make eco-bconv_xpose`, `eco-signoff` | the functional ECO on the routed transpose partition, and its sign-off |
 | `make own-checks`, `flat-timing`, `flat-timing-eco`, `clock-report-LEVEL`, `sched-loop`, `check-floorplan-LEVEL` | scan shift, four-state reset and SLVT share; flat timing across the hierarchy, compared with the view-based timing of the same layout, for each revision of the tile; clock insertion, skew and port-register skew; scheduler-loop slack; floorplan and scan targets |
 | `make eco-tile`, `eco-tile-signoff`, `eco-tile-views` | the tile's second revision: merged GDS, sign-off, top views |
 | `make model` | the Murphi models of the block-buffer protocol (outside CI) |
 
-`build/` holds every generated file and is never committed.
+`build/` holds every generated file and is never committed. Each stage,
+synthesis and the ECO leave a stamp in `build/` with a key of their inputs
+(sources by content, built files by size and date, settings and thread
+count; `flow/stamp.sh`). A later make skips a step whose stamp matches, so
+a stopped `make signoff` goes on where it stopped, also in a new checkout
+that shares the build folder. `make clean` removes the stamps with the rest.
 
 ## Documents
 
