@@ -138,9 +138,12 @@ keyed by a project check name the own checks that fail):
 - The top's mutation check passes, and its report names two survivors:
   `u_lane1.realign` stuck at 1 (`rtl/bconv_lane.sv`, line 172) and bit 6
   of the scheduler's `distance` register of port 4 stuck at 0
-  (`rtl/bconv_sched.sv`, line 270). The RTL-freeze record calls the tile
-  draw's survivors unreachable from the tile's inputs; that was not
-  examined again for these two, and no test was added for them.
+  (`rtl/bconv_sched.sv`, line 270). Neither can change a port of the tile
+  (`runs/mutant_survivors.rst`). The first only drops a term of the
+  configuration barrier that its other terms cover, and the second acts
+  only on a negative distance, which the tile's lanes never cause. The
+  partition's own bench catches the second (`xpose_credit`). No tile case
+  was added, because none can catch them.
 
 ## Tools
 
