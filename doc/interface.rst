@@ -269,9 +269,10 @@ The register-file index of limb l of a lane's n-th coefficient is nS + l
 counts, for each lane, the entries that the lane has released: the count rises
 by one at the end of every cycle in which ``stat_free[k]`` is high. A port may
 request only while its next index is less than 32 above the released count.
-The difference is signed, because a lane can release entries read by one
-port while its other port waits, and a port's next index can then lie below
-the released count.
+The difference is signed, so that the count stays exact in any order of
+releases. In the tile it is never negative for an active port, because a
+lane releases its entries in index order and only after their words have
+arrived. Only port 1 falls below it, while S = 1 leaves that port inactive.
 
 A port requests a read in cycle *t* when it is active, its buffer is full, it
 has not yet passed the end of that buffer since the buffer was last filled,
