@@ -30,7 +30,7 @@ sed -E 's/(<= *\(?wd_in\)?) *\| *\(?mem\[addr_in\]\)? *;/\1;/' \
 
 # Build
 rm -rf "$build/obj"
-if ! verilator --binary --timing --timescale 1ns/1ps -j 4 \
+if ! verilator --binary --timing --timescale 1ns/1ps -j "${THREADS:-4}" \
     -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY \
     --x-initial unique --x-assign unique \
     --top-module bconv_sched_tb --Mdir "$build/obj" -o bench \
