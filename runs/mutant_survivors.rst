@@ -29,10 +29,11 @@ the top's channel register one cycle later. The new term therefore closes
 the barrier in no cycle that the original keeps open.
 
 The lost term could open the barrier early. For that, every other term of
-the barrier must hold while lane 1 still holds words. ``wr_idle`` is high
-only when no block is written in part or resident, the read pipeline and the
-top's read channel registers are empty, and no lane has a word in its input
-register. Every lane has then received every word of every block. Lanes 0, 2
+the barrier must hold while lane 1 still holds words. These terms hold only
+when no block is written in part or resident (``wr_idle``), the read
+pipeline and the top's read channel registers are empty, and no lane has a
+word at its read port or in its input register. Every lane has then
+received every word of every block. Lanes 0, 2
 and 3 are idle with the original term, so they have issued every product,
 and their results have reached their queues (``multiplier_busy`` covers the
 pipeline up to the result register). Every queue is empty and ``out_valid``
