@@ -66,6 +66,14 @@ set pin_layer   M4
 set scan_chains 2
 set scan_edge   south
 
+# The scan enable gets a designed tree (scan_enable_tree.tcl), in 30 um
+# regions of leaves of 16 pins. Left to repair_design, the staging
+# registers' SE pins hung on one 63-pin net along the west edge, 30 um long,
+# which signed off 12 ps over the slew limit at FF in the release run's
+# first attempt, and the repair stage's buffering did not mend it.
+set scan_enable_tree   1
+set scan_enable_region 30.0
+
 # Spare cells for the scheduler's ECO, about twice its 60 gates and 4 flops
 set spare_cells {
   NAND2x1_ASAP7_75t_L  24

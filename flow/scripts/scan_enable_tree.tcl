@@ -14,7 +14,7 @@
 # database the worst SE slew after repair_design was 130 ps at SS.
 
 set scan_tree_leaf_size   16
-set scan_tree_region      60.0
+set scan_tree_region      [expr {[info exists scan_enable_region] ? $scan_enable_region : 60.0}]
 set scan_tree_leaf_cell   BUFx4f_ASAP7_75t_R
 set scan_tree_branch_cell BUFx12f_ASAP7_75t_R
 
