@@ -18,8 +18,9 @@ transpose partition of route-10 (the scripts of route-7):
 Run xb rebuilt the partition from synthesis with the fix below. Its
 scripts (``flow/bconv_xpose/drive_registers.tcl``, the bank orientation in
 ``flow/bconv_xpose/macros.tcl`` and the SRAM tree setting in
-``flow/scripts/cts.tcl``) are on branch ``xpose-banks`` and not in the main
-line, whose partition of record stays route-7. Synthesis
+``flow/scripts/cts.tcl``) were made on a branch and merged into the main
+line after run xb2 (section 5); the partition of record stays route-7
+until the release run signs the new one off. Synthesis
 gave the same netlist as route-10, and the unchanged scripts reproduced
 route-10's placement exactly (+115.2 ps), which serves as the reference.
 Every stage ran on three threads.
@@ -135,8 +136,8 @@ their double-spacing rule) and the rails, at y 81 to 90 um.
 4 Not run
 =========
 
-The repair and finish stages and ``signoff run`` were not reached, so the
-run has no sign-off verdict and no routed picture. The stuck markers have
+The repair and finish stages and ``signoff run`` were not reached in run
+xb, so it has no sign-off verdict and no routed picture. The stuck markers have
 the cause found in the top's repair stage (``backend.rst`` 3.5): tree nets
 under their double-spacing rule against the rails; the partition's own
 detailed route keeps that rule. Whether banks 4 and 11 should stay turned
@@ -144,3 +145,24 @@ rests on the detailed route's end and on sign-off: without the turn the
 check passes as well (first row of the placement table), at the cost of
 the east channel's ``rd_data`` outputs.
 
+
+5 Detailed route without the double-spacing rule (run xb2)
+==========================================================
+
+The partition's detailed route now drops the tree's double-spacing rule
+from every net where the level sets ``detail_route_drop_ndr``
+(``flow/scripts/detail_route.tcl``), as the repair stage does; the
+transpose partition sets it. Run xb2 routed run xb's global route again
+with that change, on seven threads. The rule came off 66 nets, and the
+router ended with no marker after 13 iterations in 46 minutes:
+
+.. code-block:: text
+
+   markers after iterations 0 to 13:
+   10370 3953 3154 926 525 293 129 41 14 8 8 0 ...
+
+The same partition under the rule had stopped at 8 markers after 3 hours
+(section 3), and route-6's took 45 iterations (4 h 33 min on four
+threads). Run xb2 was a routing trial only: its repair, finish and
+sign-off were left to the release run, which builds the partition from
+synthesis with these scripts.
