@@ -158,8 +158,8 @@ router ended with no marker after 13 iterations in 46 minutes:
 
 .. code-block:: text
 
-   markers after iterations 0 to 13:
-   10370 3953 3154 926 525 293 129 41 14 8 8 0 ...
+   markers after iterations 0 to 12:
+   10370 3953 3154 926 525 293 140 127 47 14 8 8 0
 
 The same partition under the rule had stopped at 8 markers after 3 hours
 (section 3), and route-6's took 45 iterations (4 h 33 min on four
