@@ -91,4 +91,7 @@ xb         bconv_xpose  placement       +98.3     0         n/a                 
 xb         bconv_xpose  clock tree      +34.3     0         +8.6                                       12,570              drive_registers.rst (SRAM tree without dummy loads)
 xb         bconv_xpose  global route    +38.2     0         -0.7       0 at 0.05                       12,589              drive_registers.rst
 xb         bconv_xpose  detailed route                                                 8 (11 passes)                       drive_registers.rst (stopped, not converging: clock-gate nets under their double-spacing rule against the rails; no repair, finish or sign-off)
+xb2        bconv_xpose  detailed route                                                 0 (13 passes)                       drive_registers.rst 5 (xb's global route, no double-spacing rule; 46 min on seven threads; trial only)
+rel-1      bconv_lane   GDS             +89.8     0         +4.7       0               0               24,121              release.rst 2 (global-route figures; detailed route 86 min on seven threads; same cell count as route-6; sign-off stopped with the run)
+rel-1      bconv_xpose  GDS, signoff    +18.4     0         +3.9       0 at 0.05       0               12,595  1,747       release.rst 2; SIGNOFF FAIL: slew at FF, 15 SE pins of a 63-pin net up to 11.9 ps over; every other check, record included, passes; detailed route 56 min
 =========  ===========  ==============  ========  ========  =========  ==============  ==============  ======  ==========  ======================================================

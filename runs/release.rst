@@ -1,0 +1,104 @@
+.. ===========================================================================
+.. release.rst : the release-grade make signoff
+.. ===========================================================================
+
+=====================================
+Run record: release-grade make signoff
+=====================================
+
+A release-grade run builds every level of both revisions from a clean
+checkout with an empty build folder, with one command:
+
+.. code-block:: text
+
+   git clone ... && cd trammel-bconv && make signoff RELEASE=1
+
+The build folder was a link to an empty folder outside the checkout. The
+command builds the two partitions side by side (routing on seven threads
+each, every other stage on four), then the top (routing on twelve) while
+the ECO and the partitions' sign-off run beside it, then signs off the top
+and the second revision and runs the project's own checks. Every step
+leaves a stamp of its inputs (``flow/stamp.sh``), so a run that stops is
+taken up again by the same command in a new checkout of the same sources.
+
+1 Decisions
+===========
+
+The flow of the release run differs from that of the layouts of record
+(lane route-6, transpose partition route-7, ECO eco-4, top route-11) in
+the following points, each taken from a run that showed the cause.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Cause
+     - Record
+   * - Transpose partition: drive registers held at their bank pins during
+       global placement, banks 4 and 11 facing the scheduler, SRAM tree
+       without dummy loads
+     - floorplan check: banks 10 and 11 with 48% and 7% of their drivers on
+       their pin side
+     - drive_registers.rst 1 to 3 (run xb)
+   * - Transpose partition: detailed route without the tree's
+       double-spacing rule
+     - run xb held at 8 markers on crossbar clock-gate nets against the
+       rails; 0 markers in 46 min without the rule
+     - drive_registers.rst 5 (run xb2)
+   * - Port budgets read again once parasitics are in (tree, global route
+       and repair stages)
+     - the repair stage timed out_ready at -17.3 ps where sign-off has it
+       met, from a reference register picked without wires
+     - backend.rst 3.6
+   * - Transpose partition: designed scan-enable tree in 30 um regions
+     - first attempt (section 2): 15 SE pins over the slew limit at FF
+     - this record, section 2
+   * - Top: three repair rounds
+     - route-11b: the second round left -1.5 ps of hold at FF
+     - backend.rst 3.5
+   * - Stamps, the build as a dependency graph, pinned thread counts
+     - a release run takes longer than a working session, and a layout
+       repeats exactly only at the same thread count
+     - README, "Use"
+
+2 First attempt (rel-1)
+=======================
+
+The first start, at commit de1b37a, was stopped after 15 minutes to take
+in the port-budget change (backend.rst 3.6). The attempt at commit 3e7c5b5
+ran for two hours. The transpose partition reproduced run xb's placement
+and tree exactly (tree stage: setup +34.3 ps, hold +27.8 ps at SS), and
+the lane route-6's layout (24,121 cells).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Detailed route
+     - Result
+   * - bconv_lane
+     - 0 markers, 86 min
+     - repair stage left the database unchanged (no miss); sign-off was
+       stopped with the run
+   * - bconv_xpose
+     - 0 markers, 56 min
+     - SIGNOFF FAIL on one item, slew at FF; setup +18.4 ps, hold +3.9 ps;
+       every other check passed, the record check included
+
+The failing pins were 15 SE pins of the staging registers, which stand in
+one column along the partition's west edge:
+
+.. code-block:: text
+
+   fail slew/func/FF 15 pins over; worst wire1302/A 0.3319 ns (at most 0.32),
+        u_staging.second[102]$_DFF_P_/SE 0.3314 ns (at most 0.32)
+
+Their net had 63 pins over 30 um, driven by a BUFx24 at its south end. The
+repair stage saw the same slew (331.9 ps at FF after its round), had swapped
+the driver to SLVT and inserted 2 buffers elsewhere, and left the net. The
+scan enable of the transpose partition now gets the designed tree that the
+top has had since route-10 (``scan_enable_tree.tcl``), with 30 um regions in
+place of 60 um ones, so that each branch drives at most 32 leaves of at
+most 16 pins: 14 branches and 196 leaves. Because the tree script is shared,
+the change restarted both partitions; the attempt was stopped with the top
+in global placement and the ECO in its route.
