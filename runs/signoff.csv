@@ -55,18 +55,18 @@ bconv_xpose,bench_cycles_per_coefficient,100
 bconv_xpose,bench_period_port_s1t24,25
 bconv_xpose,bench_period_small_s2t1,3.98
 bconv_xpose,bench_period_small_s2t3,8
-bconv_xpose,cell_area_um2,1762.78
+bconv_xpose,cell_area_um2,1763
 bconv_xpose,core_area_um2,8981.05
 bconv_xpose,die_area_um2,9198.7
 bconv_xpose,excepted_endpoints,0
 bconv_xpose,exceptions,2
-bconv_xpose,hold_slack_ns,0.004562
+bconv_xpose,hold_slack_ns,0.007288
 bconv_xpose,period_ns,1
-bconv_xpose,power_mw,95.6083
-bconv_xpose,setup_slack_ns,0.033937
+bconv_xpose,power_mw,95.6463
+bconv_xpose,setup_slack_ns,0.010065
 bconv_xpose,synth_cells,9833
 bconv_xpose,timed_endpoints,10202
-bconv_xpose,wire_length_um,156357
+bconv_xpose,wire_length_um,157979
 bconv_xpose_eco,bench_cycles,52079
 bconv_xpose_eco,bench_cycles_per_coefficient,100
 bconv_xpose_eco,bench_period_port_s1t24,25
