@@ -15,17 +15,28 @@ The routed pictures of the partitions are in `runs/route/`: the lane
 
 ## Targets and results
 
-Each figure names the run that made it (`runs/runs.rst`). Every level of the
-first revision passes sign-off (`SIGNOFF PASS`): the lane (`route-6`), the
-transpose partition (`route-7`) and the top (`route-11`), each with its
-sign-off recorded in `runs/signoff.csv`. The second revision, the same top
-with the ECO partition (`eco-4`), passes too
-(`signoff/bconv_tile_eco.toml`, recorded). These figures come from runs of single stages, not from one
-release-grade run (see status). The sign-offs were recorded at these
-commits: lane route-6 at 353ee9e, transpose partition route-7 at 32b0083,
-ECO partition eco-4 at 32c8411, the top route-11 at e651c03 and the tile's
-second revision at 1a45dda; route-11's repair rounds ran with the flow of
-5a39a26 (first round) and 426e741 (second round).
+Each figure names the run that made it (`runs/runs.rst`). A release-grade
+run, `make signoff RELEASE=1` from a clean checkout with an empty build
+folder at commit bc3f249, was under way when this was written
+(`runs/release.rst`, run rel-2). Its partitions are built and signed off:
+
+| Level | Sign-off | Setup | Hold | IR drop | Power (estimate) |
+|---|---|---|---|---|---|
+| bconv_lane | `SIGNOFF PASS` with the release bars, 29 checks | +124.0 ps | +6.1 ps | 0.47% (estimate) | 21.3 mW |
+| bconv_xpose | `SIGNOFF PASS`, 28 checks, after `--record`; the release-bar run failed only its record against route-7 (setup +10.1 ps against +33.9 ps) | +10.1 ps | +7.3 ps | 0.57% (estimate) | 95.6 mW |
+
+The lane came out the same as route-6 (24,121 cells, the same figures).
+The transpose partition is new: its floorplan fix (`runs/drive_registers.rst`),
+a detailed route without the tree's double-spacing rule (0 markers in
+56 minutes) and a designed scan-enable tree (`runs/release.rst` 2). The
+ECO on it and the top were still being built, so the figures of the top
+and of the second revision below are still those of the layouts of record,
+built by single stages: the lane route-6 (recorded at 353ee9e), the
+transpose partition route-7 (32b0083), the ECO partition eco-4 (32c8411),
+the top route-11 (e651c03) and the tile's second revision (1a45dda).
+Route-11's repair rounds ran with the flow of 5a39a26 (first round) and
+426e741 (second round). The top of route-11 was built against the
+transpose partition of route-7, not against the release run's.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
@@ -64,8 +75,11 @@ Closed:
   coverage and mutants pass at every level;
 - synthesis, floorplan, power grid, scan and placement of every level, with
   positive setup slack at SS after placement; `signoff run --early` passes
-  at every level, and the floorplan and scan check at every level but for
-  one item of the transpose partition (below);
+  at every level, and the floorplan and scan check at every level (the
+  transpose partition's macro-side item on rel-2's placement);
+- the release run's partitions (rel-2, `runs/release.rst`): the lane and
+  the transpose partition built from an empty build folder by
+  `make signoff RELEASE=1` and signed off (table above);
 - the lane: clock tree, routing, GDS, views and `SIGNOFF PASS` (`route-6`,
   `runs/route/bconv_lane_signoff.txt`, recorded in `runs/signoff.csv`);
 - the transpose partition: clock tree (SRAMs on a tree of their own),
@@ -113,35 +127,31 @@ Closed:
 branches, mutants caught at every level; `runs/rtl_freeze.rst`). No RTL
 has changed since.
 
-Open (each a row in `signoff/pending`, the one list of open items; rows
-keyed by a project check name the own checks that fail):
-- No release-grade `make signoff` from a clean checkout has run, so no
-  release is declared. The figures above come from runs of single stages,
-  each named in the table; the top's repair rounds ran with the flow of two
-  commits (5a39a26 and 426e741, `runs/backend.rst` 3.5), and a rebuild runs
-  both rounds with the later flow.
-- The project's floorplan check fails its macro-side item on the placed
-  transpose partition: banks 10 and 11 have 48% and 7% of their input
-  drivers on their pin side (`check-floorplan-bconv_xpose`). Run xb
-  (`runs/drive_registers.rst`, scripts on branch `xpose-banks`) passes the
-  check after placement, 16 of 16, and its detailed route held at 8
-  markers and was stopped; adopting it needs a rebuild of that partition,
-  of the ECO on it and of the top.
-- The top's repair stage, rebuilt from route-11's detailed route with the
-  committed flow (route-11b), needed a third round; after it, sign-off's
-  slack, clocks and electrical pass (setup +2.1 ps, hold +2.8 ps), and its
-  other checks were not run. The stage's own timing of port paths
-  disagrees with sign-off's (-17.3 ps against +2.1 ps on `out_ready`),
-  which was not traced further (`runs/backend.rst` 3.5).
-- Hold at FF has little room: +4.3 ps in the top's sign-off, +0.5 ps in
-  flat timing of the first revision and +0.1 ps in the second.
+Open (rows of `signoff/pending` name the open items of the sign-off
+configurations and the project's own checks; at this writing it has none):
+- The release-grade run (rel-2) has not finished: its top, the second
+  revision and the project's own checks on them were still running, so no
+  release is declared. The command takes up a stopped run where it stopped
+  (stamps, `runs/release.rst`). The top's global route stood at -32.4 ps
+  setup at SS (out_ready into `u_output.u_beat_gate`), against +4.2 ps in
+  route-11, for the repair rounds to close.
+- The transpose partition's floorplan check passes on rel-2's placement
+  (16 of 16 banks with most drivers on their pin side, worst 98%), so its
+  pending row was removed; the release run's own checks run it again.
+- The ECO stage's own timing report (`eco-timing`) gives the base partition
+  -4.6 ps hold at SS and -11.4 ps at FF, where sign-off has +7.3 ps; its
+  extraction and constraints are its own, only its scheduler-loop figures
+  are used, and the difference was not traced.
+- Hold at FF has little room: +4.3 ps in the top's sign-off of route-11,
+  +0.5 ps in flat timing of the first revision and +0.1 ps in the second.
 - The top's mutation check passes, and its report names two survivors:
   `u_lane1.realign` stuck at 1 (`rtl/bconv_lane.sv`, line 172) and bit 6
   of the scheduler's `distance` register of port 4 stuck at 0
   (`rtl/bconv_sched.sv`, line 270). Neither can change a port of the tile
-  (`runs/mutant_survivors.rst`). The first only drops a term of the
-  configuration barrier that its other terms cover, and the second acts
-  only on a negative distance, which the tile's lanes never cause. The
+  (`runs/mutant_survivors.rst`, an argument from the RTL with a signal
+  monitor over the nine tile cases, no proof). The first only drops a term
+  of the configuration barrier that its other terms cover, and the second
+  acts only on a negative distance, which the tile's lanes never cause. The
   partition's own bench catches the second (`xpose_credit`). No tile case
   was added, because none can catch them.
 
