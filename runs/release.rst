@@ -102,3 +102,67 @@ place of 60 um ones, so that each branch drives at most 32 leaves of at
 most 16 pins: 14 branches and 196 leaves. Because the tree script is shared,
 the change restarted both partitions; the attempt was stopped with the top
 in global placement and the ECO in its route.
+
+3 Second attempt (rel-2): partitions and ECO
+============================================
+
+The second attempt started at commit bc3f249 with an empty build folder.
+The partitions and the ECO were built and signed off as follows (wall
+times from ``flow/stage_times.sh``; sign-off with the release bars).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Wall time
+     - Detailed route
+     - Sign-off
+     - Setup / hold
+   * - bconv_lane
+     - 114 min (route 82 min on 7 threads)
+     - 0 markers
+     - SIGNOFF PASS, 29 checks
+     - +124.0 / +6.1 ps
+   * - bconv_xpose
+     - 99 min (route 62 min on 7 threads)
+     - 0 markers
+     - FAIL on the record only (setup +10.1 ps against route-7's
+       +33.9 ps); PASS, 28 checks, with ``--record``
+     - +10.1 / +7.3 ps
+   * - bconv_xpose_eco
+     - 43 min (ECO route 25 min on 4 threads)
+     - 0 markers
+     - FAIL on the record only (setup +9.2 ps against eco-4's +35.1 ps);
+       run again with ``--record``
+     - +9.2 / +7.5 ps
+
+The lane is route-6 again, cell for cell (24,121 cells, the same sign-off
+figures), from a thread count of seven where route-6 had eight. The
+transpose partition placed at +102.6 ps and globally routed at +14.8 ps
+(hold +6.6 ps at FF) with 196 scan-enable leaves; its repair stage swapped
+one cell and moved one, without rerouting, and its electrical check passes
+at every corner (worst slew 271.8 ps at SS). Its worst setup path is a port
+path, ``wr_data[204]`` into ``u_staging.head[204]``. The floorplan check
+passes on its placed database (20 of 20 items; macro logic side 16 of 16,
+worst 98%).
+
+The ECO on that base changed 90 cells (42 spares used, 235 base cells
+removed), proved equal to the ECO netlist before routing (0 of 3,107 points
+differ), and routed without a marker. The scheduler loop, routed, at SS:
+
+.. code-block:: text
+
+   base     SS       loop_setup      472.0 ps
+   eco      SS       loop_setup      380.9 ps
+
+The ECO stage's own timing report also gives -4.6 ps of hold at SS and
+-11.4 ps at FF on both revisions (``u_write.write_words`` into the banks'
+data registers), where sign-off has +7.3 ps and +7.5 ps over every mode and
+corner. That script extracts in its own session and sets its own
+constraints, and only its loop figures are used; the difference was not
+traced.
+
+The ECO flow writes the list of base cells that the patch removes into
+``signoff/bconv_xpose_eco.toml`` (``flow/eco/frozen_except.py``); on the new
+base it names ``place301`` and the ties of spares 22 and 44 in place of
+``place278`` and spares 23 and 46.
