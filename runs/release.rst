@@ -133,7 +133,7 @@ times from ``flow/stage_times.sh``; sign-off with the release bars).
      - 43 min (ECO route 25 min on 4 threads)
      - 0 markers
      - FAIL on the record only (setup +9.2 ps against eco-4's +35.1 ps);
-       run again with ``--record``
+       PASS, 29 checks, with ``--record``
      - +9.2 / +7.5 ps
 
 The lane is route-6 again, cell for cell (24,121 cells, the same sign-off

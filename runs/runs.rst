@@ -97,6 +97,6 @@ rel-1      bconv_xpose  GDS, signoff    +18.4     0         +3.9       0 at 0.05
 rel-2      bconv_lane   GDS, signoff    +124.0    0         +6.1       0               0               24,121  3,532       release.rst 3; SIGNOFF PASS with the release bars (29 checks); the same layout as route-6
 rel-2      bconv_xpose  placement       +102.6    0         n/a                                                1,557       release.rst 3 (designed scan-enable tree, 196 leaves); floorplan check 20 of 20
 rel-2      bconv_xpose  global route    +14.8     0         +6.6       0 at 0.05                       12,801              release.rst 3
-rel-2      bconv_xpose  GDS, signoff    +10.1     0         +7.3       0 at 0.05       0                       1,763       release.rst 3; release bars: FAIL on the record only; SIGNOFF PASS (28 checks) with --record
-rel-2      bconv_xpose  ECO, signoff    +9.2      0         +7.5       0               0                       1,744       release.rst 3; 90 cells changed; release bars: FAIL on the record only
+rel-2      bconv_xpose  GDS, signoff    +10.1     0         +7.3       0 at 0.05       0               12,801  1,763       release.rst 3; release bars: FAIL on the record only; SIGNOFF PASS (28 checks) with --record
+rel-2      bconv_xpose  ECO, signoff    +9.2      0         +7.5       0               0                       1,744       release.rst 3; 90 cells changed; release bars: FAIL on the record only; SIGNOFF PASS (29 checks) with --record
 =========  ===========  ==============  ========  ========  =========  ==============  ==============  ======  ==========  ======================================================

@@ -72,16 +72,16 @@ bconv_xpose_eco,bench_cycles_per_coefficient,100
 bconv_xpose_eco,bench_period_port_s1t24,25
 bconv_xpose_eco,bench_period_small_s2t1,3.98
 bconv_xpose_eco,bench_period_small_s2t3,8
-bconv_xpose_eco,cell_area_um2,1744.15
+bconv_xpose_eco,cell_area_um2,1744.35
 bconv_xpose_eco,core_area_um2,8981.05
 bconv_xpose_eco,die_area_um2,9198.7
 bconv_xpose_eco,eco_cells_changed,90
 bconv_xpose_eco,excepted_endpoints,0
 bconv_xpose_eco,exceptions,2
-bconv_xpose_eco,hold_slack_ns,0.001819
+bconv_xpose_eco,hold_slack_ns,0.007537
 bconv_xpose_eco,period_ns,1
-bconv_xpose_eco,power_mw,95.6283
-bconv_xpose_eco,setup_slack_ns,0.035088
+bconv_xpose_eco,power_mw,95.6654
+bconv_xpose_eco,setup_slack_ns,0.009237
 bconv_xpose_eco,synth_cells,9891
 bconv_xpose_eco,timed_endpoints,10200
-bconv_xpose_eco,wire_length_um,157798
+bconv_xpose_eco,wire_length_um,159462
