@@ -24,6 +24,7 @@ folder at commit bc3f249, was under way when this was written
 |---|---|---|---|---|---|
 | bconv_lane | `SIGNOFF PASS` with the release bars, 29 checks | +124.0 ps | +6.1 ps | 0.47% (estimate) | 21.3 mW |
 | bconv_xpose | `SIGNOFF PASS`, 28 checks, after `--record`; the release-bar run failed only its record against route-7 (setup +10.1 ps against +33.9 ps) | +10.1 ps | +7.3 ps | 0.57% (estimate) | 95.6 mW |
+| bconv_xpose_eco | `SIGNOFF PASS`, 29 checks, after `--record`; the release-bar run failed only its record against eco-4 (+9.2 ps against +35.1 ps); 90 cells changed, no router marker, scheduler loop 472.0 ps base and 380.9 ps with oldest first | +9.2 ps | +7.5 ps | | 95.7 mW |
 
 The lane came out the same as route-6 (24,121 cells, the same figures).
 The transpose partition is new: its floorplan fix (`runs/drive_registers.rst`),
