@@ -166,3 +166,20 @@ The ECO flow writes the list of base cells that the patch removes into
 ``signoff/bconv_xpose_eco.toml`` (``flow/eco/frozen_except.py``); on the new
 base it names ``place301`` and the ties of spares 22 and 44 in place of
 ``place278`` and spares 23 and 46.
+
+4 Second attempt (rel-2): the top
+=================================
+
+The top started once both partitions had their routed views, 116 minutes
+into the run. It placed at +1.4 ps (14,073 cells), built its tree at
++3.4 ps and globally routed at -32.4 ps setup at SS, on the port path
+``out_ready`` into the clock-gate enable of ``u_output.u_beat_gate``
+(route-11: +4.2 ps). Its detailed route ended without a marker in
+57 minutes on twelve threads (route-11: 81 minutes on ten). Extracted
+before the repair stage, it stood at -11.7 ps setup at SS (TNS -31.6 ps)
+and -4.0 ps hold at FF (TNS -35.6 ps), for the stage's three rounds to
+close; route-11 entered the stage at -35.0 ps.
+
+The repair rounds, finish, views, the tile's two sign-offs and the own
+checks were still running at the end of the session in which this was
+written, and are not reported here.

@@ -99,4 +99,8 @@ rel-2      bconv_xpose  placement       +102.6    0         n/a                 
 rel-2      bconv_xpose  global route    +14.8     0         +6.6       0 at 0.05                       12,801              release.rst 3
 rel-2      bconv_xpose  GDS, signoff    +10.1     0         +7.3       0 at 0.05       0               12,801  1,763       release.rst 3; release bars: FAIL on the record only; SIGNOFF PASS (28 checks) with --record
 rel-2      bconv_xpose  ECO, signoff    +9.2      0         +7.5       0               0                       1,744       release.rst 3; 90 cells changed; release bars: FAIL on the record only; SIGNOFF PASS (29 checks) with --record
+rel-2      bconv_tile   placement       +1.4      0         n/a                                        14,073              release.rst 4
+rel-2      bconv_tile   clock tree      +3.4      0                                                    15,033              release.rst 4
+rel-2      bconv_tile   global route    -32.4               +5.0       0 at 0.10                       15,305              release.rst 4 (out_ready into u_output.u_beat_gate)
+rel-2      bconv_tile   detailed route  -11.7     -31.6     -4.0       0 at 0.10       0                                   release.rst 4 (extracted; 57 min on twelve threads)
 =========  ===========  ==============  ========  ========  =========  ==============  ==============  ======  ==========  ======================================================
