@@ -74,9 +74,9 @@ proc load_stage {} {
 # The port budgets count from the tree's mean arrival once it exists, so the
 # constraints are read again with the tree marked as built.
 proc constrain_built_tree {} {
-  global project level
+  global project
   set ::clock_tree_built 1
-  read_sdc $project/constraints/$level.func.sdc
+  read_sdc $project/constraints/$::env(LEVEL).func.sdc
   free_scan_enable
   set_propagated_clock [all_clocks]
 }

@@ -96,7 +96,7 @@ dict for {name inst} $port_skew_cells {
   set best_net ""
   set best $offset
   set net [$clock_pin getNet]
-  for {set level 0} {$level < 3} {incr level} {
+  for {set step 0} {$step < 3} {incr step} {
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
