@@ -180,6 +180,29 @@ before the repair stage, it stood at -11.7 ps setup at SS (TNS -31.6 ps)
 and -4.0 ps hold at FF (TNS -35.6 ps), for the stage's three rounds to
 close; route-11 entered the stage at -35.0 ps.
 
-The repair rounds, finish, views, the tile's two sign-offs and the own
-checks were still running at the end of the session in which this was
-written, and are not reported here.
+The first repair round changed 105 cells (18 slew buffers in 22 nets, 72
+hold buffers, 15 SLVT swaps by slew) and routed its 98 nets again without a
+marker in 39 minutes, then stopped reading the constraints again for its
+report:
+
+.. code-block:: text
+
+   [ERROR STA-0340] cannot open '/work/rel/constraints/3.func.sdc'.
+   Error: route_repair.tcl, 189 STA-0340
+
+``port_skew.tcl``, which the top's repair sources, used the global ``level``
+as its loop variable and left it at 3; the port-budget change
+(backend.rst 3.6) read the SDC by that name. Neither partition sources that
+script, so their stages were unaffected. The loop now has a name of its own,
+and the constraints are read by the level's name from the environment
+(commit f5af75e). Because the change is in the shared scripts, every stamp
+lapsed, and the run was started again from an empty build folder as rel-3.
+The change does not alter what the partitions' stages compute, so rel-3 is
+expected to rebuild rel-2's partitions and ECO exactly; that is to be seen
+in rel-3's records, not assumed.
+
+5 Third attempt (rel-3)
+=======================
+
+Rel-3 started at commit f5af75e with an empty build folder
+(``/var/cache/trammel-rel``). Its results are not yet reported here.

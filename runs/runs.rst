@@ -103,4 +103,5 @@ rel-2      bconv_tile   placement       +1.4      0         n/a                 
 rel-2      bconv_tile   clock tree      +3.4      0                                                    15,033              release.rst 4
 rel-2      bconv_tile   global route    -32.4               +5.0       0 at 0.10                       15,305              release.rst 4 (out_ready into u_output.u_beat_gate)
 rel-2      bconv_tile   detailed route  -11.7     -31.6     -4.0       0 at 0.10       0                                   release.rst 4 (extracted; 57 min on twelve threads)
+rel-2      bconv_tile   repair stage                                   0 at 0.10       0                                   release.rst 4; 105 cells changed, 98 nets routed again without a marker, then stopped on constraints/3.func.sdc (port_skew.tcl left level at 3); the run restarted as rel-3
 =========  ===========  ==============  ========  ========  =========  ==============  ==============  ======  ==========  ======================================================

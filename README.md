@@ -17,8 +17,11 @@ The routed pictures of the partitions are in `runs/route/`: the lane
 
 Each figure names the run that made it (`runs/runs.rst`). A release-grade
 run, `make signoff RELEASE=1` from a clean checkout with an empty build
-folder at commit bc3f249, was under way when this was written
-(`runs/release.rst`, run rel-2). Its partitions are built and signed off:
+folder, was under way when this was written (`runs/release.rst`). Run
+rel-2, at commit bc3f249, built and signed off the partitions and the ECO;
+its top stopped in its first repair round on a fault of the shared scripts,
+fixed in f5af75e, and the run was started again from an empty build folder
+as rel-3. Rel-2's partitions:
 
 | Level | Sign-off | Setup | Hold | IR drop | Power (estimate) |
 |---|---|---|---|---|---|
@@ -130,9 +133,9 @@ has changed since.
 
 Open (rows of `signoff/pending` name the open items of the sign-off
 configurations and the project's own checks; at this writing it has none):
-- The release-grade run (rel-2) has not finished: its top, the second
-  revision and the project's own checks on them were still running, so no
-  release is declared. The command takes up a stopped run where it stopped
+- The release-grade run has not finished, so no release is declared.
+  Rel-2 stopped in the top's first repair round (`runs/release.rst` 4);
+  rel-3, at f5af75e, was building the partitions again at this writing. The command takes up a stopped run where it stopped
   (stamps, `runs/release.rst`). The top's global route stood at -32.4 ps
   setup at SS (out_ready into `u_output.u_beat_gate`), against +4.2 ps in
   route-11; its detailed route ended without a marker, extracted at
