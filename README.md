@@ -135,12 +135,12 @@ Open (rows of `signoff/pending` name the open items of the sign-off
 configurations and the project's own checks; at this writing it has none):
 - The release-grade run has not finished, so no release is declared.
   Rel-2 stopped in the top's first repair round (`runs/release.rst` 4);
-  rel-3, at f5af75e, was building the partitions again at this writing. The command takes up a stopped run where it stopped
-  (stamps, `runs/release.rst`). The top's global route stood at -32.4 ps
-  setup at SS (out_ready into `u_output.u_beat_gate`), against +4.2 ps in
-  route-11; its detailed route ended without a marker, extracted at
-  -11.7 ps setup at SS and -4.0 ps hold at FF, for the repair rounds to
-  close.
+  rel-3, at f5af75e, was building the partitions again at this writing.
+  The command takes up a stopped run where it stopped (stamps). Rel-2's top
+  globally routed at -32.4 ps setup at SS (out_ready into
+  `u_output.u_beat_gate`), against +4.2 ps in route-11; its detailed route
+  ended without a marker, extracted at -11.7 ps setup at SS and -4.0 ps
+  hold at FF, for the repair rounds to close.
 - The transpose partition's floorplan check passes on rel-2's placement
   (16 of 16 banks with most drivers on their pin side, worst 98%), so its
   pending row was removed; the release run's own checks run it again.
