@@ -201,6 +201,37 @@ The change does not alter what the partitions' stages compute, so rel-3 is
 expected to rebuild rel-2's partitions and ECO exactly; that is to be seen
 in rel-3's records, not assumed.
 
+A trial (rel-2b) ran the top's second round with the fixed scripts on
+rel-2's first-round database, which the round had saved before it stopped,
+in a scratch folder. The round's before and after figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Setup at SS
+     - Hold at FF
+     - Changes
+   * - after the first round (extracted)
+     - -2.2 ps
+     - -1.0 ps
+     - 105 cells, 98 nets routed again, 0 markers
+   * - after the second round (extracted)
+     - -27.0 ps (TNS -60.4 ps)
+     - -12.8 ps (TNS -29.3 ps)
+     - 29 cells (2 slew buffers, 20 hold buffers), 31 nets routed again,
+       0 markers
+
+After the second round the worst setup paths run from
+``u_output.out_valid`` into the enables of the clock gates
+``u_config.u_word_gate`` (-27.0 ps), ``u_queue_input.u_head_gate``
+(-16.9 ps) and ``u_config.u_held_gate`` (-16.5 ps), and the worst hold
+paths from the lane queues into ``lane_res_ready[0]`` and
+``lane_res_ready[3]`` (-12.8 and -10.4 ps at FF). These are the gate-enable
+and port paths that route-11's rounds traded against each other; the round
+met them on its estimates and missed them once routed. A third round was
+started on the trial's database at the end of the session.
+
 5 Third attempt (rel-3)
 =======================
 
