@@ -229,8 +229,11 @@ After the second round the worst setup paths run from
 paths from the lane queues into ``lane_res_ready[0]`` and
 ``lane_res_ready[3]`` (-12.8 and -10.4 ps at FF). These are the gate-enable
 and port paths that route-11's rounds traded against each other; the round
-met them on its estimates and missed them once routed. A third round was
-started on the trial's database at the end of the session.
+met them on its estimates and missed them once routed. The third round, on
+the trial's second-round database, changed 444 cells and routed 420 nets
+again without a marker, and closed the stage's own timing once routed:
+setup +13.0 ps at SS (TNS 0), hold +0.3 ps at FF (TNS 0). Sign-off was not
+run on the trial, which is a scratch database outside the release run.
 
 5 Third attempt (rel-3)
 =======================
