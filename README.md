@@ -140,7 +140,10 @@ configurations and the project's own checks; at this writing it has none):
   globally routed at -32.4 ps setup at SS (out_ready into
   `u_output.u_beat_gate`), against +4.2 ps in route-11; its detailed route
   ended without a marker, extracted at -11.7 ps setup at SS and -4.0 ps
-  hold at FF, for the repair rounds to close.
+  hold at FF. A scratch trial of the second and third repair rounds with
+  the fixed scripts on rel-2's first-round database (rel-2b) closed the
+  stage's own timing (setup +13.0 ps at SS, hold +0.3 ps at FF); it was not
+  signed off (`runs/release.rst` 4).
 - The transpose partition's floorplan check passes on rel-2's placement
   (16 of 16 banks with most drivers on their pin side, worst 98%), so its
   pending row was removed; the release run's own checks run it again.
