@@ -146,6 +146,12 @@ path, ``wr_data[204]`` into ``u_staging.head[204]``. The floorplan check
 passes on its placed database (20 of 20 items; macro logic side 16 of 16,
 worst 98%).
 
+The routed picture of rel-2's transpose partition is
+``runs/route/bconv_xpose_rel2.png``, and the sign-off verdicts of this
+section are excerpted in ``runs/route/release_rel2_signoff.txt``. The lane's
+picture is route-6's (``runs/route/bconv_lane.png``), since the layout is
+the same.
+
 The ECO on that base changed 90 cells (42 spares used, 235 base cells
 removed), proved equal to the ECO netlist before routing (0 of 3,107 points
 differ), and routed without a marker. The scheduler loop, routed, at SS:
