@@ -331,7 +331,37 @@ checks that read RTL (``rtl``, ``mutants``) took the patched copy under
 this run's. The layout of ``eco-4`` is in ``/var/cache/trammel-eco4``, not
 under ``build/``.
 
-7 Open items
+7 Correction: the timing script had no wires
+============================================
+
+The figures of sections 4 and 6 (the tables of routed slack and of eco-3
+and eco-4) were made by ``flow/eco/timing.tcl`` before it read its SPEF
+back. It extracted the parasitics but did not annotate the timer with them,
+so every net was timed without resistance or capacitance: clock arrivals at
+the write registers of 100 ps at FF where the routed partition has 173 to
+183 ps, hold of -11.4 ps at FF where sign-off has +7.3 ps, and a scheduler
+loop 160 to 270 ps too good. The script now writes the SPEF and reads it
+back. Run again on the release run rel-2's databases (base
+``/var/cache/trammel-rel2/bconv_xpose/6_final.odb``, ECO
+``/var/cache/trammel-rel2/bconv_xpose_eco/bconv_xpose/6_final.odb``, one
+corner a session, one thread), it gives the following; its setup figures
+equal sign-off's (+10.1 ps and +9.2 ps at SS).
+
+=====================  ==========  ==========  ==========  ==========
+Figure (ps)            Base SS     ECO SS      Base FF     ECO FF
+=====================  ==========  ==========  ==========  ==========
+Setup WNS              +10.1       +9.2        +210.8      +210.9
+Hold WNS               +39.8       +42.4       +10.7       +12.7
+Loop setup slack       +311.9      +110.2      +612.0      +507.8
+Loop hold slack        +53.2       +53.0       +20.4       +20.3
+=====================  ==========  ==========  ==========  ==========
+
+The oldest-first rule thus takes about 200 ps of the loop at SS on the
+routed partition, not the 66 to 90 ps of the earlier tables, and leaves
+110 ps. The earlier tables' figures are kept above as they were made, and
+are not to be used.
+
+8 Open items
 ============
 
 * Nothing fails under the rows ``bconv_xpose_eco:slack``, ``electrical``,

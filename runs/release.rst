@@ -158,15 +158,16 @@ differ), and routed without a marker. The scheduler loop, routed, at SS:
 
 .. code-block:: text
 
-   base     SS       loop_setup      472.0 ps
-   eco      SS       loop_setup      380.9 ps
+   base     SS       loop_setup      472.0 ps   (no wires; see below)
+   eco      SS       loop_setup      380.9 ps   (no wires; see below)
 
-The ECO stage's own timing report also gives -4.6 ps of hold at SS and
--11.4 ps at FF on both revisions (``u_write.write_words`` into the banks'
-data registers), where sign-off has +7.3 ps and +7.5 ps over every mode and
-corner. That script extracts in its own session and sets its own
-constraints, and only its loop figures are used; the difference was not
-traced.
+These loop figures, and the stage's own report of -4.6 ps of hold at SS
+and -11.4 ps at FF on both revisions, were timed without wires: the ECO
+stage's timing script extracted the parasitics but did not read them back.
+Fixed and run again on this run's databases (``runs/eco.rst`` 7), it gives
+setup +10.1 ps and +9.2 ps at SS (sign-off's figures), hold +10.7 ps and
++12.7 ps at FF, and the scheduler loop at SS +311.9 ps in the base and
++110.2 ps with oldest first.
 
 The ECO flow writes the list of base cells that the patch removes into
 ``signoff/bconv_xpose_eco.toml`` (``flow/eco/frozen_except.py``); on the new

@@ -10,9 +10,17 @@ set out  $::env(ECO_WORK)
 read_db $::env(TIMING_DB)
 source $platform/setRC.tcl
 
-# ASAP7 has one set of extraction rules, so the corners differ in their cells
+# ASAP7 has one set of extraction rules, so the corners differ in their cells.
+# Extraction alone does not annotate the timer: the SPEF is written and read
+# back. Without that, this report timed rel-2's partition with wires of no
+# resistance or capacitance and gave hold -11.4 ps at FF (clock arrivals of
+# 100 ps at the write registers where the routed partition has 173 to
+# 183 ps), against +7.3 ps in sign-off; with the SPEF read back it gave
+# +12.7 ps on the same database (runs/eco.rst).
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/timing_${name}_$kit.spef
+read_spef $out/timing_${name}_$kit.spef
 constrain_built_tree
 
 # Functional mode only: the scan inputs of the flops are timed by the shift

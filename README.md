@@ -27,7 +27,7 @@ as rel-3. Rel-2's partitions:
 |---|---|---|---|---|---|
 | bconv_lane | `SIGNOFF PASS` with the release bars, 29 checks | +124.0 ps | +6.1 ps | 0.47% (estimate) | 21.3 mW |
 | bconv_xpose | `SIGNOFF PASS`, 28 checks, after `--record`; the release-bar run failed only its record against route-7 (setup +10.1 ps against +33.9 ps) | +10.1 ps | +7.3 ps | 0.57% (estimate) | 95.6 mW |
-| bconv_xpose_eco | `SIGNOFF PASS`, 29 checks, after `--record`; the release-bar run failed only its record against eco-4 (+9.2 ps against +35.1 ps); 90 cells changed, no router marker, scheduler loop 472.0 ps base and 380.9 ps with oldest first | +9.2 ps | +7.5 ps | | 95.7 mW |
+| bconv_xpose_eco | `SIGNOFF PASS`, 29 checks, after `--record`; the release-bar run failed only its record against eco-4 (+9.2 ps against +35.1 ps); 90 cells changed, no router marker, scheduler loop at SS +311.9 ps base and +110.2 ps with oldest first (`runs/eco.rst` 7) | +9.2 ps | +7.5 ps | | 95.7 mW |
 
 The lane came out the same as route-6 (24,121 cells, the same figures).
 The transpose partition is new: its floorplan fix (`runs/drive_registers.rst`),
@@ -147,10 +147,12 @@ configurations and the project's own checks; at this writing it has none):
 - The transpose partition's floorplan check passes on rel-2's placement
   (16 of 16 banks with most drivers on their pin side, worst 98%), so its
   pending row was removed; the release run's own checks run it again.
-- The ECO stage's own timing report (`eco-timing`) gives the base partition
-  -4.6 ps hold at SS and -11.4 ps at FF, where sign-off has +7.3 ps; its
-  extraction and constraints are its own, only its scheduler-loop figures
-  are used, and the difference was not traced.
+- The ECO stage's own timing report (`eco-timing`) timed every net without
+  wires until this revision (it extracted but did not read the SPEF back),
+  so its earlier hold figures (-4.6 ps at SS, -11.4 ps at FF) and loop
+  figures (472.0 ps and 380.9 ps at SS) were wrong. Fixed and run on
+  rel-2's databases, its setup equals sign-off's and the loop at SS is
+  +311.9 ps in the base and +110.2 ps with oldest first (`runs/eco.rst` 7).
 - Hold at FF has little room: +4.3 ps in the top's sign-off of route-11,
   +0.5 ps in flat timing of the first revision and +0.1 ps in the second.
 - The top's mutation check passes, and its report names two survivors:
