@@ -81,9 +81,26 @@ set eco_sink_split 1
 set eco_vt_slew_margin 15
 
 # The scan enable gets a designed tree in the resize stage: a branch for
-# each lane queue and for each 60 um region, leaves of 16 SE pins
-# (scan_enable_tree.tcl).
+# each lane queue and for each 30 um region, leaves of 16 SE pins
+# (scan_enable_tree.tcl). In 60 um regions, trial rel-2b's leaf under the
+# transpose partition drove its scan_en pin (12.6 fF) with ten flops spread
+# over 52 um, and the pin signed off at 86 ps of slew at FF and 99 ps at TT
+# against the view's 75 and 95 ps; the tree's nets are kept from repair.
 set scan_enable_tree 1
+set scan_enable_region 30.0
+
+# Global route's repair works to 15% under the slew limit. Trial rel-2b's
+# routed top had four nets of 110 um over lane 0 (channel registers to
+# lane 1's rd_data) at 324 to 348 ps of slew at SS against 320 ps, which
+# global route estimated at 300 to 316 ps; none of the three repair rounds
+# touched them (its repair_design, run on the extracted parasitics, did not
+# take up those nets), so they reached sign-off.
+set route_slew_margin 15
+
+# The repair stage's hold margin. Trial rel-2b's third round worked to the
+# default 3 ps and signed off at +0.3 ps of hold at FF; route-11's flat
+# timing had +0.1 ps.
+set eco_hold_margin 6
 
 # Highest routing and supply layer of the level
 set top_layer M7
