@@ -242,7 +242,60 @@ again without a marker, and closed the stage's own timing once routed:
 setup +13.0 ps at SS (TNS 0), hold +0.3 ps at FF (TNS 0). Sign-off was not
 run on the trial, which is a scratch database outside the release run.
 
-5 Third attempt (rel-3)
+5 Trial rel-2b: timing, electrical and clock checks
+====================================================
+
+The trial's third-round database was finished and its views written in
+the stock stages (``make -f flow/backend.mk finish-bconv_tile
+views-bconv_tile``, two threads, scratch folder ``/var/cache/trammel-fix``,
+with rel-2's partitions), and sign-off ran on it with ``--only timing``
+(``signoff run signoff/bconv_tile.toml --only timing``; the other groups,
+the record and the partitions' own checks were not run):
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed
+   FAIL  electrical   7 of 13 items passed
+         slew/func/SS: 5 pins over; worst place2267/A 0.3482 ns (at most 0.32)
+         slew/func/TT: 2 pins over; worst place2267/A 0.3266 ns, u_xpose/scan_en 0.09927 ns (at most 0.095)
+         slew/func/FF: 1 pins over; worst u_xpose/scan_en 0.08596 ns (at most 0.075)
+   FAIL  clocks       8 of 10 items passed
+         slew/func/TT: 66.656 ps (at most 60), lane_res_ready[3]$_SDFF_PN1_/CLK; 2 of 2988 pins over
+   figures: setup_slack_ns=0.01269 hold_slack_ns=0.000305
+
+Port-register skew passed at 49.4 ps at SS against 50 ps
+(``lane_res_ready[2]``), which the repair stage's port-skew step had left
+at +44.9 ps with no buffer above it. The causes, read in the finished
+database with its extracted parasitics:
+
+* ``place2267/A``, ``place1866/A``, ``place2269/A``, ``place2273/A``: four
+  two-pin nets from the placement's buffers at the west edge of lane 0
+  (x = 86 to 88 um) to buffers at lane 1's west edge (x = 196 to 197 um),
+  the channel registers' ``rd_data`` to lane 1, 110 um over lane 0 with
+  30 to 33 fF of wire, driven by BUFx3. Global route estimated them at 300
+  to 316 ps; routed they have 324 to 348 ps. All three repair rounds
+  listed them and left them: ``repair_design`` in that stage, with the
+  routed SPEF read for each corner, did not take up those nets (run again
+  alone on the finished database, it repaired 8 other nets and left these
+  four; it also warns EST-0027, no estimated parasitics).
+* ``u_xpose/scan_en``: the transpose partition's scan-enable pin
+  (12.6 fF) shares a leaf of the top's scan-enable tree with ten flops
+  spread over 52 um. The tree's nets are kept from repair by design.
+* ``lane_res_ready[3]`` and ``u_output.out_valid``: the third round's
+  port-skew step moved both late registers up onto the net of a clock-leaf
+  repeater 74 um away (within its reach of 80 um). The flow times the
+  slow and fast corners and never the clock slew at TT, where sign-off
+  holds it to 60 ps.
+
+Fixes for the next top build (commit 43fb95f, in the top's settings only,
+so that the partitions' stamps hold): scan-enable regions of 30 um in
+place of 60; global route's repair 15% under the slew limit; a repair-stage
+hold margin of 6 ps in place of 3. The port-skew reach is in the shared
+scripts, whose change lapses every stamp; it was left at 80 um for rel-3,
+and a reach of 40 um was prepared on a branch of its own to be tried on
+the trial's databases.
+
+6 Third attempt (rel-3)
 =======================
 
 Rel-3 started at commit f5af75e with an empty build folder
