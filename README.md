@@ -47,7 +47,7 @@ transpose partition of route-7, not against the release run's.
 | Core clock, setup at SS | 1,000 ps, WNS >= 0 | lane +124.0 ps; xpose +33.9 ps; xpose ECO +35.1 ps; tile +5.9 ps (sign-off, every mode) | route-6, route-7, eco-4, route-11 |
 | Hold at SS and FF | >= 0 | lane +6.1 ps, xpose +4.6 ps, xpose ECO +1.8 ps, tile +4.3 ps, over every mode and corner (sign-off) | route-6, route-7, eco-4, route-11 |
 | Flat timing, and views against it | flat setup and hold >= 0; views within 10 ps at every partition boundary | revision 1: setup +4.0 ps at SS, hold +7.6 ps at SS and +0.5 ps at FF, no unconstrained endpoint; revision 2: setup +4.0 ps, hold +7.2 ps at SS and +0.1 ps at FF; every boundary figure of the view-based timing within 10 ps of flat at SS and FF in both (`runs/route/flat_timing_route11.txt`) | route-11 |
-| Scheduler loop | closed at 1.0 GHz, room for the ECO | routed at SS: 466.1 ps base, 399.9 ps with oldest first | eco-4 |
+| Scheduler loop | closed at 1.0 GHz, room for the ECO | routed at SS: +311.9 ps base, +110.2 ps with oldest first; eco-4's 466.1 ps and 399.9 ps were timed without wires (`runs/eco.rst` 7) | rel-2 |
 | Grant trace against the model | cycle for cycle | 52,078 of 52,078 cycles, both policies | sched unit bench |
 | Granted read to lane input register | within 6 cycles | 5 cycles | tile bench, every case |
 | Sustained workload (S = 16, T = 24) | at most 102 tile cycles per coefficient (locked goal, one multiplier a lane) | 100 | workload case, route-11 sign-off |
