@@ -290,10 +290,12 @@ database with its extracted parasitics:
 Fixes for the next top build (commit 43fb95f, in the top's settings only,
 so that the partitions' stamps hold): scan-enable regions of 30 um in
 place of 60; global route's repair 15% under the slew limit; a repair-stage
-hold margin of 6 ps in place of 3. The port-skew reach is in the shared
-scripts, whose change lapses every stamp; it was left at 80 um for rel-3,
-and a reach of 40 um was prepared on a branch of its own to be tried on
-the trial's databases.
+hold margin of 6 ps in place of 3. The port-skew step is in the shared
+scripts, whose change lapses every stamp, and was left as it is for rel-3.
+A shorter reach alone would not serve: the two registers were 75.8 ps late
+and came to -4.3 ps by the move, so without it the port-register skew
+(limit 50 ps) fails. What the step lacks is a buffer of its own beside a
+register that it hangs on a far net, or a check of the clock slew at TT.
 
 6 Third attempt (rel-3)
 =======================
