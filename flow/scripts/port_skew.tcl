@@ -32,6 +32,14 @@ set port_skew_taken  [dict create]
 set port_skew_reach  [expr {80 * [[ord::get_db_block] getDbUnitsPerMicron]}]
 set port_skew_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 
+# A register whose new driver lies farther than this (DBU) gets a buffer of
+# its own beside it, fed from that net, whose delay (about one step) counts
+# in the choice. Hung directly on a clock-leaf repeater 74 um away, trial
+# rel-2b's lane_res_ready[3] signed off at 66.7 ps of clock slew at TT
+# (limit 60 ps), a corner that the flow does not time.
+set port_skew_near   [expr {30 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+set port_skew_tapped 0
+
 proc port_skew_latency {pin} {
   set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
   if {![dict exists $found clk slow]} {
@@ -94,6 +102,7 @@ dict for {name inst} $port_skew_cells {
   }
 
   set best_net ""
+  set best_far 0
   set best $offset
   set net [$clock_pin getNet]
   for {set step 0} {$step < 3} {incr step} {
@@ -131,12 +140,32 @@ dict for {name inst} $port_skew_cells {
     if {$upper eq ""} {
       break
     }
+    set far [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y) > $port_skew_near}]
+    if {$far} {
+      set upper [expr {$upper + $port_skew_step}]
+    }
     if {abs($upper - $port_skew_mean) < abs($best)} {
       set best [expr {$upper - $port_skew_mean}]
       set best_net $net
+      set best_far $far
     }
   }
-  if {$best_net ne ""} {
+  if {$best_net ne "" && $best_far} {
+    # A buffer of its own beside the register, fed from the far net
+    set tap [odb::dbInst_create $block $port_skew_master "port_skew_${round}_tap_$port_skew_tapped"]
+    set tap_net [odb::dbNet_create $block "port_skew_${round}_tap_${port_skew_tapped}_net"]
+    $tap_net setSigType CLOCK
+    [$tap findITerm A] connect $best_net
+    [$tap findITerm Y] connect $tap_net
+    $tap setLocation $pin_x $pin_y
+    $tap setPlacementStatus PLACED
+    $clock_pin disconnect
+    $clock_pin connect $tap_net
+    dict incr port_skew_taken [$best_net getName]
+    incr port_skew_moved
+    incr port_skew_tapped
+    puts $port_skew_report [format "%-72s %+9.1f %+9.1f up to %s through a buffer of its own" $name $offset $best [$best_net getName]]
+  } elseif {$best_net ne ""} {
     $clock_pin disconnect
     $clock_pin connect $best_net
     dict incr port_skew_taken [$best_net getName]
@@ -193,7 +222,7 @@ dict for {net_name entries} $port_skew_early {
   }
 }
 
-puts $port_skew_report [format "%-72s %9.1f %9s moved %d, delay buffers %d" mean $port_skew_mean "" \
-  $port_skew_moved $port_skew_added]
+puts $port_skew_report [format "%-72s %9.1f %9s moved %d (%d through a buffer of their own), delay buffers %d" mean $port_skew_mean "" \
+  $port_skew_moved $port_skew_tapped $port_skew_added]
 close $port_skew_report
 puts [exec cat $reports/${round}_port_skew.txt]
