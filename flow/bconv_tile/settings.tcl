@@ -97,6 +97,9 @@ set scan_enable_region 30.0
 # take up those nets), so they reached sign-off.
 set route_slew_margin 15
 
+# ... and repairs slew once more after its timing repair (global_route.tcl).
+set route_slew_after_timing 1
+
 # The repair stage's hold margin. Trial rel-2b's third round worked to the
 # default 3 ps and signed off at +0.3 ps of hold at FF; route-11's flat
 # timing had +0.1 ps.

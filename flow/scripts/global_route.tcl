@@ -133,6 +133,15 @@ repair_design -slew_margin $slew_margin
 legalize_repair
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
+# Where the level asks for it, slew is repaired once more after timing
+# repair, whose setup step also removes buffers: rel-3's top ended this
+# stage with crossing_W_222 driving _14179_ 186 um away at 407 ps of slew
+# (limit 320 ps), after a setup repair that removed eight buffers. The
+# repair stage on the routed database cannot mend such a net, since its
+# resizer works there without wires (EST-0027, runs/release.rst 6).
+if {[info exists route_slew_after_timing]} {
+  repair_design -slew_margin $slew_margin
+}
 legalize_repair
 # The incremental route after repair runs fewer passes than a full one. In
 # route-10 it ended with overflow (GRT-0116) where the full route before
