@@ -287,10 +287,11 @@ database with its extracted parasitics:
   slow and fast corners and never the clock slew at TT, where sign-off
   holds it to 60 ps.
 
-Fixes for the next top build (commit 43fb95f, in the top's settings only,
-so that the partitions' stamps hold): scan-enable regions of 30 um in
-place of 60; global route's repair 15% under the slew limit; a repair-stage
-hold margin of 6 ps in place of 3. The port-skew step is in the shared
+Fixes for the next top build, first in the top's settings only, so that
+the partitions' stamps would hold (commit 43fb95f): scan-enable regions of
+30 um in place of 60; global route's repair 15% under the slew limit; a
+repair-stage hold margin of 6 ps in place of 3. Section 6 gives the fixes
+that then had to go into the shared scripts. The port-skew step is in the shared
 scripts, whose change lapses every stamp, and was left as it is for rel-3.
 A shorter reach alone would not serve: the two registers were 75.8 ps late
 and came to -4.3 ps by the move, so without it the port-register skew
@@ -301,4 +302,93 @@ register that it hangs on a far net, or a check of the clock slew at TT.
 =======================
 
 Rel-3 started at commit f5af75e with an empty build folder
-(``/var/cache/trammel-rel``). Its results are not yet reported here.
+(``/var/cache/trammel-rel``) and was stopped by the end of a session in the
+partitions' detailed routes. ``make signoff RELEASE=1`` in a new clone at
+174911c, sharing the build folder, went on from there: the stamps skipped
+synthesis to global route of both partitions. The fixed ECO timing script
+(a5e1aae) and the top's settings (43fb95f) were pulled into that clone
+before their stages started; neither is in a partition's stamp.
+
+Both partitions came out as rel-2's: the detailed routes' marker counts
+were the same at every iteration (lane 7,806, 1,065, ... 0; transpose
+partition 10,400, 3,514, ... 0), and the reports of the repair stage and
+of the views were equal line for line but for run times. Both signed off
+with the release bars, the record check included (rel-2's figures were
+recorded):
+
+.. code-block:: text
+
+   SIGNOFF PASS bconv_xpose: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS bconv_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   bconv_lane   setup +124.0 ps, hold +6.1 ps, 21.3 mW, IR drop 0.47% (estimate)
+   bconv_xpose  setup  +10.1 ps, hold +7.3 ps, 95.6 mW, IR drop 0.57% (estimate)
+
+The ECO gave rel-2's patch and layout again, and the fixed timing script
+rel-2's corrected figures (``runs/eco.rst`` 7); the ECO partition signed
+off with the release bars too (``SIGNOFF PASS bconv_xpose_eco: 30
+passed``). The three verdicts are excerpted in
+``runs/route/release_rel3_signoff.txt``. The top, with the settings of 43fb95f, built its
+tree at +3.4 ps setup at SS and -5.9 ps hold at FF (15,038 cells; rel-2:
++3.4 ps, 15,033), and globally routed at -9.3 ps setup at SS and +2.4 ps
+hold at FF (rel-2: -32.4 ps). Its global route's report names one pin far
+over the slew limit: ``_14179_/A`` at 407 ps against 320, on a net from the
+crossing buffer ``crossing_W_222`` at the transpose partition's south-west
+corner to an inverter 186 um away, after a setup repair that removed eight
+buffers.
+
+The repair stage cannot mend such a net. Its resizer has no parasitics of
+its own there: the stage reads the extracted SPEF for the timer, and
+``repair_design`` and ``repair_timing`` warn EST-0027 (no estimated
+parasitics, wire-load models used) and judge every net without wires. Read
+again alone on the trial's finished database, ``repair_design`` found six
+violations of pin load only, repaired none of the four long nets over
+lane 0, and left them at 324 to 348 ps. It explains the trial's rounds as
+well: each timed its own new cells without wires (round 2 met -2.2 ps so
+and came out at -27.0 ps once routed). Tried on the trial's databases:
+
+* ``estimate_parasitics -global_routing`` after the incremental global
+  route had started, then the SPEF read again: on the finished database
+  the timer read sign-off's slack (+13.0 ps, +0.3 ps) and ``repair_design``
+  buffered all four nets. In the stage, after the clock steps have added
+  nets, it stops with EST-0005 (no global route for the new nets), and
+  made before the clock steps it stops the repair with EST-0104
+  (inconsistent parasitics state); ending and starting the incremental
+  route again in between stops with RSZ-0074 (no tree from the global
+  routes for an untouched net).
+* ``estimate_parasitics -placement`` after the clock steps, then the SPEF
+  again: the round ran through (543 cells, 503 nets routed again, 0
+  markers; setup +10.4 ps at SS, hold +0.9 ps at FF once routed), but the
+  resizer, estimating from the placement, saw no violation on the four
+  long nets and left them.
+* Upsizing the four drivers on the finished database: BUFx6f gives 293 to
+  315 ps, BUFx12f 278 to 299 ps (the wire dominates).
+
+So the repair stage stays as it was, and such nets are to be mended before
+it, where the resizer sees global-route wires: global route now repairs
+slew once more after its timing repair where the level sets
+``route_slew_after_timing`` (the top; commit 09e1504), with the top's 15%
+margin. Run on rel-3's tree database (run grtest, fourteen threads), the
+stage ended with no pin over the slew limit (five nets repaired in the
+second pass), at -5.9 ps setup at SS and +3.2 ps hold at FF. The
+partitions do not set it, so their stages compute what they computed in
+rel-2 and rel-3.
+
+The port-skew step now gives a register that it hangs on a net whose
+driver is over 30 um away a clock buffer of its own beside it, its delay
+counted in the choice (commit e4670e1). In the second test above it took
+three of seven moves and routed without a marker; its clock slew at TT was
+not yet judged when this was written.
+
+Both changes are in the shared scripts, so every stamp lapsed. Rel-3 was
+stopped in the top's detailed route, whose repair rounds could not have
+mended the net above, and the run started again as rel-4.
+
+7 Fourth attempt (rel-4)
+========================
+
+Rel-4 started at commit 09e1504 on 2026-12-28 at 00:36 with an empty build
+folder (``/var/cache/trammel-rel4``, clone ``/work/rel``). The partitions'
+stages compute what rel-2's did, since neither the global route's new step
+nor the port-skew step runs for them; that is to be confirmed from rel-4's
+records. Its results are not yet reported here.

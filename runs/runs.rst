@@ -104,4 +104,13 @@ rel-2      bconv_tile   clock tree      +3.4      0                             
 rel-2      bconv_tile   global route    -32.4               +5.0       0 at 0.10                       15,305              release.rst 4 (out_ready into u_output.u_beat_gate)
 rel-2      bconv_tile   detailed route  -11.7     -31.6     -4.0       0 at 0.10       0                                   release.rst 4 (extracted; 57 min on twelve threads)
 rel-2      bconv_tile   repair stage                                   0 at 0.10       0                                   release.rst 4; 105 cells changed, 98 nets routed again without a marker, then stopped on constraints/3.func.sdc (port_skew.tcl left level at 3); the run restarted as rel-3
+rel-2b     bconv_tile   repair stage    +13.0     0         +0.3       0 at 0.10       0                                   release.rst 4 (scratch trial, rounds 2 and 3 on rel-2's first-round database; 444 cells in round 3)
+rel-2b     bconv_tile   GDS, signoff    +12.7     0         +0.3                                       15,882              release.rst 5; --only timing: slack passes; electrical fails (5 pins over the slew limit at SS, u_xpose/scan_en at TT and FF), clocks fail (66.7 ps at TT against 60)
+rel-3      bconv_lane   GDS, signoff    +124.0    0         +6.1       0               0               24,121  3,532       release.rst 6; SIGNOFF PASS with the release bars (29 checks); the same layout as rel-2
+rel-3      bconv_xpose  GDS, signoff    +10.1     0         +7.3       0 at 0.05       0               12,801  1,763       release.rst 6; SIGNOFF PASS with the release bars (29 checks, record included); the same layout as rel-2
+rel-3      bconv_xpose  ECO, signoff    +9.2      0         +12.7                                                          release.rst 6; the same patch and layout as rel-2; SIGNOFF PASS with the release bars (30 checks); loop at SS +311.9 / +110.2 ps (fixed timing script)
+rel-3      bconv_tile   clock tree      +3.4      0         -5.9                                       15,038              release.rst 6 (settings of 43fb95f: scan-enable regions of 30 um)
+rel-3      bconv_tile   global route    -9.3      -27.4     +2.4       0 at 0.10                       15,530              release.rst 6; crossing_W_222 to _14179_ at 407 ps of slew; run stopped in the detailed route
+grtest     bconv_tile   global route    -5.9      -11.7     +3.2       0 at 0.10                       15,532              release.rst 6 (rel-3's tree, slew repaired again after timing repair: no slew violation)
+rel-4      all          from empty                                                                                         release.rst 7 (commit 09e1504)
 =========  ===========  ==============  ========  ========  =========  ==============  ==============  ======  ==========  ======================================================
