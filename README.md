@@ -17,17 +17,20 @@ The routed pictures of the partitions are in `runs/route/`: the lane
 
 Each figure names the run that made it (`runs/runs.rst`). A release-grade
 run, `make signoff RELEASE=1` from a clean checkout with an empty build
-folder, was under way when this was written (`runs/release.rst`). Run
-rel-2, at commit bc3f249, built and signed off the partitions and the ECO;
-its top stopped in its first repair round on a fault of the shared scripts,
-fixed in f5af75e, and the run was started again from an empty build folder
-as rel-3. Rel-2's partitions:
+folder, was under way when this was written (`runs/release.rst`). Runs
+rel-2 (commit bc3f249) and rel-3 (f5af75e, resumed at 174911c) built the
+same partitions and ECO partition, and rel-3 signed all three off with the
+release bars (`runs/route/release_rel3_signoff.txt`). Neither run's top
+reached sign-off: rel-2's stopped on a script fault, and rel-3 was stopped
+once its global route showed a net that its repair stage could not mend
+(`runs/release.rst` 6). Rel-4, from an empty build folder at 09e1504, was
+building when this was written. The partitions, from rel-3:
 
 | Level | Sign-off | Setup | Hold | IR drop | Power (estimate) |
 |---|---|---|---|---|---|
-| bconv_lane | `SIGNOFF PASS` with the release bars, 29 checks | +124.0 ps | +6.1 ps | 0.47% (estimate) | 21.3 mW |
-| bconv_xpose | `SIGNOFF PASS`, 28 checks, after `--record`; the release-bar run failed only its record against route-7 (setup +10.1 ps against +33.9 ps) | +10.1 ps | +7.3 ps | 0.57% (estimate) | 95.6 mW |
-| bconv_xpose_eco | `SIGNOFF PASS`, 29 checks, after `--record`; the release-bar run failed only its record against eco-4 (+9.2 ps against +35.1 ps); 90 cells changed, no router marker, scheduler loop at SS +311.9 ps base and +110.2 ps with oldest first (`runs/eco.rst` 7) | +9.2 ps | +7.5 ps | | 95.7 mW |
+| bconv_lane | `SIGNOFF PASS` with the release bars, 29 checks (rel-3; rel-2 the same) | +124.0 ps | +6.1 ps | 0.47% (estimate) | 21.3 mW |
+| bconv_xpose | `SIGNOFF PASS` with the release bars, 29 checks (rel-3); rel-2's release-bar run failed only its record against route-7 (+10.1 ps against +33.9 ps) and was recorded | +10.1 ps | +7.3 ps | 0.57% (estimate) | 95.6 mW |
+| bconv_xpose_eco | `SIGNOFF PASS` with the release bars, 30 checks (rel-3); rel-2's failed only its record against eco-4 (+9.2 ps against +35.1 ps) and was recorded; 90 cells changed, no router marker, scheduler loop at SS +311.9 ps base and +110.2 ps with oldest first (`runs/eco.rst` 7) | +9.2 ps | +7.5 ps | | 95.7 mW |
 
 The lane came out the same as route-6 (24,121 cells, the same figures).
 The transpose partition is new: its floorplan fix (`runs/drive_registers.rst`),
@@ -134,16 +137,27 @@ has changed since.
 Open (rows of `signoff/pending` name the open items of the sign-off
 configurations and the project's own checks; at this writing it has none):
 - The release-grade run has not finished, so no release is declared.
-  Rel-2 stopped in the top's first repair round (`runs/release.rst` 4);
-  rel-3, at f5af75e, was building the partitions again at this writing.
-  The command takes up a stopped run where it stopped (stamps). Rel-2's top
-  globally routed at -32.4 ps setup at SS (out_ready into
-  `u_output.u_beat_gate`), against +4.2 ps in route-11; its detailed route
-  ended without a marker, extracted at -11.7 ps setup at SS and -4.0 ps
-  hold at FF. A scratch trial of the second and third repair rounds with
-  the fixed scripts on rel-2's first-round database (rel-2b) closed the
-  stage's own timing (setup +13.0 ps at SS, hold +0.3 ps at FF); it was not
-  signed off (`runs/release.rst` 4).
+  Rel-4 (09e1504) was building the partitions at this writing; the
+  command takes up a stopped run where it stopped (stamps). Rel-3's top
+  globally routed at -9.3 ps setup at SS with `_14179_/A` at 407 ps of
+  slew; rel-2's top entered the repair stage at -11.7 ps setup at SS and
+  -4.0 ps hold at FF. Trial rel-2b's third round, finished and signed off
+  for timing only, passed slack (+12.7 ps, +0.3 ps) and failed slew (four
+  110 um nets over lane 0 at up to 348 ps, the transpose partition's
+  scan_en pin at FF and TT) and clock slew at TT (66.7 ps against 60 ps
+  at `lane_res_ready[3]`) (`runs/release.rst` 5). Fixes made since: the
+  top's scan-enable regions, global route's slew margin and second slew
+  repair, the repair stage's hold margin, and a clock buffer of its own for
+  a port register that the port-skew step hangs on a far net. The last is
+  not yet judged by sign-off.
+- The repair stage on the routed database works with the extracted SPEF in
+  the timer, but its resizer has no wires (EST-0027: wire-load models). It
+  cannot see a long net's slew, and it times its own new cells without
+  wires, which is why a round can meet its timing and miss it once routed
+  (rel-2b's second round: -2.2 ps, then -27.0 ps). Setting the resizer's
+  source in that stage failed in every form tried (`runs/release.rst` 6);
+  the top works round it with three rounds, margins and the slew repair at
+  global route.
 - The transpose partition's floorplan check passes on rel-2's placement
   (16 of 16 banks with most drivers on their pin side, worst 98%), so its
   pending row was removed; the release run's own checks run it again.
