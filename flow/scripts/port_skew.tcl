@@ -36,8 +36,11 @@ set port_skew_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 # its own beside it, fed from that net, whose delay (about one step) counts
 # in the choice. Hung directly on a clock-leaf repeater 74 um away, trial
 # rel-2b's lane_res_ready[3] signed off at 66.7 ps of clock slew at TT
-# (limit 60 ps), a corner that the flow does not time.
-set port_skew_near   [expr {30 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+# (limit 60 ps), a corner that the flow does not time; lane_res_ready[0],
+# 43 um from its new driver, stayed within the limit. At 30 um the buffer
+# also went to lane_res_ready[0], whose delay left it 62.3 ps late at SS
+# against the port-register limit of 50 ps (runs/release.rst 7).
+set port_skew_near   [expr {60 * [[ord::get_db_block] getDbUnitsPerMicron]}]
 set port_skew_tapped 0
 
 proc port_skew_latency {pin} {
