@@ -375,10 +375,18 @@ partitions do not set it, so their stages compute what they computed in
 rel-2 and rel-3.
 
 The port-skew step now gives a register that it hangs on a net whose
-driver is over 30 um away a clock buffer of its own beside it, its delay
-counted in the choice (commit e4670e1). In the second test above it took
-three of seven moves and routed without a marker; its clock slew at TT was
-not yet judged when this was written.
+driver is far away a clock buffer of its own beside it, its delay counted
+in the choice (commit e4670e1, at 30 um). In the second test above it took
+three of seven moves and routed without a marker. That database, finished
+and signed off for timing only (run rel-2c), passed the clock slew at
+every corner, but failed the port-register skew: ``lane_res_ready[0]``,
+given a buffer 43 um from its new driver, came 62.3 ps late at SS (limit
+50 ps; the step's own estimate was +64.2 ps). In rel-2b the same register,
+hung directly at 43 um, had passed both; ``lane_res_ready[3]`` and
+``u_output.out_valid`` at 74 and 79 um, buffered, came to +16.7 ps. The
+threshold is therefore 60 um (commit 1b1e03c). The slew of the four long
+nets failed as before in that test, since its resizer estimated from the
+placement.
 
 Both changes are in the shared scripts, so every stamp lapsed. Rel-3 was
 stopped in the top's detailed route, whose repair rounds could not have
@@ -387,7 +395,9 @@ mended the net above, and the run started again as rel-4.
 7 Fourth attempt (rel-4)
 ========================
 
-Rel-4 started at commit 09e1504 on 2026-12-28 at 00:36 with an empty build
+Rel-4 first started at commit 09e1504 on 2026-12-28 at 00:36 and was
+stopped 22 minutes later, in the partitions' placement, for the port-skew
+threshold above; it started again at 1b1e03c at 00:58 with an empty build
 folder (``/var/cache/trammel-rel4``, clone ``/work/rel``). The partitions'
 stages compute what rel-2's did, since neither the global route's new step
 nor the port-skew step runs for them; that is to be confirmed from rel-4's

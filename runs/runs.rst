@@ -112,5 +112,6 @@ rel-3      bconv_xpose  ECO, signoff    +9.2      0         +12.7               
 rel-3      bconv_tile   clock tree      +3.4      0         -5.9                                       15,038              release.rst 6 (settings of 43fb95f: scan-enable regions of 30 um)
 rel-3      bconv_tile   global route    -9.3      -27.4     +2.4       0 at 0.10                       15,530              release.rst 6; crossing_W_222 to _14179_ at 407 ps of slew; run stopped in the detailed route
 grtest     bconv_tile   global route    -5.9      -11.7     +3.2       0 at 0.10                       15,532              release.rst 6 (rel-3's tree, slew repaired again after timing repair: no slew violation)
-rel-4      all          from empty                                                                                         release.rst 7 (commit 09e1504)
+rel-2c     bconv_tile   GDS, signoff    +10.4     0         +0.9                       0               15,981              release.rst 6 (scratch: rel-2b's third round again with port-skew buffers at 30 um, resizer estimating from placement); --only timing: slack passes, clock slew passes, port skew fails (lane_res_ready[0] 62.3 ps), slew fails as in rel-2b
+rel-4      all          from empty                                                                                         release.rst 7 (commit 1b1e03c; a first start at 09e1504 was stopped after 22 minutes)
 =========  ===========  ==============  ========  ========  =========  ==============  ==============  ======  ==========  ======================================================
