@@ -401,4 +401,22 @@ threshold above; it started again at 1b1e03c at 00:58 with an empty build
 folder (``/var/cache/trammel-rel4``, clone ``/work/rel``). The partitions'
 stages compute what rel-2's did, since neither the global route's new step
 nor the port-skew step runs for them; that is to be confirmed from rel-4's
-records. Its results are not yet reported here.
+records.
+
+By 03:14 the partitions had come out as rel-3's (the same marker counts
+at every iteration of both detailed routes, the same reports of the repair
+stage and the views) and both had signed off with the release bars:
+
+.. code-block:: text
+
+   SIGNOFF PASS bconv_xpose: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS bconv_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The ECO was running. The top built its tree as in rel-3 (+3.4 ps setup at
+SS, 15,038 cells) and globally routed as in run grtest: -5.9 ps setup at
+SS (TNS -11.7 ps), +3.2 ps hold at FF, 15,532 cells, and no pin over the
+slew limit. Its detailed route, three repair rounds, finish and views, the
+sign-off of both revisions of the tile, the hand-off package and the own
+checks had not run when this was written; the run goes on, and a later
+``make signoff RELEASE=1`` in a new clone that shares the build folder
+takes it up where it stops.

@@ -113,5 +113,7 @@ rel-3      bconv_tile   clock tree      +3.4      0         -5.9                
 rel-3      bconv_tile   global route    -9.3      -27.4     +2.4       0 at 0.10                       15,530              release.rst 6; crossing_W_222 to _14179_ at 407 ps of slew; run stopped in the detailed route
 grtest     bconv_tile   global route    -5.9      -11.7     +3.2       0 at 0.10                       15,532              release.rst 6 (rel-3's tree, slew repaired again after timing repair: no slew violation)
 rel-2c     bconv_tile   GDS, signoff    +10.4     0         +0.9                       0               15,981              release.rst 6 (scratch: rel-2b's third round again with port-skew buffers at 30 um, resizer estimating from placement); --only timing: slack passes, clock slew passes, port skew fails (lane_res_ready[0] 62.3 ps), slew fails as in rel-2b
-rel-4      all          from empty                                                                                         release.rst 7 (commit 1b1e03c; a first start at 09e1504 was stopped after 22 minutes)
+rel-4      bconv_lane   GDS, signoff    +124.0    0         +6.1       0               0               24,121  3,532       release.rst 7 (commit 1b1e03c; a first start at 09e1504 was stopped after 22 minutes); SIGNOFF PASS with the release bars (29 checks); the same layout as rel-3
+rel-4      bconv_xpose  GDS, signoff    +10.1     0         +7.3       0 at 0.05       0               12,801  1,763       release.rst 7; SIGNOFF PASS with the release bars (29 checks); the same layout as rel-3
+rel-4      bconv_tile   global route    -5.9      -11.7     +3.2       0 at 0.10                       15,532              release.rst 7; no pin over the slew limit; detailed route running at this writing
 =========  ===========  ==============  ========  ========  =========  ==============  ==============  ======  ==========  ======================================================

@@ -23,8 +23,8 @@ same partitions and ECO partition, and rel-3 signed all three off with the
 release bars (`runs/route/release_rel3_signoff.txt`). Neither run's top
 reached sign-off: rel-2's stopped on a script fault, and rel-3 was stopped
 once its global route showed a net that its repair stage could not mend
-(`runs/release.rst` 6). Rel-4, from an empty build folder at 09e1504, was
-building when this was written. The partitions, from rel-3:
+(`runs/release.rst` 6). Rel-4, from an empty build folder at 1b1e03c, was
+building the top when this was written (`runs/release.rst` 7). The partitions, from rel-3:
 
 | Level | Sign-off | Setup | Hold | IR drop | Power (estimate) |
 |---|---|---|---|---|---|
@@ -137,8 +137,11 @@ has changed since.
 Open (rows of `signoff/pending` name the open items of the sign-off
 configurations and the project's own checks; at this writing it has none):
 - The release-grade run has not finished, so no release is declared.
-  Rel-4 (09e1504) was building the partitions at this writing; the
-  command takes up a stopped run where it stopped (stamps). Rel-3's top
+  Rel-4 (1b1e03c) had signed off both partitions with the release bars
+  again and globally routed the top at -5.9 ps setup at SS and +3.2 ps
+  hold at FF with no pin over the slew limit; the top's detailed route was
+  running at this writing. The command takes up a stopped run where it
+  stopped (stamps). Rel-3's top
   globally routed at -9.3 ps setup at SS with `_14179_/A` at 407 ps of
   slew; rel-2's top entered the repair stage at -11.7 ps setup at SS and
   -4.0 ps hold at FF. Trial rel-2b's third round, finished and signed off
