@@ -417,6 +417,74 @@ SS, 15,038 cells) and globally routed as in run grtest: -5.9 ps setup at
 SS (TNS -11.7 ps), +3.2 ps hold at FF, 15,532 cells, and no pin over the
 slew limit. Its detailed route, three repair rounds, finish and views, the
 sign-off of both revisions of the tile, the hand-off package and the own
-checks had not run when this was written; the run goes on, and a later
-``make signoff RELEASE=1`` in a new clone that shares the build folder
-takes it up where it stops.
+checks had not run when this was written. The session's end stopped the
+run in the detailed route, and ``make signoff RELEASE=1`` in the same
+clone took it up at 03:50 the next day.
+
+The ECO partition signed off with the release bars (30 checks). The top's
+detailed route ended with no marker at 04:51 (-30.6 ps setup at SS, -3.8 ps
+hold at FF once extracted), and its three repair rounds gave:
+
+.. code-block:: text
+
+   round  before: setup SS  hold FF   after: setup SS  hold FF   cells  port-skew step
+   5_3            -30.6     -3.8             -13.0     -14.9      314    7 moved, 8 'no buffer above' at +53 to +55 ps
+   5_4            -13.0    -14.9              +9.5      +3.6      104    8 moved (up to +78 ps before), 4 delayed
+   5_5             +9.5     +3.6              +8.6     -10.3       44    4 moved, 4 delayed, 3 at +51 ps left
+
+No marker in any round. The top's sign-off with the release bars failed
+two checks (``build/signoff/bconv_tile``, excerpt):
+
+.. code-block:: text
+
+   FAIL  slack   hold/func/FF: -10.3 ps, g_lane_queue[0]...entry[10]/QN to g_lane_queue[3].g_slot[0].u_queue.count[3]/SI; 4 of 6760 endpoints
+   FAIL  clocks  port_skew/func/SS/clk: 65.2 ps (at most 50), g_lane_queue[1].g_slot[0].u_queue.count[0]/CLK; 7 of 665 port registers over
+                 (TT 59.3 ps, FF 56.7 ps, the same register)
+   PASS  electrical 13 of 13 (the slew fixes of section 6 hold: no pin over the limit)
+
+The slew of the long nets and the clock slew at TT, which failed in trial
+rel-2b, passed. The run was stopped after the top's sign-off, since both
+misses come from the flow and the second revision would repeat them.
+
+8 Cause and fix of the port-register skew and the last round's hold
+===================================================================
+
+Read from rel-4's reports (``5_*_port_skew.txt``, ``*_clock_leaf.txt``)
+and from the clock report's per-register list at global route:
+
+* The 15 late port registers (the lane queues' counters of lanes 0, 1 and
+  3, ``lane_res_ready[0]`` and ``[3]``, ``u_output.out_valid``) share one
+  leaf chain from the tree stage: 15 pins 113 um from their tree buffer,
+  chained from their own net with three repeaters, estimated 67 ps after
+  the mean. The clock-leaf step went net by net, and the three chains that
+  an upper net may take (``clknet_0_clk_E_regs``) had gone to groups of 8,
+  1 and 4 pins before it came to these 15.
+* The repair rounds' port-skew step then moved them up that chain, 30 to
+  80 um, and the next round's clock-leaf step, whose reach is 30 um, chained
+  the moved registers again. The port-skew step measured those on chains
+  without wires (49.3 and 50.3 ps early) and delayed them by two buffers;
+  its estimates missed by 35 to 92 ps. The moved registers' long clock
+  wires also loaded the chain, and the registers left on it came 24 ps
+  later in the next round (+54 to +78 ps).
+* The third round's hold repair, timed on its own unrouted clock changes,
+  left the capture clock of ``g_lane_queue[3].g_slot[0].u_queue.count[3]``
+  10.3 ps short at FF.
+
+Fixes (flow/scripts, so every stamp lapses):
+
+* ``clock_leaf.tcl``: far-pin groups choose their start in order of size,
+  the largest first. On rel-4's tree database (run t5, same partitions)
+  the 15-pin group starts from ``clknet_0_clk_E_regs``, estimated 7 ps
+  before the mean; at global route no port register is later than +33.8 ps
+  at SS (placement estimate; rel-4: 15 registers at +42.3 to +43.1 ps).
+  The one-pin group that lost the upper net's chain,
+  ``g_lane_queue[1].g_slot[0].u_queue.read_pointer[0]``, comes 66.0 ps early,
+  which the port-skew step's delay chain mends.
+* ``clock_leaf.tcl`` leaves a register that the port-skew step placed
+  (property ``port_skew_placed``) where it is.
+* ``port_skew.tcl`` leaves a register whose clock path an earlier step of
+  the same round changed for the next round, and counts the new clock wire
+  in a move's estimate (0.35 ps/um, as the clock-leaf step).
+* ``route_repair.tcl`` runs the clock steps only in the rounds that the
+  level lists in ``eco_clock_rounds``; the top lists its first two, so
+  that the third repairs setup, hold and slew on a routed clock.

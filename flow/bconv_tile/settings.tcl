@@ -75,6 +75,11 @@ set eco_port_skew 1
 # u_config.u_word_gate hung 74 um from the driver of a 44-pin net.
 set eco_sink_split 1
 
+# The clock steps above run in the first two of the three repair rounds;
+# the last changes no clock net, so that its hold and setup repair works
+# on a routed clock (route_repair.tcl).
+set eco_clock_rounds {5_3 5_4}
+
 # Route-6 signed off with 10 pins over the slew limit at SS and 31 at FF.
 # Drivers within 15% of the limit take their SLVT twin in the repair stage
 # (vt_slew.tcl); those still over its 5% margin are buffered.

@@ -38,6 +38,20 @@
 # The driver's own net is kept unless another start is nearer the mean by
 # clock_leaf_keep_ps. A buffer left without loads is removed, with those
 # above it that it leaves without loads.
+#
+# Groups choose their start in order of size, the largest first. Going net
+# by net, rel-4's tree stage gave the three chains that clknet_0_clk_E_regs
+# may take to groups of 8, 1 and 4 pins before it came to the 15 port
+# registers in the south channel (lane-queue counters, lane_res_ready and
+# u_output.out_valid); chained from their own net with three repeaters they
+# were estimated 67 ps after the mean, came 53 ps after it once routed, and
+# the repair rounds' port-skew moves did not bring them within the limit.
+#
+# In the repair stage a register that the port-skew step hung on a net
+# (property port_skew_placed) stays there: in rel-4 each round chained again
+# the registers that the round before had moved up its branch 30 to 80 um,
+# and the port-skew step then measured them on chains without wires (49 ps
+# early) and gave them delay buffers.
 
 # Distances in um, times in ps at SS
 set clock_leaf_reach    30.0
@@ -174,6 +188,7 @@ file mkdir [file dirname $clock_leaf_file]
 set clock_leaf_report [open $clock_leaf_file w]
 puts $clock_leaf_report [format "# mean register arrival at SS %.1f ps" $clock_leaf_mean]
 puts $clock_leaf_report [format "%-36s %-36s %6s %9s %8s %-36s %9s %s" net leaf pins far_um repeaters start estimate_ps leg]
+set clock_leaf_groups {}
 foreach net $clock_leaf_nets {
   set driver ""
   set far {}
@@ -191,6 +206,10 @@ foreach net $clock_leaf_nets {
       continue
     }
     if {[[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    # A register that the port-skew step hung on this net stays (see above)
+    if {[odb::dbIntProperty_find [$iterm getInst] port_skew_placed] ne "NULL"} {
       continue
     }
     lassign [clock_leaf_xy $iterm] x y
@@ -223,91 +242,99 @@ foreach net $clock_leaf_nets {
     set centre_x [expr {$sum_x / [llength $group]}]
     set centre_y [expr {$sum_y / [llength $group]}]
 
-    # The start whose estimated arrival at the group comes nearest the mean
-    set best ""
-    foreach start [clock_leaf_starts $net] {
-      lassign $start start_net start_driver arrival
-      if {$start_net ne $net && [dict exists $clock_leaf_taken [$start_net getName]] &&
-          [dict get $clock_leaf_taken [$start_net getName]] >= $clock_leaf_taps} {
-        continue
-      }
-      lassign [clock_leaf_xy $start_driver] start_x start_y
-      # Starts above the far pins' own net only with an L clear of macros
-      set leg [clock_leaf_leg $start_x $start_y $centre_x $centre_y]
-      if {$leg eq ""} {
-        if {$start_net ne $net} {
-          continue
-        }
-        set leg x
-      }
-      set length [expr {abs($centre_x - $start_x) + abs($centre_y - $start_y)}]
-      set count [expr {max(1, int(ceil($length / $clock_leaf_step)))}]
-      set estimate [expr {$arrival + $count * $clock_leaf_repeater_ps + $length * $clock_leaf_wire_ps}]
-      set error [expr {abs($estimate - $clock_leaf_mean)}]
-      if {$start_net eq $net} {
-        set error [expr {$error - $clock_leaf_keep_ps}]
-      }
-      if {$best eq "" || $error < [lindex $best 0]} {
-        set best [list $error $start_net $start_x $start_y $estimate $leg]
-      }
-    }
-    if {$best eq ""} {
-      set best [list 0 $net $driver_x $driver_y 0 x]
-    }
-    lassign $best error start_net start_x start_y estimate leg
-    if {$start_net ne $net} {
-      dict incr clock_leaf_taken [$start_net getName]
-    }
-    set run_x [expr {$centre_x - $start_x}]
-    set run_y [expr {$centre_y - $start_y}]
-    set length [expr {abs($run_x) + abs($run_y)}]
-    set count [expr {max(1, int(ceil($length / $clock_leaf_step)))}]
-
-    # Repeaters along the L, the last one at the group's centre
-    set upstream $start_net
-    for {set n 1} {$n <= $count} {incr n} {
-      set along [expr {$length * $n / $count}]
-      if {$leg eq "x" && $along <= abs($run_x)} {
-        set x [expr {$start_x + ($run_x < 0 ? -$along : $along)}]
-        set y $start_y
-      } elseif {$leg eq "x"} {
-        set x $centre_x
-        set rise [expr {$along - abs($run_x)}]
-        set y [expr {$start_y + ($run_y < 0 ? -$rise : $rise)}]
-      } elseif {$along <= abs($run_y)} {
-        set x $start_x
-        set y [expr {$start_y + ($run_y < 0 ? -$along : $along)}]
-      } else {
-        set y $centre_y
-        set run [expr {$along - abs($run_y)}]
-        set x [expr {$start_x + ($run_x < 0 ? -$run : $run)}]
-      }
-      # The tree stage's leaves already hold the first names.
-      while {[$clock_leaf_block findInst clock_leaf_$clock_leaf_index] ne "NULL" ||
-             [$clock_leaf_block findNet clock_leaf_${clock_leaf_index}_net] ne "NULL"} {
-        incr clock_leaf_index
-      }
-      set name clock_leaf_$clock_leaf_index
-      set buffer [odb::dbInst_create $clock_leaf_block $clock_leaf_master $name]
-      set downstream [odb::dbNet_create $clock_leaf_block ${name}_net]
-      $downstream setSigType CLOCK
-      [$buffer findITerm A] connect $upstream
-      [$buffer findITerm Y] connect $downstream
-      $buffer setLocation [expr {round($x * 1000)}] [expr {round($y * 1000)}]
-      $buffer setPlacementStatus PLACED
-      set upstream $downstream
-      incr clock_leaf_added
-    }
-    foreach entry $group {
-      set iterm [lindex $entry 0]
-      $iterm disconnect
-      $iterm connect $upstream
-      incr clock_leaf_moved
-    }
-    puts $clock_leaf_report [format "%-36s %-36s %6d %9.1f %8d %-36s %9.1f %s" [$net getName] \
-      [$upstream getName] [llength $group] $length $count [$start_net getName] $estimate $leg]
+    lappend clock_leaf_groups [list [llength $group] $net $driver_x $driver_y $centre_x $centre_y $group]
   }
   lappend clock_leaf_emptied [$net getName]
+}
+
+# The largest groups choose their start first (lsort keeps the order of
+# equal sizes), so that an upper net's few chains go to the most pins.
+set clock_leaf_groups [lsort -integer -decreasing -index 0 $clock_leaf_groups]
+foreach clock_leaf_group $clock_leaf_groups {
+  lassign $clock_leaf_group size net driver_x driver_y centre_x centre_y group
+  # The start whose estimated arrival at the group comes nearest the mean
+  set best ""
+  foreach start [clock_leaf_starts $net] {
+    lassign $start start_net start_driver arrival
+    if {$start_net ne $net && [dict exists $clock_leaf_taken [$start_net getName]] &&
+        [dict get $clock_leaf_taken [$start_net getName]] >= $clock_leaf_taps} {
+      continue
+    }
+    lassign [clock_leaf_xy $start_driver] start_x start_y
+    # Starts above the far pins' own net only with an L clear of macros
+    set leg [clock_leaf_leg $start_x $start_y $centre_x $centre_y]
+    if {$leg eq ""} {
+      if {$start_net ne $net} {
+        continue
+      }
+      set leg x
+    }
+    set length [expr {abs($centre_x - $start_x) + abs($centre_y - $start_y)}]
+    set count [expr {max(1, int(ceil($length / $clock_leaf_step)))}]
+    set estimate [expr {$arrival + $count * $clock_leaf_repeater_ps + $length * $clock_leaf_wire_ps}]
+    set error [expr {abs($estimate - $clock_leaf_mean)}]
+    if {$start_net eq $net} {
+      set error [expr {$error - $clock_leaf_keep_ps}]
+    }
+    if {$best eq "" || $error < [lindex $best 0]} {
+      set best [list $error $start_net $start_x $start_y $estimate $leg]
+    }
+  }
+  if {$best eq ""} {
+    set best [list 0 $net $driver_x $driver_y 0 x]
+  }
+  lassign $best error start_net start_x start_y estimate leg
+  if {$start_net ne $net} {
+    dict incr clock_leaf_taken [$start_net getName]
+  }
+  set run_x [expr {$centre_x - $start_x}]
+  set run_y [expr {$centre_y - $start_y}]
+  set length [expr {abs($run_x) + abs($run_y)}]
+  set count [expr {max(1, int(ceil($length / $clock_leaf_step)))}]
+
+  # Repeaters along the L, the last one at the group's centre
+  set upstream $start_net
+  for {set n 1} {$n <= $count} {incr n} {
+    set along [expr {$length * $n / $count}]
+    if {$leg eq "x" && $along <= abs($run_x)} {
+      set x [expr {$start_x + ($run_x < 0 ? -$along : $along)}]
+      set y $start_y
+    } elseif {$leg eq "x"} {
+      set x $centre_x
+      set rise [expr {$along - abs($run_x)}]
+      set y [expr {$start_y + ($run_y < 0 ? -$rise : $rise)}]
+    } elseif {$along <= abs($run_y)} {
+      set x $start_x
+      set y [expr {$start_y + ($run_y < 0 ? -$along : $along)}]
+    } else {
+      set y $centre_y
+      set run [expr {$along - abs($run_y)}]
+      set x [expr {$start_x + ($run_x < 0 ? -$run : $run)}]
+    }
+    # The tree stage's leaves already hold the first names.
+    while {[$clock_leaf_block findInst clock_leaf_$clock_leaf_index] ne "NULL" ||
+           [$clock_leaf_block findNet clock_leaf_${clock_leaf_index}_net] ne "NULL"} {
+      incr clock_leaf_index
+    }
+    set name clock_leaf_$clock_leaf_index
+    set buffer [odb::dbInst_create $clock_leaf_block $clock_leaf_master $name]
+    set downstream [odb::dbNet_create $clock_leaf_block ${name}_net]
+    $downstream setSigType CLOCK
+    [$buffer findITerm A] connect $upstream
+    [$buffer findITerm Y] connect $downstream
+    $buffer setLocation [expr {round($x * 1000)}] [expr {round($y * 1000)}]
+    $buffer setPlacementStatus PLACED
+    set upstream $downstream
+    incr clock_leaf_added
+  }
+  foreach entry $group {
+    set iterm [lindex $entry 0]
+    $iterm disconnect
+    $iterm connect $upstream
+    incr clock_leaf_moved
+  }
+  puts $clock_leaf_report [format "%-36s %-36s %6d %9.1f %8d %-36s %9.1f %s" [$net getName] \
+    [$upstream getName] [llength $group] $length $count [$start_net getName] $estimate $leg]
 }
 
 # Buffers left without loads, and those above that they leave so

@@ -16,6 +16,15 @@
 # clock buffer that drives it, one buffer at a time while that brings it
 # nearer the mean, and never above a clock gate. The early ones of one net
 # get a chain of delay buffers of their own. Hold and setup repair follow.
+#
+# A register whose clock path an earlier step of this round changed (a new
+# leaf chain, a partition tap, a gate delay) is left for the next round:
+# the new nets have no wires yet, and in rel-4 registers measured on such a
+# chain came 49 ps early, were delayed by two buffers, and the round's
+# hold repair then missed 10.3 ps at FF. The moved registers are marked
+# (property port_skew_placed), so that the clock-leaf step of a later round
+# does not chain them again. A move's estimate counts the new clock wire at
+# port_skew_wire_ps for each um beyond the measured pin.
 
 # Times in ps at SS. A net takes at most four moved registers, and none
 # once it has 24 pins, so that its driver's load barely changes: on route-8,
@@ -42,6 +51,51 @@ set port_skew_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 # against the port-register limit of 50 ps (runs/release.rst 7).
 set port_skew_near   [expr {60 * [[ord::get_db_block] getDbUnitsPerMicron]}]
 set port_skew_tapped 0
+set port_skew_wire_ps 0.35
+set port_skew_skipped 0
+
+# Is any net on the clock path of this pin new or changed in this round
+# (against the stage's snapshot nets_before, taken before the clock steps)?
+proc port_skew_path_changed {clock_pin} {
+  global nets_before
+  set net [$clock_pin getNet]
+  for {set level 0} {$level < 24 && $net ne "NULL"} {incr level} {
+    set pins {}
+    set driver ""
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    set name [$net getName]
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [lsort $pins]} {
+      return 1
+    }
+    if {$driver eq "" || [[$driver getMaster] isBlock]} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match BUF* $master] || [string match INV* $master]} {
+      set input [$driver findITerm A]
+    } elseif {[string match ICG* $master]} {
+      set input [$driver findITerm CLK]
+    } else {
+      return 0
+    }
+    if {$input eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+
+proc port_skew_mark {inst} {
+  if {[odb::dbIntProperty_find $inst port_skew_placed] eq "NULL"} {
+    odb::dbIntProperty_create $inst port_skew_placed 1
+  }
+}
 
 proc port_skew_latency {pin} {
   set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
@@ -96,6 +150,11 @@ dict for {name inst} $port_skew_cells {
     continue
   }
   set offset [expr {$latency - $port_skew_mean}]
+  if {abs($offset) > $port_skew_limit && [port_skew_path_changed $clock_pin]} {
+    puts $port_skew_report [format "%-72s %+9.1f %9s clock path changed in this round, left for the next" $name $offset ""]
+    incr port_skew_skipped
+    continue
+  }
   if {$offset < -$port_skew_limit} {
     dict lappend port_skew_early [[$clock_pin getNet] getName] [list $clock_pin $offset]
     continue
@@ -144,6 +203,13 @@ dict for {name inst} $port_skew_cells {
       break
     }
     set far [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y) > $port_skew_near}]
+    # The new wire: from the upper driver to the register (or its buffer),
+    # beyond the pin where the arrival was measured
+    lassign [$input getAvgXY] found input_x input_y
+    set extra_um [expr {max(0.0, (abs($driver_x - $pin_x) + abs($driver_y - $pin_y) -
+                                  abs($driver_x - $input_x) - abs($driver_y - $input_y)) /
+                                 double([$block getDbUnitsPerMicron]))}]
+    set upper [expr {$upper + $extra_um * $port_skew_wire_ps}]
     if {$far} {
       set upper [expr {$upper + $port_skew_step}]
     }
@@ -164,6 +230,7 @@ dict for {name inst} $port_skew_cells {
     $tap setPlacementStatus PLACED
     $clock_pin disconnect
     $clock_pin connect $tap_net
+    port_skew_mark $inst
     dict incr port_skew_taken [$best_net getName]
     incr port_skew_moved
     incr port_skew_tapped
@@ -171,6 +238,7 @@ dict for {name inst} $port_skew_cells {
   } elseif {$best_net ne ""} {
     $clock_pin disconnect
     $clock_pin connect $best_net
+    port_skew_mark $inst
     dict incr port_skew_taken [$best_net getName]
     incr port_skew_moved
     puts $port_skew_report [format "%-72s %+9.1f %+9.1f up to %s" $name $offset $best [$best_net getName]]
@@ -219,13 +287,14 @@ dict for {net_name entries} $port_skew_early {
     lassign $entry clock_pin offset
     $clock_pin disconnect
     $clock_pin connect $source
+    port_skew_mark [$clock_pin getInst]
     set name [[$clock_pin getInst] getName]
     puts $port_skew_report [format "%-72s %+9.1f %+9.1f %d delay buffers" $name $offset \
       [expr {$offset + $chain * $port_skew_step}] $chain]
   }
 }
 
-puts $port_skew_report [format "%-72s %9.1f %9s moved %d (%d through a buffer of their own), delay buffers %d" mean $port_skew_mean "" \
-  $port_skew_moved $port_skew_tapped $port_skew_added]
+puts $port_skew_report [format "%-72s %9.1f %9s moved %d (%d through a buffer of their own), delay buffers %d, left %d" mean $port_skew_mean "" \
+  $port_skew_moved $port_skew_tapped $port_skew_added $port_skew_skipped]
 close $port_skew_report
 puts [exec cat $reports/${round}_port_skew.txt]

@@ -112,16 +112,26 @@ foreach inst [$block getInsts] {
   }
 }
 
-if {[info exists clock_leaf]} {
+# The clock steps run in the rounds that the level lists in
+# eco_clock_rounds (every round where it lists none). A round times the
+# clock nets that it changes without wires, so the top's last round
+# changes no clock net and repairs setup, hold and slew on a routed clock:
+# rel-4's third round moved and delayed port registers on such estimates,
+# and its hold repair missed 10.3 ps at FF once routed.
+set clock_round [expr {![info exists eco_clock_rounds] || $round in $eco_clock_rounds}]
+if {!$clock_round} {
+  puts "route_repair: round $round changes no clock net (eco_clock_rounds: $eco_clock_rounds)"
+}
+if {$clock_round && [info exists clock_leaf]} {
   source $project/flow/scripts/clock_leaf.tcl
 }
-if {[info exists eco_block_skew]} {
+if {$clock_round && [info exists eco_block_skew]} {
   source $project/flow/scripts/block_skew.tcl
 }
-if {[info exists eco_gate_skew]} {
+if {$clock_round && [info exists eco_gate_skew]} {
   source $project/flow/scripts/gate_skew.tcl
 }
-if {[info exists eco_port_skew]} {
+if {$clock_round && [info exists eco_port_skew]} {
   source $project/flow/scripts/port_skew.tcl
 }
 if {[info exists eco_sink_split]} {
