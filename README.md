@@ -23,8 +23,13 @@ same partitions and ECO partition, and rel-3 signed all three off with the
 release bars (`runs/route/release_rel3_signoff.txt`). Neither run's top
 reached sign-off: rel-2's stopped on a script fault, and rel-3 was stopped
 once its global route showed a net that its repair stage could not mend
-(`runs/release.rst` 6). Rel-4, from an empty build folder at 1b1e03c, was
-building the top when this was written (`runs/release.rst` 7). The partitions, from rel-3:
+(`runs/release.rst` 6). Rel-4, from an empty build folder at 1b1e03c,
+signed off the partitions and the ECO partition with the release bars and
+took the top through sign-off, which failed on hold at FF (-10.3 ps) and
+port-register skew (65.2 ps at SS against 50); its slew and clock slew
+passed (`runs/release.rst` 7). The cause was found in the top's clock
+steps and fixed (`runs/release.rst` 8), and rel-5, from an empty build
+folder at 8b38cd2, was running when this was written. The partitions, from rel-3 (rel-4 the same):
 
 | Level | Sign-off | Setup | Hold | IR drop | Power (estimate) |
 |---|---|---|---|---|---|
@@ -137,22 +142,24 @@ has changed since.
 Open (rows of `signoff/pending` name the open items of the sign-off
 configurations and the project's own checks; at this writing it has none):
 - The release-grade run has not finished, so no release is declared.
-  Rel-4 (1b1e03c) had signed off both partitions with the release bars
-  again and globally routed the top at -5.9 ps setup at SS and +3.2 ps
-  hold at FF with no pin over the slew limit; the top's detailed route was
-  running at this writing. The command takes up a stopped run where it
-  stopped (stamps). Rel-3's top
-  globally routed at -9.3 ps setup at SS with `_14179_/A` at 407 ps of
-  slew; rel-2's top entered the repair stage at -11.7 ps setup at SS and
-  -4.0 ps hold at FF. Trial rel-2b's third round, finished and signed off
-  for timing only, passed slack (+12.7 ps, +0.3 ps) and failed slew (four
-  110 um nets over lane 0 at up to 348 ps, the transpose partition's
-  scan_en pin at FF and TT) and clock slew at TT (66.7 ps against 60 ps
-  at `lane_res_ready[3]`) (`runs/release.rst` 5). Fixes made since: the
-  top's scan-enable regions, global route's slew margin and second slew
-  repair, the repair stage's hold margin, and a clock buffer of its own for
-  a port register that the port-skew step hangs on a far net. The last is
-  not yet judged by sign-off.
+  Rel-4 (1b1e03c) signed off both partitions and the ECO partition with
+  the release bars; its top, through three repair rounds with no router
+  marker, failed two checks of its sign-off: hold at FF (-10.3 ps, four
+  endpoints, the third round's repair timed on its own unrouted clock
+  changes) and port-register skew (65.2 ps at SS, seven of 665
+  registers). Slew and clock slew, which trial rel-2b failed, passed.
+  Cause (`runs/release.rst` 8): 15 port registers in the south channel hung
+  on one tree-stage leaf chain that lost its upper net to smaller groups,
+  and the repair rounds' port-skew and clock-leaf steps undid each other
+  on estimates without wires. Fixed at 8b38cd2: clock-leaf groups choose
+  their start largest first (run t5 on rel-4's tree database: every port
+  register within +33.8 ps of the mean at global route, rel-4 +43.1 ps),
+  placed registers stay placed, the port-skew step leaves registers whose
+  clock changed in the same round, and the top's last round changes no
+  clock net. Rel-5 started from an empty build folder at 8b38cd2 and was
+  running when this was written; the command takes up a stopped run where
+  it stopped (stamps). Run t5 (scratch, rel-4's partitions) takes the fix
+  through the top's detailed route and repair rounds beside it.
 - The repair stage on the routed database works with the extracted SPEF in
   the timer, but its resizer has no wires (EST-0027: wire-load models). It
   cannot see a long net's slew, and it times its own new cells without
