@@ -488,3 +488,43 @@ Fixes (flow/scripts, so every stamp lapses):
 * ``route_repair.tcl`` runs the clock steps only in the rounds that the
   level lists in ``eco_clock_rounds``; the top lists its first two, so
   that the third repairs setup, hold and slew on a routed clock.
+
+Run t5 (scratch, ``/var/cache/trammel-t5``: rel-4's partitions and top
+placement, the fixes above, the top's tree, routes and rounds at the
+release run's thread counts) gave:
+
+.. code-block:: text
+
+   stage            setup SS  hold FF   cells   port registers (SS, from the mean)
+   tree (4_1)        +3.4      -5.9     15,025
+   global route      -5.9      +3.2     15,363  within +33.8 ps late (placement estimate); 3 early, to -66.0 ps
+   detailed route    -2.2      -8.1             14 at +40.7 to +42.5 ps (rel-4: 15 at +53 to +55)
+   round 5_3         +1.9      -1.3        137  3 early ones delayed; 1 moved; 13 left (see below)
+   round 5_4         +5.2      +6.0         38  8 moved onto clk_regs and clknet_0_clk_regs, 5 'no buffer above'
+   after 5_4 (SPEF)                             4 over 50 ps: up to +53.7 ps (read_pointer[3] of lane queue 2)
+
+The third round, which changes no clock net, was stopped, since it cannot
+mend the port-register skew. Two faults were read from it:
+
+* The 14 late registers are not on a clock-leaf chain: they are the
+  south channel's own branch ``clk_regs`` (23 registers: lane queue 2's
+  counters and read pointers, lane queue 0's read pointers,
+  ``lane_res_ready[2]``, ``u_reset.stage1_n``), which the tree builder put
+  behind five delay buffers (``delaybuf_90_clk`` to ``delaybuf_94_clk``)
+  to balance it. With the 15 registers above no longer late, the mean
+  after the detailed route fell from 564.3 ps (rel-4) to 550.7 ps and the
+  branch came 41 to 43 ps after it. Moving its registers one by one onto
+  the root nets loaded them, so those left came later still.
+* The port-skew step's test for a clock path changed in the same round
+  compared with the stage's snapshot, so its own first move (onto
+  ``clk_regs``) made every register below look changed, and it left 13.
+
+Fixes (``port_skew.tcl``): the set of changed nets is taken once, when
+the step starts; and before moving single registers the step shortens a
+delay chain of the tree builder where every port register below it is
+late, by the most buffers that leave the earliest of them no earlier than
+the mean (the buffers stand together, so the new wire is short). The
+registers below a shortened chain wait for the next round. On t5's
+detailed-route database (run t6) the first round removed one buffer above
+``clk_regs`` (20 registers, 14 on ports, from +42.5 ps to an estimated
++20.3 ps) and moved no register.

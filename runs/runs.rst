@@ -115,5 +115,13 @@ grtest     bconv_tile   global route    -5.9      -11.7     +3.2       0 at 0.10
 rel-2c     bconv_tile   GDS, signoff    +10.4     0         +0.9                       0               15,981              release.rst 6 (scratch: rel-2b's third round again with port-skew buffers at 30 um, resizer estimating from placement); --only timing: slack passes, clock slew passes, port skew fails (lane_res_ready[0] 62.3 ps), slew fails as in rel-2b
 rel-4      bconv_lane   GDS, signoff    +124.0    0         +6.1       0               0               24,121  3,532       release.rst 7 (commit 1b1e03c; a first start at 09e1504 was stopped after 22 minutes); SIGNOFF PASS with the release bars (29 checks); the same layout as rel-3
 rel-4      bconv_xpose  GDS, signoff    +10.1     0         +7.3       0 at 0.05       0               12,801  1,763       release.rst 7; SIGNOFF PASS with the release bars (29 checks); the same layout as rel-3
-rel-4      bconv_tile   global route    -5.9      -11.7     +3.2       0 at 0.10                       15,532              release.rst 7; no pin over the slew limit; detailed route running at this writing
+rel-4      bconv_tile   global route    -5.9      -11.7     +3.2       0 at 0.10                       15,532              release.rst 7; no pin over the slew limit
+rel-4      bconv_xpose  ECO, signoff    +9.2      0         +7.5                                                           release.rst 7; SIGNOFF PASS with the release bars (30 checks)
+rel-4      bconv_tile   detailed route  -30.6     -55.6     -3.8                       0                                   release.rst 7 (extracted)
+rel-4      bconv_tile   repair stage    +8.6      0         -10.3                      0               15,991              release.rst 7; three rounds, 314 + 104 + 44 cells
+rel-4      bconv_tile   GDS, signoff    +8.6      0         -10.3                                      15,991              release.rst 7; release bars: FAIL slack (hold at FF) and clocks (port-register skew 65.2 ps at SS); electrical and clock slew pass
+t5         bconv_tile   global route    -5.9      -5.9      +3.2       0 at 0.10                       15,363              release.rst 8 (scratch: rel-4's placement, clock-leaf groups largest first; port registers within +33.8 ps at SS)
+t5         bconv_tile   detailed route  -2.2      -2.2      -8.1                       0                                   release.rst 8 (extracted; 14 port registers of branch clk_regs at +40.7 to +42.5 ps)
+t5         bconv_tile   repair stage    +5.2      0         +6.0                       0                                   release.rst 8; two rounds (137 + 38 cells); 4 port registers up to +53.7 ps after the second; third round stopped
+t6         bconv_tile   repair stage    +1.4      0         -1.2                       0                                   release.rst 8 (scratch: t5's detailed route, delay chain above clk_regs shortened by one buffer); first round; every port register within 40 ps of the mean after it
 =========  ===========  ==============  ========  ========  =========  ==============  ==============  ======  ==========  ======================================================

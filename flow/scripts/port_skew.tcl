@@ -54,22 +54,35 @@ set port_skew_tapped 0
 set port_skew_wire_ps 0.35
 set port_skew_skipped 0
 
-# Is any net on the clock path of this pin new or changed in this round
-# (against the stage's snapshot nets_before, taken before the clock steps)?
+# Nets that the earlier steps of this round made or changed, against the
+# stage's snapshot nets_before (taken before the clock steps). The set is
+# taken once, here, so that this step's own moves do not count: in run t5
+# the first register moved onto clk_regs made every register below it look
+# changed, and 13 were left.
+set port_skew_changed [dict create]
+foreach net [[ord::get_db_block] getNets] {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  set name [$net getName]
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [lsort $pins]} {
+    dict set port_skew_changed $name 1
+  }
+}
+
+# Is any net on the clock path of this pin among them?
 proc port_skew_path_changed {clock_pin} {
-  global nets_before
+  global port_skew_changed
   set net [$clock_pin getNet]
   for {set level 0} {$level < 24 && $net ne "NULL"} {incr level} {
-    set pins {}
     set driver ""
     foreach iterm [$net getITerms] {
-      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
       }
     }
-    set name [$net getName]
-    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [lsort $pins]} {
+    if {[dict exists $port_skew_changed [$net getName]]} {
       return 1
     }
     if {$driver eq "" || [[$driver getMaster] isBlock]} {
@@ -131,15 +144,184 @@ foreach cell [concat \
 lassign [::clock_arrival::measure clk] name pins means
 set port_skew_mean [sta::time_sta_ui [dict get $means slow]]
 
+set block [ord::get_db_block]
 set port_skew_report [open $reports/${round}_port_skew.txt w]
 puts $port_skew_report [format "%-72s %9s %9s %s" register before_ps after_ps change]
+
+# ----------------------------------------------------------------------------
+# Late subtrees: fewer of the tree builder's delay buffers above them
+# ----------------------------------------------------------------------------
+# The tree builder balances a branch by a chain of delay buffers
+# (delaybuf_*) above its root. Where every port register below such a chain
+# is late, the chain is shortened: the loads of its last net go onto the
+# net that k buffers higher feeds, and those k buffers are removed, k the
+# largest that leaves the earliest port register below it no earlier than
+# the mean. The buffers stand together, so the new wire is short and the
+# estimate from the measured arrivals holds. In run t5 the branch clk_regs
+# of the south channel (23 registers, 14 on port paths: lane queue 2's
+# counters and read pointers, lane 0's read pointers, lane_res_ready[2],
+# u_reset.stage1_n) came 41 to 48 ps after the mean behind five delay
+# buffers, and moving its registers one by one onto the root nets made the
+# rest later still (53.7 ps once routed).
+proc port_skew_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Register clock pins below a net, through buffers, inverters and gates;
+# "block" where a macro's or partition's clock pin is among them
+proc port_skew_sinks {net depth} {
+  set sinks {}
+  if {$depth > 16} {
+    return block
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      return block
+    }
+    set name [$master getName]
+    if {[string match BUF* $name] || [string match INV* $name]} {
+      set out [[$inst findITerm Y] getNet]
+    } elseif {[string match ICG* $name] && [[$iterm getMTerm] getName] eq "CLK"} {
+      set out [[$inst findITerm GCLK] getNet]
+    } else {
+      lappend sinks $iterm
+      continue
+    }
+    if {$out ne "NULL"} {
+      set below [port_skew_sinks $out [expr {$depth + 1}]]
+      if {$below eq "block"} {
+        return block
+      }
+      set sinks [concat $sinks $below]
+    }
+  }
+  return $sinks
+}
+
+set port_skew_bypassed 0
+set port_skew_below_bypass [dict create]
+set port_skew_chains [dict create]
+dict for {name inst} $port_skew_cells {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    continue
+  }
+  set net [$clock_pin getNet]
+  for {set level 0} {$level < 12 && $net ne "NULL"} {incr level} {
+    set driver [port_skew_driver $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    if {[string match delaybuf_* [$driver getName]]} {
+      dict set port_skew_chains [$driver getName] 1
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+foreach bottom_name [dict keys $port_skew_chains] {
+  set bottom [$block findInst $bottom_name]
+  set bottom_net [[$bottom findITerm Y] getNet]
+  if {[port_skew_path_changed [$bottom findITerm A]]} {
+    continue
+  }
+  set sinks [port_skew_sinks $bottom_net 0]
+  if {$sinks eq "block" || [llength $sinks] == 0} {
+    continue
+  }
+  # The earliest and latest port registers below the chain
+  set low ""
+  set high ""
+  set ports 0
+  foreach iterm $sinks {
+    if {![dict exists $port_skew_cells [[$iterm getInst] getName]]} {
+      continue
+    }
+    set latency [port_skew_latency [port_skew_sta_pin $iterm]]
+    if {$latency eq ""} {
+      continue
+    }
+    set offset [expr {$latency - $port_skew_mean}]
+    set low  [expr {$low  eq "" ? $offset : min($low, $offset)}]
+    set high [expr {$high eq "" ? $offset : max($high, $offset)}]
+    incr ports
+  }
+  if {$ports == 0 || $low <= $port_skew_limit} {
+    continue
+  }
+  # Arrival where the loads are now, and at the input of each buffer above
+  set loads {}
+  foreach iterm [$bottom_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set here [port_skew_latency [port_skew_sta_pin [lindex $loads 0]]]
+  set chain {}
+  set best_k 0
+  set best_gain 0.0
+  set inst $bottom
+  while {$inst ne "" && [string match delaybuf_* [$inst getName]] && [llength $chain] < 8} {
+    lappend chain $inst
+    set input [$inst findITerm A]
+    set upper [port_skew_latency [port_skew_sta_pin $input]]
+    if {$upper eq "" || $here eq ""} {
+      break
+    }
+    set gain [expr {$here - $upper}]
+    if {$low - $gain < 0} {
+      break
+    }
+    set best_k [llength $chain]
+    set best_gain $gain
+    set target [$input getNet]
+    set input_net [$input getNet]
+    if {[llength [$input_net getITerms]] != 2} {
+      break
+    }
+    set inst [port_skew_driver $input_net]
+  }
+  if {$best_k == 0} {
+    continue
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $target
+  }
+  foreach inst [lrange $chain 0 [expr {$best_k - 1}]] {
+    set out [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    if {$out ne "NULL" && [llength [$out getITerms]] == 0} {
+      odb::dbNet_destroy $out
+    }
+  }
+  incr port_skew_bypassed $best_k
+  foreach iterm $sinks {
+    dict set port_skew_below_bypass [[$iterm getInst] getName] 1
+  }
+  puts $port_skew_report [format "%-72s %+9.1f %+9.1f %d delay buffers removed above %d registers (%d on ports, from %+.1f)" \
+    "below $bottom_name" $high [expr {$high - $best_gain}] $best_k [llength $sinks] $ports $low]
+}
+
+# The registers below a shortened chain wait for the next round, which
+# times them on routed wires; the others are timed again with the change.
+sta::find_timing
 
 # ----------------------------------------------------------------------------
 # Late registers: up the branch
 # ----------------------------------------------------------------------------
 set port_skew_moved 0
 set port_skew_early [dict create]
-set block [ord::get_db_block]
 dict for {name inst} $port_skew_cells {
   set clock_pin [$inst findITerm CLK]
   if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
@@ -150,6 +332,9 @@ dict for {name inst} $port_skew_cells {
     continue
   }
   set offset [expr {$latency - $port_skew_mean}]
+  if {[dict exists $port_skew_below_bypass $name]} {
+    continue
+  }
   if {abs($offset) > $port_skew_limit && [port_skew_path_changed $clock_pin]} {
     puts $port_skew_report [format "%-72s %+9.1f %9s clock path changed in this round, left for the next" $name $offset ""]
     incr port_skew_skipped
@@ -294,7 +479,7 @@ dict for {net_name entries} $port_skew_early {
   }
 }
 
-puts $port_skew_report [format "%-72s %9.1f %9s moved %d (%d through a buffer of their own), delay buffers %d, left %d" mean $port_skew_mean "" \
-  $port_skew_moved $port_skew_tapped $port_skew_added $port_skew_skipped]
+puts $port_skew_report [format "%-72s %9.1f %9s moved %d (%d through a buffer of their own), delay buffers %d, left %d, chain buffers removed %d" mean $port_skew_mean "" \
+  $port_skew_moved $port_skew_tapped $port_skew_added $port_skew_skipped $port_skew_bypassed]
 close $port_skew_report
 puts [exec cat $reports/${round}_port_skew.txt]
