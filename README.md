@@ -27,9 +27,9 @@ once its global route showed a net that its repair stage could not mend
 signed off the partitions and the ECO partition with the release bars and
 took the top through sign-off, which failed on hold at FF (-10.3 ps) and
 port-register skew (65.2 ps at SS against 50); its slew and clock slew
-passed (`runs/release.rst` 7). The cause was found in the top's clock
-steps and fixed (`runs/release.rst` 8), and rel-5, from an empty build
-folder at 8b38cd2, was running when this was written. The partitions, from rel-3 (rel-4 the same):
+passed (`runs/release.rst` 7). The causes were found in the top's clock
+steps and fixed (`runs/release.rst` 8, runs t5 and t6), and rel-5, from
+an empty build folder at 98f6015, was running when this was written. The partitions, from rel-3 (rel-4 the same):
 
 | Level | Sign-off | Setup | Hold | IR drop | Power (estimate) |
 |---|---|---|---|---|---|
@@ -151,15 +151,22 @@ configurations and the project's own checks; at this writing it has none):
   Cause (`runs/release.rst` 8): 15 port registers in the south channel hung
   on one tree-stage leaf chain that lost its upper net to smaller groups,
   and the repair rounds' port-skew and clock-leaf steps undid each other
-  on estimates without wires. Fixed at 8b38cd2: clock-leaf groups choose
-  their start largest first (run t5 on rel-4's tree database: every port
-  register within +33.8 ps of the mean at global route, rel-4 +43.1 ps),
-  placed registers stay placed, the port-skew step leaves registers whose
-  clock changed in the same round, and the top's last round changes no
-  clock net. Rel-5 started from an empty build folder at 8b38cd2 and was
-  running when this was written; the command takes up a stopped run where
-  it stopped (stamps). Run t5 (scratch, rel-4's partitions) takes the fix
-  through the top's detailed route and repair rounds beside it.
+  on estimates without wires. Fixed at 8b38cd2:
+  clock-leaf groups choose their start largest first (run t5 on rel-4's
+  tree database: every port register within +33.8 ps of the mean at global
+  route, rel-4 +43.1 ps), placed registers stay placed, the port-skew step
+  leaves registers whose clock changed in the same round, and the top's
+  last round changes no clock net. Run t5 then showed the south channel's
+  own branch `clk_regs` 41 to 43 ps late behind five delay buffers of the
+  tree builder, and four of its registers at up to +53.7 ps after two
+  rounds. Fixed at 98f6015: the port-skew step shortens such a delay chain
+  where every port register below it is late (run t6 on t5's detailed
+  route: one buffer removed, and after the first round's routes no port
+  register more than 40 ps from the mean, setup +1.4 ps at SS, hold
+  -1.2 ps at FF before two more rounds). Rel-5 started from an empty build
+  folder at 98f6015 (a first start at 8b38cd2 was stopped in the
+  partitions' routing) and was running when this was written; the command
+  takes up a stopped run where it stopped (stamps).
 - The repair stage on the routed database works with the extracted SPEF in
   the timer, but its resizer has no wires (EST-0027: wire-load models). It
   cannot see a long net's slew, and it times its own new cells without
