@@ -528,3 +528,20 @@ registers below a shortened chain wait for the next round. On t5's
 detailed-route database (run t6) the first round removed one buffer above
 ``clk_regs`` (20 registers, 14 on ports, from +42.5 ps to an estimated
 +20.3 ps) and moved no register.
+
+The second and third rounds of t6 followed (34 cells, then none: the
+third found nothing to repair and left the routes as they were), and its
+finished database, signed off for timing, clocks and electrical rules
+only (``signoff run signoff/bconv_tile.toml --only
+timing,clocks,electrical``), passed all eight checks: setup +5.8 ps at SS,
+hold +6.1 ps at FF, port-register skew 35.0 ps at SS (limit 50), clock
+pin slew 37.5 ps, no pin over the slew limit
+(``runs/route/t6_timing_signoff.txt``). The other checks were not run on
+it. Since the top's stages before the repair stage are the same in t5 and
+at 98f6015, and the stages repeat exactly at a pinned thread count, rel-5's
+top is expected to come out as t6's; that is to be confirmed by rel-5.
+
+Rel-5 started at 98f6015 on 2026-12-28 at 08:28 from an empty build folder
+(``/var/cache/trammel-rel5``, clone ``/work/rel5``). A first start at
+8b38cd2 (06:19) was stopped at 08:02 in the partitions' detailed routes,
+since the fix above lapsed its stamps.

@@ -123,5 +123,6 @@ rel-4      bconv_tile   GDS, signoff    +8.6      0         -10.3               
 t5         bconv_tile   global route    -5.9      -5.9      +3.2       0 at 0.10                       15,363              release.rst 8 (scratch: rel-4's placement, clock-leaf groups largest first; port registers within +33.8 ps at SS)
 t5         bconv_tile   detailed route  -2.2      -2.2      -8.1                       0                                   release.rst 8 (extracted; 14 port registers of branch clk_regs at +40.7 to +42.5 ps)
 t5         bconv_tile   repair stage    +5.2      0         +6.0                       0                                   release.rst 8; two rounds (137 + 38 cells); 4 port registers up to +53.7 ps after the second; third round stopped
-t6         bconv_tile   repair stage    +1.4      0         -1.2                       0                                   release.rst 8 (scratch: t5's detailed route, delay chain above clk_regs shortened by one buffer); first round; every port register within 40 ps of the mean after it
+t6         bconv_tile   repair stage    +4.8      0         +6.1                       0               15,537              release.rst 8 (scratch: t5's detailed route, delay chain above clk_regs shortened by one buffer); rounds of 141, 34 and 0 cells; no port register over 40 ps after the first
+t6         bconv_tile   GDS, signoff    +5.8      0         +6.1                                       15,537              release.rst 8; --only timing,clocks,electrical: all pass (port-register skew 35.0 ps, clock slew 37.5 ps); runs/route/t6_timing_signoff.txt
 =========  ===========  ==============  ========  ========  =========  ==============  ==============  ======  ==========  ======================================================

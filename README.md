@@ -162,8 +162,10 @@ configurations and the project's own checks; at this writing it has none):
   rounds. Fixed at 98f6015: the port-skew step shortens such a delay chain
   where every port register below it is late (run t6 on t5's detailed
   route: one buffer removed, and after the first round's routes no port
-  register more than 40 ps from the mean, setup +1.4 ps at SS, hold
-  -1.2 ps at FF before two more rounds). Rel-5 started from an empty build
+  register more than 40 ps from the mean; finished and signed off for
+  timing, clocks and electrical rules only, it passed all eight: setup
+  +5.8 ps at SS, hold +6.1 ps at FF, port-register skew 35.0 ps,
+  `runs/route/t6_timing_signoff.txt`). Rel-5 started from an empty build
   folder at 98f6015 (a first start at 8b38cd2 was stopped in the
   partitions' routing) and was running when this was written; the command
   takes up a stopped run where it stopped (stamps).
