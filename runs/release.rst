@@ -443,8 +443,10 @@ two checks (``build/signoff/bconv_tile``, excerpt):
    PASS  electrical 13 of 13 (the slew fixes of section 6 hold: no pin over the limit)
 
 The slew of the long nets and the clock slew at TT, which failed in trial
-rel-2b, passed. The run was stopped after the top's sign-off, since both
-misses come from the flow and the second revision would repeat them.
+rel-2b, passed. The run was stopped at 06:18, while the top's DRC and the
+second revision's sign-off were still running, since both misses come
+from the flow and the second revision would repeat them; the hand-off
+package and the own checks did not run.
 
 8 Cause and fix of the port-register skew and the last round's hold
 ===================================================================
