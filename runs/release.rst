@@ -547,3 +547,13 @@ Rel-5 started at 98f6015 on 2026-12-28 at 08:28 from an empty build folder
 (``/var/cache/trammel-rel5``, clone ``/work/rel5``). A first start at
 8b38cd2 (06:19) was stopped at 08:02 in the partitions' detailed routes,
 since the fix above lapsed its stamps.
+
+The project's flat-timing check (``tests/sta/flat_timing.sh``, two
+threads) on t6's top with the release run's partitions passed flat setup
+and hold at SS and FF (setup +9.6 ps and hold +5.3 ps at SS, hold +2.2 ps
+at FF, no unconstrained endpoint), and failed its comparison of views
+against flat on three boundary figures of the transpose partition, by 10.2
+to 13.3 ps against 10 (``runs/route/t6_flat_timing.txt``). It is listed in
+``signoff/pending``; its cause was not traced in this session. The views
+of route-7's partition agreed within 10 ps (route-9, route-11); the
+release run's partition is a different layout (section 1).

@@ -140,7 +140,8 @@ branches, mutants caught at every level; `runs/rtl_freeze.rst`). No RTL
 has changed since.
 
 Open (rows of `signoff/pending` name the open items of the sign-off
-configurations and the project's own checks; at this writing it has none):
+configurations and the project's own checks; at this writing it has one,
+flat timing's comparison of views):
 - The release-grade run has not finished, so no release is declared.
   Rel-4 (1b1e03c) signed off both partitions and the ECO partition with
   the release bars; its top, through three repair rounds with no router
@@ -169,6 +170,14 @@ configurations and the project's own checks; at this writing it has none):
   folder at 98f6015 (a first start at 8b38cd2 was stopped in the
   partitions' routing) and was running when this was written; the command
   takes up a stopped run where it stopped (stamps).
+- Flat timing on t6's top with the release run's partitions passes setup
+  and hold at SS and FF (hold +2.2 ps at FF), but its comparison of views
+  against flat fails on three boundary figures of the transpose partition,
+  by 10.2 to 13.3 ps against 10 (earliest output arrival at SS and FF,
+  output setup slack at FF; `runs/route/t6_flat_timing.txt`, a row in
+  `signoff/pending`). The cause is not traced; the views of route-7's
+  partition agreed within 10 ps, and the release run's partition is a
+  different layout. The release run's own checks will meet the same.
 - The repair stage on the routed database works with the extracted SPEF in
   the timer, but its resizer has no wires (EST-0027: wire-load models). It
   cannot see a long net's slew, and it times its own new cells without
