@@ -554,6 +554,10 @@ and hold at SS and FF (setup +9.6 ps and hold +5.3 ps at SS, hold +2.2 ps
 at FF, no unconstrained endpoint), and failed its comparison of views
 against flat on three boundary figures of the transpose partition, by 10.2
 to 13.3 ps against 10 (``runs/route/t6_flat_timing.txt``). It is listed in
-``signoff/pending``; its cause was not traced in this session. The views
+``signoff/pending``; its cause was not traced by a run in this session. A
+likely one, read from the top's constraints (Derates): the views' arcs
+take one early derate, 0.90, fitted on route-9's lanes and route-7's
+transpose partition, which may take too much from the release
+partition's long clock-to-output arcs. The views
 of route-7's partition agreed within 10 ps (route-9, route-11); the
 release run's partition is a different layout (section 1).
