@@ -433,7 +433,9 @@ hold at FF once extracted), and its three repair rounds gave:
    5_5             +9.5     +3.6              +8.6     -10.3       44    4 moved, 4 delayed, 3 at +51 ps left
 
 No marker in any round. The top's sign-off with the release bars failed
-two checks (``build/signoff/bconv_tile``, excerpt):
+two checks (``build/signoff/bconv_tile``; excerpt below and in
+``runs/route/release_rel4_signoff.txt``; routed picture
+``runs/route/bconv_tile_rel4.png``):
 
 .. code-block:: text
 
@@ -538,8 +540,8 @@ only (``signoff run signoff/bconv_tile.toml --only
 timing,clocks,electrical``), passed all eight checks: setup +5.8 ps at SS,
 hold +6.1 ps at FF, port-register skew 35.0 ps at SS (limit 50), clock
 pin slew 37.5 ps, no pin over the slew limit
-(``runs/route/t6_timing_signoff.txt``). The other checks were not run on
-it. Since the top's stages before the repair stage are the same in t5 and
+(``runs/route/t6_timing_signoff.txt``; routed picture
+``runs/route/bconv_tile_t6.png``). The other checks were not run on it. Since the top's stages before the repair stage are the same in t5 and
 at 98f6015, and the stages repeat exactly at a pinned thread count, rel-5's
 top is expected to come out as t6's; that is to be confirmed by rel-5.
 

@@ -119,10 +119,10 @@ rel-4      bconv_tile   global route    -5.9      -11.7     +3.2       0 at 0.10
 rel-4      bconv_xpose  ECO, signoff    +9.2      0         +7.5                                                           release.rst 7; SIGNOFF PASS with the release bars (30 checks)
 rel-4      bconv_tile   detailed route  -30.6     -55.6     -3.8                       0                                   release.rst 7 (extracted)
 rel-4      bconv_tile   repair stage    +8.6      0         -10.3                      0               15,991              release.rst 7; three rounds, 314 + 104 + 44 cells
-rel-4      bconv_tile   GDS, signoff    +8.6      0         -10.3                                      15,991              release.rst 7; release bars: FAIL slack (hold at FF) and clocks (port-register skew 65.2 ps at SS); electrical and clock slew pass
+rel-4      bconv_tile   GDS, signoff    +8.6      0         -10.3                                      15,991              release.rst 7; release bars: FAIL slack (hold at FF) and clocks (port-register skew 65.2 ps at SS); electrical and clock slew pass; runs/route/release_rel4_signoff.txt, bconv_tile_rel4.png
 t5         bconv_tile   global route    -5.9      -5.9      +3.2       0 at 0.10                       15,363              release.rst 8 (scratch: rel-4's placement, clock-leaf groups largest first; port registers within +33.8 ps at SS)
 t5         bconv_tile   detailed route  -2.2      -2.2      -8.1                       0                                   release.rst 8 (extracted; 14 port registers of branch clk_regs at +40.7 to +42.5 ps)
 t5         bconv_tile   repair stage    +5.2      0         +6.0                       0                                   release.rst 8; two rounds (137 + 38 cells); 4 port registers up to +53.7 ps after the second; third round stopped
 t6         bconv_tile   repair stage    +4.8      0         +6.1                       0               15,537              release.rst 8 (scratch: t5's detailed route, delay chain above clk_regs shortened by one buffer); rounds of 141, 34 and 0 cells; no port register over 40 ps after the first
-t6         bconv_tile   GDS, signoff    +5.8      0         +6.1                                       15,537              release.rst 8; --only timing,clocks,electrical: all pass (port-register skew 35.0 ps, clock slew 37.5 ps); runs/route/t6_timing_signoff.txt
+t6         bconv_tile   GDS, signoff    +5.8      0         +6.1                                       15,537              release.rst 8; --only timing,clocks,electrical: all pass (port-register skew 35.0 ps, clock slew 37.5 ps); runs/route/t6_timing_signoff.txt, bconv_tile_t6.png; flat timing passes, views against flat fail by up to 13.3 ps (t6_flat_timing.txt)
 =========  ===========  ==============  ========  ========  =========  ==============  ==============  ======  ==========  ======================================================

@@ -140,8 +140,8 @@ branches, mutants caught at every level; `runs/rtl_freeze.rst`). No RTL
 has changed since.
 
 Open (rows of `signoff/pending` name the open items of the sign-off
-configurations and the project's own checks; at this writing it has one,
-flat timing's comparison of views):
+configurations and the project's own checks; at this writing it has two:
+flat timing's comparison of views, and the release run):
 - The release-grade run has not finished, so no release is declared.
   Rel-4 (1b1e03c) signed off both partitions and the ECO partition with
   the release bars; its top, through three repair rounds with no router
