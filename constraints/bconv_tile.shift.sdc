@@ -29,11 +29,22 @@ set_timing_derate -late  1.05 -net_delay
 # runs/views.rst, section 5). Their early derate is 0.90, which brings both
 # within 10 ps of flat timing at SS and FF. The late derate stays the common
 # one. The figures are read by the flat-timing check as well.
-set ::views_early_derate 0.90
+#
+# The transpose partition's arcs come nearer to their early delays than
+# the lane's: with 0.90, its earliest output reached the top 13.3 ps earlier
+# at SS (rd_data[89]) and 10.3 ps earlier at FF (wr_idle) than in flat
+# timing, while the lanes stayed within 7.4 ps (run t6, release
+# partitions). Its paths to the outputs run through weaker cells and longer
+# wires behind its SRAM columns, where the late analysis's slews stretch
+# the one table more. From those figures its early arcs are 0.924 (SS) and
+# 0.940 (FF) of the view's; its early derate is 0.92, the lower.
+set ::views_early_derate [dict create bconv_lane 0.90 bconv_xpose 0.92]
 set ::views_late_derate  1.05
-set view_cells [get_lib_cells -quiet {*/bconv_lane */bconv_xpose}]
-if {[llength $view_cells]} {
-  set_timing_derate -early $::views_early_derate -cell_delay $view_cells
+dict for {view_name view_derate} $::views_early_derate {
+  set view_cells [get_lib_cells -quiet */$view_name]
+  if {[llength $view_cells]} {
+    set_timing_derate -early $view_derate -cell_delay $view_cells
+  }
 }
 
 # ----------------------------------------------------------------------------

@@ -166,10 +166,131 @@ proc crossing_clock_nets {} {
 }
 
 # ----------------------------------------------------------------------------
+# Buffers at the transpose partition's output pins
+# ----------------------------------------------------------------------------
+# The transpose partition's SRAM columns stand along its east and west
+# edges, so its output buffers sit behind them, 17.2 um from their pins on
+# average (the lane's 2.3 um; run t6). Where such a pin also drives a long
+# top net, the partition's BUFx2 drives one distributed wire on both sides
+# of the edge, which its timing view, one lumped arc to the pin, does not
+# hold: on t6, wr_idle (22 um inside, 67 um outside) reached its first top
+# buffer 10 ps later at FF in flat timing than through the view, and the
+# far end saw 130 ps of slew against the view's 90. Each output whose top
+# net reaches a load farther than xpose_pin_reach from the pin gets a
+# buffer just outside the partition's edge, so that the view's arc ends at
+# a short net. Idempotent, like the cut below: a pin that drives only its
+# pin buffer is left.
+# The buffer is of the fast flavour, since it adds a stage to the top's
+# tightest path (wr_idle to the configuration's clock gates, 9.6 ps of
+# flat setup slack at SS on t6), where it also takes load off the
+# partition's BUFx2.
+set ::xpose_pin_reach 40.0
+set ::xpose_pin_offset 2.0
+set ::xpose_pin_buffer BUFx4f_ASAP7_75t_SL
+
+proc buffer_xpose_pins {} {
+  set buffer_name $::xpose_pin_buffer
+  set xpose_pin_reach $::xpose_pin_reach
+  set xpose_pin_offset $::xpose_pin_offset
+  set db    [ord::get_db]
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set xpose [$block findInst u_xpose]
+  set box   [$xpose getBBox]
+  set master [$db findMaster $buffer_name]
+  if {$master eq "NULL"} {
+    error "pin buffer $buffer_name not found"
+  }
+  set serial 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^xpose_pin_([0-9]+)$} [$inst getName] -> n]} {
+      set serial [expr {max($serial, $n + 1)}]
+    }
+  }
+  set reach  [expr {round($xpose_pin_reach * $dbu)}]
+  set offset [expr {round($xpose_pin_offset * $dbu)}]
+  set added 0
+  foreach iterm [$xpose getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set loads {}
+    set far 0
+    foreach other [$net getITerms] {
+      if {$other eq $iterm || ![$other isInputSignal]} {
+        continue
+      }
+      lassign [$other getAvgXY] found x y
+      if {!$found} {
+        lassign [[$other getInst] getLocation] x y
+      }
+      set far [expr {max($far, abs($x - $px) + abs($y - $py))}]
+      lappend loads [list $other iterm]
+    }
+    foreach bterm [$net getBTerms] {
+      set bbox [$bterm getBBox]
+      set far [expr {max($far, abs([$bbox xMin] - $px) + abs([$bbox yMin] - $py))}]
+      lappend loads [list $bterm bterm]
+    }
+    if {[llength $loads] == 1 && [lindex $loads 0 1] eq "iterm" &&
+        [regexp {^xpose_pin_[0-9]+$} [[[lindex $loads 0 0] getInst] getName]]} {
+      continue
+    }
+    if {$far <= $reach} {
+      continue
+    }
+    # Just outside the nearest edge, at the pin's height or abscissa
+    set edges [list \
+      W [expr {$px - [$box xMin]}] E [expr {[$box xMax] - $px}] \
+      S [expr {$py - [$box yMin]}] N [expr {[$box yMax] - $py}]]
+    set edge W
+    set nearest inf
+    foreach {name distance} $edges {
+      if {$distance < $nearest} {
+        set edge $name
+        set nearest $distance
+      }
+    }
+    switch -- $edge {
+      W { set x [expr {[$box xMin] - $offset - [$master getWidth]}]; set y $py }
+      E { set x [expr {[$box xMax] + $offset}]; set y $py }
+      S { set x $px; set y [expr {[$box yMin] - $offset - [$master getHeight]}] }
+      N { set x $px; set y [expr {[$box yMax] + $offset}] }
+    }
+    set inst [odb::dbInst_create $block $master xpose_pin_$serial]
+    set far_net [odb::dbNet_create $block xpose_pin_${serial}_net]
+    incr serial
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    foreach load $loads {
+      crossing_move $load $far_net
+    }
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal]} {
+        $pin connect $net
+      } elseif {[$pin isOutputSignal]} {
+        $pin connect $far_net
+      }
+    }
+    incr added
+  }
+  puts "transpose partition output pins buffered: $added"
+  return $added
+}
+
+# ----------------------------------------------------------------------------
 # Cut every crossing net; returns the number of buffers added
 # ----------------------------------------------------------------------------
 proc cut_crossings {buffer_name halo} {
   global crossing
+  set pin_buffers [buffer_xpose_pins]
   set db    [ord::get_db]
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
@@ -258,5 +379,5 @@ proc cut_crossings {buffer_name halo} {
     error "crossing nets without a driver: [lrange $undriven 0 9]"
   }
   puts "crossing nets cut: $nets, corner buffers added: $added"
-  return $added
+  return [expr {$added + $pin_buffers}]
 }
