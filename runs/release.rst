@@ -2,9 +2,9 @@
 .. release.rst : the release-grade make signoff
 .. ===========================================================================
 
-=====================================
+======================================
 Run record: release-grade make signoff
-=====================================
+======================================
 
 A release-grade run builds every level of both revisions from a clean
 checkout with an empty build folder, with one command:
@@ -563,3 +563,55 @@ transpose partition, which may take too much from the release
 partition's long clock-to-output arcs. The views
 of route-7's partition agreed within 10 ps (route-9, route-11); the
 release run's partition is a different layout (section 1).
+
+9 Views against flat: cause and fix, and rel-6
+==============================================
+
+Rel-5 was stopped by the end of its session during the partitions'
+detailed routes (about 09:20); nothing of it was signed off.
+
+The views-against-flat differences of t6 were traced with the flat-timing
+check and a report of the paths behind each figure (scratch clone, two
+threads; excerpts in ``runs/route/views_fix_flat.txt``):
+
+* Earliest output arrival (SS ``rd_data[89]``: 754.0 ps through the view,
+  767.3 flat; FF ``wr_idle``: 385.8 against 396.1). The view's arc, from
+  the late analysis and derated by the views' early 0.90, was 506.7 ps at
+  SS for 520.0 flat (0.924 of the nominal arc) and 229.2 ps at FF for
+  239.5 (0.940). The lanes' arcs agree at 0.90 within 7.4 ps. The
+  transpose partition's output paths run through weaker cells and longer
+  wires behind its SRAM columns (an INVx1 at 182 ps of slew on
+  ``rd_data[89]``), where the one table of the late analysis stretches
+  more. Fix (constraints, both modes of the top): an early derate for each
+  partition's view, the lane 0.90 and the transpose partition 0.92, the
+  lower of the two fitted figures; ``tests/sta/flat_timing.sh`` reads the
+  derate of each view. On t6 with these constraints: SS +5.4 ps and FF
+  -5.3 ps; every other figure within 5.4 ps except the next.
+* Output setup slack at FF (``wr_idle`` into the configuration's clock
+  gates: 373.4 ps through the view, 363.2 flat). The partition's output
+  buffers stand behind its SRAM columns, 17.2 um from their pins on
+  average against the lane's 2.3 um (t6; 253 of 277 over 10 um), and
+  ``wr_idle``'s BUFx2 drove 22 um inside and 67 um outside the partition.
+  The view holds a lumped arc to the pin, and the top's wire from the pin
+  is then driven by the table: the net delay to the first top buffer was
+  40.3 ps flat and 22.0 ps after the pin through the view, with 130 ps of
+  slew flat against 90. No derate serves both corners (SS: +2.6 ps). Fix
+  (top, ``flow/bconv_tile/crossing_procs.tcl``): every output of the
+  transpose partition whose top net reaches a load over 40 um from the pin
+  gets a BUFx4f (SLVT) 2 um outside the partition's edge, so that the
+  view's arc ends at a short net; 58 of 277 outputs at rel-4's placement,
+  all legalized within 3.3 um of their pins; made again before global
+  route like the crossing cut.
+
+A check at global route, both tops with placement estimates and the
+constraints of ba45a50: without the pin buffers (t5's global route) the
+output setup slack at FF differs by +5.9 ps, with them (run t7, rel-4's
+placement through the fixed crossings stage, tree and global route on four
+threads) by 0.0 ps, and at SS by +2.5 and +0.1 ps. The routed figures are
+rel-6's to give. Run t7's global route came out at -14.7 ps of setup at SS
+(t5: -5.9 ps), on the ``out_ready`` input paths into the lane queues and
+``u_output``, which do not pass the pin buffers; hold -0.3 / -0.6 ps.
+
+Rel-6 started at ba45a50 on 2026-12-28 at 10:02 from an empty build folder
+(``/var/cache/trammel-rel6``, clone ``/work/rel6``); every stamp lapsed
+with the constraints. Its partitions are expected to repeat rel-4's.

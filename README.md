@@ -28,8 +28,12 @@ signed off the partitions and the ECO partition with the release bars and
 took the top through sign-off, which failed on hold at FF (-10.3 ps) and
 port-register skew (65.2 ps at SS against 50); its slew and clock slew
 passed (`runs/release.rst` 7). The causes were found in the top's clock
-steps and fixed (`runs/release.rst` 8, runs t5 and t6), and rel-5, from
-an empty build folder at 98f6015, was running when this was written. The partitions, from rel-3 (rel-4 the same):
+steps and fixed (`runs/release.rst` 8, runs t5 and t6). Rel-5 (98f6015)
+was stopped by the end of its session in the partitions' routes. The
+differences of the views against flat timing were traced and fixed at
+ba45a50 (`runs/release.rst` 9), and rel-6, from an empty build folder at
+ba45a50, was running when this was written. The partitions, from rel-3
+(rel-4 the same):
 
 | Level | Sign-off | Setup | Hold | IR drop | Power (estimate) |
 |---|---|---|---|---|---|
@@ -166,18 +170,25 @@ flat timing's comparison of views, and the release run):
   register more than 40 ps from the mean; finished and signed off for
   timing, clocks and electrical rules only, it passed all eight: setup
   +5.8 ps at SS, hold +6.1 ps at FF, port-register skew 35.0 ps,
-  `runs/route/t6_timing_signoff.txt`). Rel-5 started from an empty build
-  folder at 98f6015 (a first start at 8b38cd2 was stopped in the
-  partitions' routing) and was running when this was written; the command
-  takes up a stopped run where it stopped (stamps).
+  `runs/route/t6_timing_signoff.txt`). Rel-5 (98f6015) was stopped by the
+  end of its session in the partitions' routes. Rel-6 started from an
+  empty build folder at ba45a50 and was running when this was written; the
+  command takes up a stopped run where it stopped (stamps).
 - Flat timing on t6's top with the release run's partitions passes setup
   and hold at SS and FF (hold +2.2 ps at FF), but its comparison of views
-  against flat fails on three boundary figures of the transpose partition,
-  by 10.2 to 13.3 ps against 10 (earliest output arrival at SS and FF,
-  output setup slack at FF; `runs/route/t6_flat_timing.txt`, a row in
-  `signoff/pending`). The cause is not traced; the views of route-7's
-  partition agreed within 10 ps, and the release run's partition is a
-  different layout. The release run's own checks will meet the same.
+  against flat failed on three boundary figures of the transpose partition,
+  by 10.2 to 13.3 ps against 10 (`runs/route/t6_flat_timing.txt`, a row in
+  `signoff/pending`). Traced (`runs/release.rst` 9): the views' single
+  early derate took too much from the transpose partition's arcs, and its
+  output buffers stand about 17 um behind its SRAM columns, so that with a
+  long top net the view's lumped arc misses the wire. Fixed at ba45a50: the
+  transpose partition's views get an early derate of 0.92 (the lane's
+  stays 0.90), and the top buffers each of its outputs whose top net
+  reaches over 40 um just outside the partition's edge (58 outputs). On
+  t6 the early figures then come within 5.4 ps; at global route with
+  estimates the output setup figure at FF goes from +5.9 ps to 0.0 ps (run
+  t7, `runs/route/views_fix_flat.txt`). The routed figures are rel-6's to
+  give; the row stays until then.
 - The repair stage on the routed database works with the extracted SPEF in
   the timer, but its resizer has no wires (EST-0027: wire-load models). It
   cannot see a long net's slew, and it times its own new cells without
