@@ -141,7 +141,7 @@ for corner in SS FF; do
     echo "FLAT $corner FAIL view-based session: time-out after $limit s"
     status=1
   elif [ ! -s $build/${corner}_views/boundary.txt ] || [ ! -s $build/$corner/boundary.txt ]; then
-    echo "FLAT $corner FAIL view-based session or boundary figures missing, see $log"
+    echo "FLAT $corner FAIL view-based session or boundary figures missing: $(grep -m 1 "^FLAT $corner FAIL" $log || echo "see $log")"
     status=1
   else
     # The view-based session's own verdict fails the check too, and the

@@ -309,7 +309,8 @@ foreach {instance module} $partitions {
     set late  [expr {[get_property $clock_pin arrival_max_rise] + $::views_late_derate * [view_tree_path $module max]}]
     # The early derate is given for each partition's view.
     if {![dict exists $::views_early_derate $module]} {
-      error "the constraints set no early derate for the view of $module"
+      puts "FLAT $corner FAIL the constraints set no early derate for the view of $module"
+      exit 1
     }
     set early_derate [dict get $::views_early_derate $module]
     set early [expr {[get_property $clock_pin arrival_min_rise] + $early_derate * [view_tree_path $module min]}]

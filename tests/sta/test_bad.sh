@@ -61,6 +61,12 @@ SCRIPT
 expect stale_view "^FLAT SS FAIL views against flat: .*u_xpose late differs by -1[0-9][0-9]" \
   env FLAT_BUILD=$bad/stale_view FLAT_VIEW_bconv_xpose=$stale bash tests/sta/flat_timing.sh
 
+# Constraints that give the transpose partition's views no early derate
+underated=$bad/bconv_tile_underated.sdc
+sed 's/ bconv_xpose 0\.92\]/]/' constraints/bconv_tile.func.sdc > $underated
+expect view_derate_missing "^FLAT SS FAIL .*no early derate for the view of bconv_xpose" \
+  env FLAT_BUILD=$bad/view_derate_missing FLAT_SDC=$underated bash tests/sta/flat_timing.sh
+
 expect time_out "^FLAT SS FAIL time-out" \
   env FLAT_BUILD=$bad/time_out FLAT_TIMEOUT=3 bash tests/sta/flat_timing.sh
 
