@@ -615,3 +615,48 @@ rel-6's to give. Run t7's global route came out at -14.7 ps of setup at SS
 Rel-6 started at ba45a50 on 2026-12-28 at 10:02 from an empty build folder
 (``/var/cache/trammel-rel6``, clone ``/work/rel6``); every stamp lapsed
 with the constraints. Its partitions are expected to repeat rel-4's.
+
+10 Rel-6
+========
+
+``make signoff RELEASE=1`` at ba45a50 from an empty build folder (clone
+``/work/rel6``, started 10:02). The partitions came out as rel-4's
+(global and detailed route reports equal but for run time). The top's
+global route equalled run t7's (-14.7 ps at SS, 15,365 cells); its
+detailed route took 66 minutes with no marker, and its three repair
+rounds changed 71, 14 and 0 cells (setup +4.0 ps at SS, hold +6.1 ps at
+FF after the second).
+
+Sign-off with the release bars (``runs/route/release_rel6_signoff.txt``):
+
+* ``bconv_lane``: SIGNOFF PASS, 29 checks; ``bconv_xpose``: SIGNOFF PASS,
+  29 checks; ``bconv_xpose_eco``: SIGNOFF PASS, 30 checks.
+* ``bconv_tile``: SIGNOFF PASS, 30 checks (record included): setup +3.8 ps
+  at SS, hold +6.1 ps at FF and +13.7 ps at SS, port-register skew 33.6 ps,
+  clock slew 39.2 ps, no DRC violation or router marker, 15,449 placed
+  cells (97,842 over every level), IR drop 1.42% (estimate: the SRAM's
+  model is typical only), 183.9 mW (estimate). Routed picture
+  ``runs/route/bconv_tile_rel6.png``.
+* ``bconv_tile_eco``: its DRC was still running at this writing.
+
+Flat timing (``tests/sta/flat_timing.sh``, run from a clone of 0bf04e1
+beside the release run, two threads; ``runs/route/rel6_flat_timing.txt``):
+
+* Views against flat: every boundary figure of every partition within
+  10 ps at SS and FF; the transpose partition's within 5.4 ps (earliest
+  output +5.4 ps at SS, +2.9 ps at FF; output setup slack -0.3 and
+  -0.4 ps). The fix of section 9 holds on the routed top.
+* Flat setup passes (+5.4 ps at SS), flat hold at SS passes (+0.1 ps),
+  and flat hold at FF fails: -3.3 ps from ``in_data[49]`` to
+  ``u_queue_input.second_data[49]`` and -2.0 ps from ``scan_in[1]`` into
+  lane queue 0. Both are input-port paths, whose external delay counts
+  from the mean register arrival: 287.6 ps at FF in the flat session,
+  where every partition's registers count, while the top's sign-off
+  counts the top's registers only and passes them (hold +6.1 ps at FF).
+  Not fixed in this session. A fix would give the top's input-port paths
+  that margin in its hold repair (a change under ``flow/bconv_tile``
+  lapses only the top's stamps).
+
+The project's own checks of the release run (``make`` targets after the
+sign-offs) had not run at this writing; flat-timing among them will fail
+as above.

@@ -127,4 +127,10 @@ t6         bconv_tile   repair stage    +4.8      0         +6.1                
 t6         bconv_tile   GDS, signoff    +5.8      0         +6.1                                       15,537              release.rst 8; --only timing,clocks,electrical: all pass (port-register skew 35.0 ps, clock slew 37.5 ps); runs/route/t6_timing_signoff.txt, bconv_tile_t6.png; flat timing passes, views against flat fail by up to 13.3 ps (t6_flat_timing.txt)
 rel-5      (all)        detailed route                                                                                       release.rst 9; started at 98f6015, stopped by the end of its session in the partitions' detailed routes
 t7         bconv_tile   global route    -14.7     -44.9     -0.6       0 at 0.10                       15,365              release.rst 9 (scratch: rel-4's partitions and floorplan, ba45a50's 58 pin buffers and derates, four threads); views against flat with estimates: FF output setup 0.0 ps (t5: +5.9)
+rel-6      bconv_lane   GDS, signoff    +124.0    0         +6.1       0               0               24,121  3,532       release.rst 10 (commit ba45a50, empty build folder); SIGNOFF PASS with the release bars (29 checks); the same layout as rel-4
+rel-6      bconv_xpose  GDS, signoff    +10.1     0         +7.3       0 at 0.05       0               12,801  1,763       release.rst 10; SIGNOFF PASS with the release bars (29 checks); the same layout as rel-4
+rel-6      bconv_xpose  ECO, signoff    +9.2      0         +7.5                                                           release.rst 10; SIGNOFF PASS with the release bars (30 checks)
+rel-6      bconv_tile   global route    -14.7     -44.9     -0.6       0 at 0.10                       15,365              release.rst 10; the same as t7
+rel-6      bconv_tile   repair stage    +4.0      0         +6.1                       0               15,449              release.rst 10; three rounds, 71 + 14 + 0 cells; detailed route 66 min, no marker
+rel-6      bconv_tile   GDS, signoff    +3.8      0         +6.1                       0               15,449  2,195       release.rst 10; SIGNOFF PASS with the release bars (30 checks; port-register skew 33.6 ps, clock slew 39.2 ps); runs/route/release_rel6_signoff.txt, bconv_tile_rel6.png; flat timing: views within 5.4 ps, flat hold at FF -3.3 ps on two input-port paths (rel6_flat_timing.txt)
 =========  ===========  ==============  ========  ========  =========  ==============  ==============  ======  ==========  ======================================================

@@ -7,7 +7,9 @@ moduli, in ASAP7 at 1.0 GHz. The tile is a top (`bconv_tile`) with one
 transpose partition (`bconv_xpose`, 16 SRAM banks and the bank scheduler) and
 four identical lane partitions (`bconv_lane`, two table SRAMs each).
 
-![Routed tile (run route-11): transpose partition west, four lanes east, channels between them, M7 straps with the chip's bands between](runs/route/bconv_tile.png)
+![Routed tile (run rel-6): transpose partition west, four lanes east, channels between them, M7 straps with the chip's bands between](runs/route/bconv_tile_rel6.png)
+
+The picture of the layouts of record before the release run is `runs/route/bconv_tile.png` (route-11).
 
 The routed pictures of the partitions are in `runs/route/`: the lane
 (`bconv_lane.png`, run `route-6`) and the transpose partition
@@ -15,10 +17,27 @@ The routed pictures of the partitions are in `runs/route/`: the lane
 
 ## Targets and results
 
-Each figure names the run that made it (`runs/runs.rst`). A release-grade
-run, `make signoff RELEASE=1` from a clean checkout with an empty build
-folder, was under way when this was written (`runs/release.rst`). Runs
-rel-2 (commit bc3f249) and rel-3 (f5af75e, resumed at 174911c) built the
+Each figure names the run that made it (`runs/runs.rst`).
+
+Release-grade run rel-6 (`make signoff RELEASE=1` at ba45a50 from a clean
+checkout with an empty build folder, `runs/release.rst` 10,
+`runs/route/release_rel6_signoff.txt`):
+
+| Level | Sign-off with the release bars | Setup (SS) | Hold | Cells | Notes |
+|---|---|---|---|---|---|
+| bconv_lane | `SIGNOFF PASS`, 29 checks | +124.0 ps | +6.1 ps | 24,121 | IR drop 0.47%, 21.3 mW (estimates) |
+| bconv_xpose | `SIGNOFF PASS`, 29 checks | +10.1 ps | +7.3 ps | 12,801 | IR drop 0.57%, 95.6 mW (estimates) |
+| bconv_xpose_eco | `SIGNOFF PASS`, 30 checks | +9.2 ps | +7.5 ps | | the functional ECO, 90 cells changed |
+| bconv_tile | `SIGNOFF PASS`, 30 checks | +3.8 ps | +6.1 ps at FF, +13.7 ps at SS | 15,449 (97,842 over every level) | port-register skew 33.6 ps, clock slew 39.2 ps, no DRC violation, IR drop 1.42% and 183.9 mW (estimates) |
+| bconv_tile_eco | not finished at this writing | | | | |
+
+Flat timing of rel-6 (`runs/route/rel6_flat_timing.txt`): every boundary
+figure of the views within 7.5 ps of flat at SS and FF; flat setup +5.4 ps
+and flat hold +0.1 ps at SS; flat hold at FF fails, -3.3 ps on the input
+port `in_data[49]` and -2.0 ps on `scan_in[1]` (a row in `signoff/pending`).
+No release is declared.
+
+The earlier release-grade runs: rel-2 (commit bc3f249) and rel-3 (f5af75e, resumed at 174911c) built the
 same partitions and ECO partition, and rel-3 signed all three off with the
 release bars (`runs/route/release_rel3_signoff.txt`). Neither run's top
 reached sign-off: rel-2's stopped on a script fault, and rel-3 was stopped
@@ -31,8 +50,7 @@ passed (`runs/release.rst` 7). The causes were found in the top's clock
 steps and fixed (`runs/release.rst` 8, runs t5 and t6). Rel-5 (98f6015)
 was stopped by the end of its session in the partitions' routes. The
 differences of the views against flat timing were traced and fixed at
-ba45a50 (`runs/release.rst` 9), and rel-6, from an empty build folder at
-ba45a50, was running when this was written. The partitions, from rel-3
+ba45a50 (`runs/release.rst` 9), and rel-6 followed (above). The partitions, from rel-3
 (rel-4 the same):
 
 | Level | Sign-off | Setup | Hold | IR drop | Power (estimate) |
@@ -45,8 +63,8 @@ The lane came out the same as route-6 (24,121 cells, the same figures).
 The transpose partition is new: its floorplan fix (`runs/drive_registers.rst`),
 a detailed route without the tree's double-spacing rule (0 markers in
 56 minutes) and a designed scan-enable tree (`runs/release.rst` 2). The
-ECO on it and the top were still being built, so the figures of the top
-and of the second revision below are still those of the layouts of record,
+ECO on it and the top were built again by rel-6 (above); the figures of
+the table below are still those of the layouts of record,
 built by single stages: the lane route-6 (recorded at 353ee9e), the
 transpose partition route-7 (32b0083), the ECO partition eco-4 (32c8411),
 the top route-11 (e651c03) and the tile's second revision (1a45dda).
@@ -145,50 +163,25 @@ has changed since.
 
 Open (rows of `signoff/pending` name the open items of the sign-off
 configurations and the project's own checks; at this writing it has two:
-flat timing's comparison of views, and the release run):
-- The release-grade run has not finished, so no release is declared.
-  Rel-4 (1b1e03c) signed off both partitions and the ECO partition with
-  the release bars; its top, through three repair rounds with no router
-  marker, failed two checks of its sign-off: hold at FF (-10.3 ps, four
-  endpoints, the third round's repair timed on its own unrouted clock
-  changes) and port-register skew (65.2 ps at SS, seven of 665
-  registers). Slew and clock slew, which trial rel-2b failed, passed.
-  Cause (`runs/release.rst` 8): 15 port registers in the south channel hung
-  on one tree-stage leaf chain that lost its upper net to smaller groups,
-  and the repair rounds' port-skew and clock-leaf steps undid each other
-  on estimates without wires. Fixed at 8b38cd2:
-  clock-leaf groups choose their start largest first (run t5 on rel-4's
-  tree database: every port register within +33.8 ps of the mean at global
-  route, rel-4 +43.1 ps), placed registers stay placed, the port-skew step
-  leaves registers whose clock changed in the same round, and the top's
-  last round changes no clock net. Run t5 then showed the south channel's
-  own branch `clk_regs` 41 to 43 ps late behind five delay buffers of the
-  tree builder, and four of its registers at up to +53.7 ps after two
-  rounds. Fixed at 98f6015: the port-skew step shortens such a delay chain
-  where every port register below it is late (run t6 on t5's detailed
-  route: one buffer removed, and after the first round's routes no port
-  register more than 40 ps from the mean; finished and signed off for
-  timing, clocks and electrical rules only, it passed all eight: setup
-  +5.8 ps at SS, hold +6.1 ps at FF, port-register skew 35.0 ps,
-  `runs/route/t6_timing_signoff.txt`). Rel-5 (98f6015) was stopped by the
-  end of its session in the partitions' routes. Rel-6 started from an
-  empty build folder at ba45a50 and was running when this was written; the
-  command takes up a stopped run where it stopped (stamps).
-- Flat timing on t6's top with the release run's partitions passes setup
-  and hold at SS and FF (hold +2.2 ps at FF), but its comparison of views
-  against flat failed on three boundary figures of the transpose partition,
-  by 10.2 to 13.3 ps against 10 (`runs/route/t6_flat_timing.txt`, a row in
-  `signoff/pending`). Traced (`runs/release.rst` 9): the views' single
-  early derate took too much from the transpose partition's arcs, and its
-  output buffers stand about 17 um behind its SRAM columns, so that with a
-  long top net the view's lumped arc misses the wire. Fixed at ba45a50: the
-  transpose partition's views get an early derate of 0.92 (the lane's
-  stays 0.90), and the top buffers each of its outputs whose top net
-  reaches over 40 um just outside the partition's edge (58 outputs). On
-  t6 the early figures then come within 5.4 ps; at global route with
-  estimates the output setup figure at FF goes from +5.9 ps to 0.0 ps (run
-  t7, `runs/route/views_fix_flat.txt`). The routed figures are rel-6's to
-  give; the row stays until then.
+flat timing's hold at FF on two input ports, and the release run):
+- No release is declared. Rel-6 (ba45a50, empty build folder) signed off
+  the lane, the transpose partition, the ECO partition and the top with
+  the release bars (`runs/release.rst` 10); the second revision's
+  sign-off and the project's own checks had not finished at this writing.
+  The top's earlier failures are mended: rel-4's hold at FF and
+  port-register skew (causes in the top's clock steps, fixed at 8b38cd2
+  and 98f6015, `runs/release.rst` 8; rel-6: hold +6.1 ps at FF,
+  port-register skew 33.6 ps), and the views' differences from flat timing
+  on the transpose partition (fixed at ba45a50 with an early derate of its
+  own and buffers at its outputs with long top nets, `runs/release.rst` 9;
+  rel-6: every boundary figure within 7.5 ps).
+- Flat timing of rel-6 fails hold at FF by 3.3 ps (`in_data[49]` into
+  `u_queue_input`) and 2.0 ps (`scan_in[1]` into lane queue 0). Both are
+  input-port paths, whose budget counts from the mean register arrival:
+  the flat session's mean includes every partition's registers (287.6 ps
+  at FF), the top's sign-off counts the top's own and passes them. The
+  top's hold repair has to leave that margin on its input ports; not done
+  in this revision.
 - The repair stage on the routed database works with the extracted SPEF in
   the timer, but its resizer has no wires (EST-0027: wire-load models). It
   cannot see a long net's slew, and it times its own new cells without
