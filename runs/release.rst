@@ -637,7 +637,8 @@ Sign-off with the release bars (``runs/route/release_rel6_signoff.txt``):
   cells (97,842 over every level), IR drop 1.42% (estimate: the SRAM's
   model is typical only), 183.9 mW (estimate). Routed picture
   ``runs/route/bconv_tile_rel6.png``.
-* ``bconv_tile_eco``: its DRC was still running at this writing.
+* ``bconv_tile_eco``: SIGNOFF PASS, 30 checks; the same top figures
+  (setup +3.8 ps, hold +6.1 ps at FF).
 
 Flat timing (``tests/sta/flat_timing.sh``, run from a clone of 0bf04e1
 beside the release run, two threads; ``runs/route/rel6_flat_timing.txt``):

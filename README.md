@@ -29,7 +29,7 @@ checkout with an empty build folder, `runs/release.rst` 10,
 | bconv_xpose | `SIGNOFF PASS`, 29 checks | +10.1 ps | +7.3 ps | 12,801 | IR drop 0.57%, 95.6 mW (estimates) |
 | bconv_xpose_eco | `SIGNOFF PASS`, 30 checks | +9.2 ps | +7.5 ps | | the functional ECO, 90 cells changed |
 | bconv_tile | `SIGNOFF PASS`, 30 checks | +3.8 ps | +6.1 ps at FF, +13.7 ps at SS | 15,449 (97,842 over every level) | port-register skew 33.6 ps, clock slew 39.2 ps, no DRC violation, IR drop 1.42% and 183.9 mW (estimates) |
-| bconv_tile_eco | not finished at this writing | | | | |
+| bconv_tile_eco | `SIGNOFF PASS`, 30 checks | +3.8 ps | +6.1 ps at FF | 15,449 | the tile's second revision (the top with the ECO partition); 183.9 mW (estimate) |
 
 Flat timing of rel-6 (`runs/route/rel6_flat_timing.txt`): every boundary
 figure of the views within 7.5 ps of flat at SS and FF; flat setup +5.4 ps
@@ -166,8 +166,8 @@ configurations and the project's own checks; at this writing it has two:
 flat timing's hold at FF on two input ports, and the release run):
 - No release is declared. Rel-6 (ba45a50, empty build folder) signed off
   the lane, the transpose partition, the ECO partition and the top with
-  the release bars (`runs/release.rst` 10); the second revision's
-  sign-off and the project's own checks had not finished at this writing.
+  the release bars, and the tile's second revision too (`runs/release.rst`
+  10); the project's own checks had not finished at this writing.
   The top's earlier failures are mended: rel-4's hold at FF and
   port-register skew (causes in the top's clock steps, fixed at 8b38cd2
   and 98f6015, `runs/release.rst` 8; rel-6: hold +6.1 ps at FF,
