@@ -659,5 +659,8 @@ beside the release run, two threads; ``runs/route/rel6_flat_timing.txt``):
   lapses only the top's stamps).
 
 The project's own checks of the release run (``make`` targets after the
-sign-offs) had not run at this writing; flat-timing among them will fail
-as above.
+sign-offs), as far as they had run at 15:08: own-checks passed (scan
+chains of every level, the four-state reset check, the SLVT shares), and
+flat-timing failed as above. flat-timing-eco, the clock reports,
+sched-loop and the floorplan checks had not finished
+(``runs/route/release_rel6_signoff.txt``).

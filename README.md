@@ -167,7 +167,8 @@ flat timing's hold at FF on two input ports, and the release run):
 - No release is declared. Rel-6 (ba45a50, empty build folder) signed off
   the lane, the transpose partition, the ECO partition and the top with
   the release bars, and the tile's second revision too (`runs/release.rst`
-  10); the project's own checks had not finished at this writing.
+  10); of the project's own checks, own-checks passed and flat-timing
+  failed (below); the others had not finished at this writing.
   The top's earlier failures are mended: rel-4's hold at FF and
   port-register skew (causes in the top's clock steps, fixed at 8b38cd2
   and 98f6015, `runs/release.rst` 8; rel-6: hold +6.1 ps at FF,
