@@ -659,8 +659,11 @@ beside the release run, two threads; ``runs/route/rel6_flat_timing.txt``):
   lapses only the top's stamps).
 
 The project's own checks of the release run (``make`` targets after the
-sign-offs), as far as they had run at 15:08: own-checks passed (scan
-chains of every level, the four-state reset check, the SLVT shares), and
-flat-timing failed as above. flat-timing-eco, the clock reports,
-sched-loop and the floorplan checks had not finished
+sign-offs) finished at 15:21: own-checks passed (scan chains of every
+level, the four-state reset check, the SLVT shares), the clock reports of
+the three levels passed, sched-loop passed (+361.7 ps against 100), the
+floorplan checks passed; flat-timing failed as above, and flat-timing-eco
+(the second revision) failed flat hold on the same input port,
+``in_data[49]``: -1.2 ps at SS and -3.4 ps at FF, with no view figure
+outside 10 ps. ``make signoff`` therefore ended with an error
 (``runs/route/release_rel6_signoff.txt``).

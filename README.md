@@ -167,8 +167,9 @@ flat timing's hold at FF on two input ports, and the release run):
 - No release is declared. Rel-6 (ba45a50, empty build folder) signed off
   the lane, the transpose partition, the ECO partition and the top with
   the release bars, and the tile's second revision too (`runs/release.rst`
-  10); of the project's own checks, own-checks passed and flat-timing
-  failed (below); the others had not finished at this writing.
+  10); of the project's own checks, flat-timing and flat-timing-eco
+  failed (below) and the others passed (scan, reset, SLVT share, clock
+  reports, scheduler loop +361.7 ps, floorplan checks).
   The top's earlier failures are mended: rel-4's hold at FF and
   port-register skew (causes in the top's clock steps, fixed at 8b38cd2
   and 98f6015, `runs/release.rst` 8; rel-6: hold +6.1 ps at FF,
@@ -182,7 +183,8 @@ flat timing's hold at FF on two input ports, and the release run):
   the flat session's mean includes every partition's registers (287.6 ps
   at FF), the top's sign-off counts the top's own and passes them. The
   top's hold repair has to leave that margin on its input ports; not done
-  in this revision.
+  in this revision. The second revision's flat timing fails on the same
+  port (-1.2 ps at SS, -3.4 ps at FF).
 - The repair stage on the routed database works with the extracted SPEF in
   the timer, but its resizer has no wires (EST-0027: wire-load models). It
   cannot see a long net's slew, and it times its own new cells without
