@@ -126,7 +126,7 @@ t5         bconv_tile   repair stage    +5.2      0         +6.0                
 t6         bconv_tile   repair stage    +4.8      0         +6.1                       0               15,537              release.rst 8 (scratch: t5's detailed route, delay chain above clk_regs shortened by one buffer); rounds of 141, 34 and 0 cells; no port register over 40 ps after the first
 t6         bconv_tile   GDS, signoff    +5.8      0         +6.1                                       15,537              release.rst 8; --only timing,clocks,electrical: all pass (port-register skew 35.0 ps, clock slew 37.5 ps); runs/route/t6_timing_signoff.txt, bconv_tile_t6.png; flat timing passes, views against flat fail by up to 13.3 ps (t6_flat_timing.txt)
 rel-5      (all)        detailed route                                                                                       release.rst 9; started at 98f6015, stopped by the end of its session in the partitions' detailed routes
-t7         bconv_tile   global route    -14.7     -44.9     -0.6       0 at 0.10                       15,365              release.rst 9 (scratch: rel-4's partitions and floorplan, ba45a50's 58 pin buffers and derates, four threads); views against flat with estimates: FF output setup 0.0 ps (t5: +5.9)
+t7         bconv_tile   global route    -14.7     -44.9     -0.6       0 at 0.10                       15,365              release.rst 9 (scratch: rel-4's partitions and floorplan, ba45a50's 58 pin buffers and derates, four threads); views against flat with estimates: FF output setup 0.0 ps (t5: +5.9); placed picture bconv_tile_t7_placed.png
 rel-6      bconv_lane   GDS, signoff    +124.0    0         +6.1       0               0               24,121  3,532       release.rst 10 (commit ba45a50, empty build folder); SIGNOFF PASS with the release bars (29 checks); the same layout as rel-4
 rel-6      bconv_xpose  GDS, signoff    +10.1     0         +7.3       0 at 0.05       0               12,801  1,763       release.rst 10; SIGNOFF PASS with the release bars (29 checks); the same layout as rel-4
 rel-6      bconv_xpose  ECO, signoff    +9.2      0         +7.5                                                           release.rst 10; SIGNOFF PASS with the release bars (30 checks)

@@ -162,8 +162,9 @@ branches, mutants caught at every level; `runs/rtl_freeze.rst`). No RTL
 has changed since.
 
 Open (rows of `signoff/pending` name the open items of the sign-off
-configurations and the project's own checks; at this writing it has two:
-flat timing's hold at FF on two input ports, and the release run):
+configurations and the project's own checks; at this writing it has three:
+flat timing's hold at FF on two input ports, the second revision's flat
+timing on one of them, and the release run):
 - No release is declared. Rel-6 (ba45a50, empty build folder) signed off
   the lane, the transpose partition, the ECO partition and the top with
   the release bars, and the tile's second revision too (`runs/release.rst`
