@@ -667,3 +667,80 @@ floorplan checks passed; flat-timing failed as above, and flat-timing-eco
 ``in_data[49]``: -1.2 ps at SS and -3.4 ps at FF, with no view figure
 outside 10 ps. ``make signoff`` therefore ended with an error
 (``runs/route/release_rel6_signoff.txt``).
+
+11 Input-port hold against flat timing
+======================================
+
+Cause. The port budgets count from the mean clock arrival at the
+registers (``at_mean_arrival`` of the sign-off command's SDC helper). The
+top's own sessions, its flow and its sign-off, see only the top's
+registers; flat timing (``tests/sta/flat_timing.sh``) sees the partitions'
+registers as well. In rel-6 the partitions' registers are clocked earlier
+than the top's, so the flat reference lay earlier, and an input-port path
+had that much less hold in flat timing. Measured on rel-6 as the difference
+of the worst input-port hold slack (``in_data[49]`` into
+``u_queue_input.second_data[49]``) between the top's sign-off and flat
+timing:
+
+=========  ==========  ==========  =============
+corner     sign-off    flat        difference
+=========  ==========  ==========  =============
+SS         +34.5 ps    +0.1 ps     34.4 ps
+FF         +8.6 ps     -3.3 ps     11.9 ps
+SS, rev 2  +34.5 ps    -1.2 ps     35.7 ps
+FF, rev 2  +8.6 ps     -3.4 ps     12.0 ps
+=========  ==========  ==========  =============
+
+(sign-off: ``timing/func/*/sta.tsv`` of the top's sign-off; flat:
+``sta/flat*/*/hold.rpt``; both of rel-6.) The top's repair works to a
+hold margin of 6 ps at both corners, which covers neither.
+
+Fix. The top's last repair round adds an input-port hold step
+(``flow/bconv_tile/port_hold.tcl``, run by the top's
+``flow/bconv_tile/route_repair.tcl`` after the common round): every
+input-port endpoint (scan enable and clock aside, which both modes hold by
+case analysis) under a target of 44 ps at SS or 20 ps at FF gets a BUFx2
+in front of its pin, one a step, and the common ECO part places and routes
+the new cells. The targets are the differences above and 8 ps more. An
+endpoint with less than 50 ps of setup slack at SS gets no buffer and is
+written to the step's report. In rel-6 seven endpoints lay under the
+targets (sign-off: two at SS, seven at FF).
+
+Trial on rel-6's database. The top's fifth stage run by hand from rel-6's
+``5_4_route_repair.odb`` (a copy of the build folder, 12 threads,
+``/var/cache/trammel-ph``): the common round changed nothing, as in rel-6;
+the step added 7 buffers in its first pass and 1 in its second; the ECO
+route took 12 minutes and left no marker; setup at SS stayed +4.0 ps and
+hold +6.1 ps at FF / +13.7 ps at SS (elsewhere). Slacks from the step's
+report, on the extracted routes (ps):
+
+==================================================  ======  ======  =====
+endpoint                                            corner  before  after
+==================================================  ======  ======  =====
+``u_queue_input.second_data[49]`` D                 SS      34.8    81.3
+                                                    FF      8.2     32.1
+``u_queue_input.head_data[73]`` D                   SS      40.7    64.7
+                                                    FF      13.3    25.3
+lane queue 0 ``g_entry[8].entry[15]`` SI            SS      46.1    71.1
+                                                    FF      9.4     20.9
+``u_queue_input.in_ready`` D                        SS      53.4    77.9
+                                                    FF      15.6    26.8
+``u_output.out_data[1]`` SI                         SS      58.5    80.4
+                                                    FF      17.0    28.5
+``u_queue_input.head_valid`` D                      SS      63.1    88.3
+                                                    FF      19.0    30.8
+``u_queue_input.second_valid`` D                    SS      63.2    89.5
+                                                    FF      17.6    29.9
+==================================================  ======  ======  =====
+
+12 Release 1.0 (rel-7)
+======================
+
+The commit that adds the step declares release 1.0 in the README. Its
+``make signoff RELEASE=1`` runs from a clean clone of it (``/work/rel7``)
+with a build folder copied from rel-6's (``/var/cache/trammel-rel7``).
+The partitions' and the ECO partition's stamps match (their inputs are
+unchanged since ba45a50), so they are not built again; every stage of the
+top lapses with ``flow/bconv_tile`` and is built again, then the second
+revision, every sign-off with the release bars and the project's own
+checks.

@@ -110,6 +110,20 @@ set route_slew_after_timing 1
 # timing had +0.1 ps.
 set eco_hold_margin 6
 
+# Input-port hold step of the last repair round (port_hold.tcl). Flat
+# timing counts the port budgets from the mean arrival of all registers,
+# the partitions' included, which lay 34.4 to 35.7 ps (SS) and 11.9 to
+# 12.0 ps (FF) before the top's own reference in rel-6 (both revisions).
+# The targets are those figures and 8 ps more, so that flat timing keeps
+# 8 ps of hold on every input-port path. One BUFx2 adds about 9 ps at FF
+# and 18 ps at SS; an endpoint with less than 50 ps of setup slack at SS
+# gets none.
+set port_hold_rounds     {5_5}
+set port_hold_target     {slow 44 fast 20}
+set port_hold_cell       BUFx2_ASAP7_75t_R
+set port_hold_setup_room 50
+set port_hold_steps      4
+
 # Highest routing and supply layer of the level
 set top_layer M7
 

@@ -9,6 +9,13 @@ four identical lane partitions (`bconv_lane`, two table SRAMs each).
 
 ![Routed tile (run rel-6): transpose partition west, four lanes east, channels between them, M7 straps with the chip's bands between](runs/route/bconv_tile_rel6.png)
 
+**Release 1.0** is this revision of the repository. Its figures come from
+one `make signoff RELEASE=1` of this commit, started from a clean checkout
+(run rel-7: the build folder held rel-6's stages, and the stamps rebuilt
+every stage whose inputs changed, which are the top's and the second
+revision's; `runs/release.rst`, section 12). What rel-7 gives, passed and
+open, is recorded there and in the tables below once it has run.
+
 The picture of the layouts of record before the release run is `runs/route/bconv_tile.png` (route-11).
 
 The routed pictures of the partitions are in `runs/route/`: the lane
@@ -183,9 +190,14 @@ timing on one of them, and the release run):
   input-port paths, whose budget counts from the mean register arrival:
   the flat session's mean includes every partition's registers (287.6 ps
   at FF), the top's sign-off counts the top's own and passes them. The
-  top's hold repair has to leave that margin on its input ports; not done
-  in this revision. The second revision's flat timing fails on the same
-  port (-1.2 ps at SS, -3.4 ps at FF).
+  second revision's flat timing fails on the same port (-1.2 ps at SS,
+  -3.4 ps at FF). Fixed in this revision: the top's last repair round
+  buffers every input-port endpoint under 44 ps of hold at SS or 20 ps at
+  FF (the measured differences of the two references and 8 ps more,
+  `runs/release.rst` 11). On rel-6's routed top, run by hand, the step
+  added 8 buffers on 7 endpoints, routed them with no marker, and left
+  every one over its targets (worst +64.7 ps at SS, +20.9 ps at FF);
+  rel-7 gives the signed-off figures.
 - The repair stage on the routed database works with the extracted SPEF in
   the timer, but its resizer has no wires (EST-0027: wire-load models). It
   cannot see a long net's slew, and it times its own new cells without
@@ -233,7 +245,7 @@ counts as signed off. `make model` also needs Debian's `rumur`.
 | `make cases` | regenerates the vector cases in `tests/cases/` from the model |
 | `make synth-LEVEL`, `floorplan-LEVEL`, `place-LEVEL` | one stage of one level (`bconv_lane`, `bconv_xpose`, `bconv_tile`) |
 | `make cts-LEVEL`, `route-LEVEL`, `finish-LEVEL`, `views-LEVEL` | clock tree, routing (global, detailed, then the repair ECO on the routed database), GDS and hand-off views of one level |
-| `make repair-LEVEL`, `repair2-LEVEL` | the repair stage alone (the top takes two more rounds, `5_4_route_repair` and `5_5_route_repair`, which `repair2-LEVEL` runs by themselves): setup, hold and slew misses fixed on the routed database against extracted parasitics (drivers near the slew limit first take their SLVT twin), with the touched nets routed again (and, in the top, clock leaves rebuilt and delay ahead of clock gates whose enables miss) |
+| `make repair-LEVEL`, `repair2-LEVEL` | the repair stage alone (the top takes two more rounds, `5_4_route_repair` and `5_5_route_repair`, which `repair2-LEVEL` runs by themselves): setup, hold and slew misses fixed on the routed database against extracted parasitics (drivers near the slew limit first take their SLVT twin), with the touched nets routed again (and, in the top, clock leaves rebuilt and delay ahead of clock gates whose enables miss; the top's last round then buffers input-port paths to a hold target that allows for flat timing's earlier reference, `flow/bconv_tile/port_hold.tcl`) |
 | `make views-early-LEVEL` | a partition's timing views from its global-routed database, so that the top's tree can be built while the partition is detail-routed; `views-LEVEL` replaces them |
 | `make handoff` | every level of both revisions from synthesis to GDS, LEF, Liberty, netlist, SPEF and SDC, the ECO partition, the second revision's merged GDS and views, and the hand-off package `build/handoff/` with its manifest |
 | `make signoff` | every level of both revisions built and signed off: the two partitions side by side, then the top while the ECO and the partitions' sign-off run beside it, then `signoff run` on the top and the second revision and the project's own checks (hours; outside CI). `RELEASE=1` runs the sign-off command with its release bars. Routing runs on 7 threads per partition and 12 for the top, every other stage on 4 (pinned, because a layout repeats exactly only at the same count) |
