@@ -733,6 +733,19 @@ lane queue 0 ``g_entry[8].entry[15]`` SI            SS      46.1    71.1
                                                     FF      17.6    29.9
 ==================================================  ======  ======  =====
 
+Flat timing on the trial's layout (finish and the SS and FF views run by
+hand after the stage; ``runs/route/port_hold_trial.txt``): both revisions
+pass. First revision: setup +5.4 ps at SS, hold +13.7 ps at SS and
++6.1 ps at FF (register paths inside the top), every view figure within
+10 ps; the worst input-port hold is +26.1 ps at SS (``rst_n``) and
++9.4 ps at FF (``scan_in[1]``), against +0.1 and -3.3 ps on rel-6. Second
+revision: setup +5.4 ps, hold +13.7 ps at SS and +6.1 ps at FF. The flat
+check now writes the worst input-port hold on a line of its own
+(``input_hold_wns``) and fails when no hold path starts at an input port
+(test_bad case ``input_delay_missing``, run alone on the trial's build:
+``FLAT SS FAIL 258 unconstrained endpoints, no hold path from an input
+port``).
+
 12 Release 1.0 (rel-7)
 ======================
 

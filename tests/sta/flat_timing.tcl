@@ -172,6 +172,21 @@ report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 \
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 \
   -fields {slew cap fanout} -digits 1 > $reports/hold.rpt
 
+# Input-port paths count from the mean arrival of every register here, the
+# partitions' included, which lies before the top's own reference (runs/
+# release.rst, section 11); their worst hold is written on its own line.
+# They are in the verdict above with every other path.
+set input_ports [all_inputs -no_clocks]
+set input_path [lindex [find_timing_paths -from $input_ports -path_delay min -group_path_count 1] 0]
+if {$input_path eq ""} {
+  lappend failures "no hold path from an input port"
+} else {
+  puts [format "FLAT %s %-24s %8.1f ps  %s" $corner input_hold_wns \
+    [sta::time_sta_ui [$input_path slack]] [get_full_name [get_property $input_path startpoint]]]
+}
+report_checks -from $input_ports -path_delay min -group_path_count 5 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 1 > $reports/hold_inputs.rpt
+
 # ----------------------------------------------------------------------------
 # Paths across partition boundaries
 # ----------------------------------------------------------------------------

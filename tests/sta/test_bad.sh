@@ -67,6 +67,12 @@ sed 's/ bconv_xpose 0\.92\]/]/' constraints/bconv_tile.func.sdc > $underated
 expect view_derate_missing "^FLAT SS FAIL .*no early derate for the view of bconv_xpose" \
   env FLAT_BUILD=$bad/view_derate_missing FLAT_SDC=$underated bash tests/sta/flat_timing.sh
 
+# Constraints without input delays: no hold path starts at an input port
+undelayed=$bad/bconv_tile_undelayed.sdc
+sed '/set_input_delay/d' constraints/bconv_tile.func.sdc > $undelayed
+expect input_delay_missing "^FLAT SS FAIL .*no hold path from an input port" \
+  env FLAT_BUILD=$bad/input_delay_missing FLAT_SDC=$undelayed bash tests/sta/flat_timing.sh
+
 expect time_out "^FLAT SS FAIL time-out" \
   env FLAT_BUILD=$bad/time_out FLAT_TIMEOUT=3 bash tests/sta/flat_timing.sh
 
