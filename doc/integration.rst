@@ -473,6 +473,16 @@ rst_n, scan_en, scan_in     500 ps
 scan_out                                 500 ps
 ==========================  ===========  ============
 
+The top's own sessions, its flow and its sign-off, read the partitions as
+timing views, so the tile's reference is the mean over the top's own
+registers. Over every register of the flat tile, the partitions'
+included, the mean lies earlier, since the partitions' registers are
+clocked before the top's mean: in rel-6 the input-port hold slack of flat
+timing was 34.4 to 35.7 ps (SS) and 11.9 to 12.0 ps (FF) below the top's.
+The top's last repair round therefore gives each input-port path at least
+44 ps of hold at SS and 20 ps at FF in its own timing, so that the input
+budgets hold against either reference (``runs/release.rst``, section 11).
+
 Every stream port is registered at the tile's edge, with no combinational
 path from an input to an output. The partitions' functional budgets are
 listed in the following table.

@@ -706,7 +706,7 @@ endpoint with less than 50 ps of setup slack at SS gets no buffer and is
 written to the step's report. In rel-6 seven endpoints lay under the
 targets (sign-off: two at SS, seven at FF).
 
-Trial on rel-6's database. The top's fifth stage run by hand from rel-6's
+Trial on rel-6's database (run t8). The top's fifth stage run by hand from rel-6's
 ``5_4_route_repair.odb`` (a copy of the build folder, 12 threads,
 ``/var/cache/trammel-ph``): the common round changed nothing, as in rel-6;
 the step added 7 buffers in its first pass and 1 in its second; the ECO

@@ -134,4 +134,5 @@ rel-6      bconv_tile   global route    -14.7     -44.9     -0.6       0 at 0.10
 rel-6      bconv_tile   repair stage    +4.0      0         +6.1                       0               15,449              release.rst 10; three rounds, 71 + 14 + 0 cells; detailed route 66 min, no marker
 rel-6      bconv_tile   GDS, signoff    +3.8      0         +6.1                       0               15,449  2,195       release.rst 10; SIGNOFF PASS with the release bars (30 checks; port-register skew 33.6 ps, clock slew 39.2 ps); runs/route/release_rel6_signoff.txt, bconv_tile_rel6.png; flat timing: views within 5.4 ps, flat hold at FF -3.3 ps on two input-port paths (rel6_flat_timing.txt)
 rel-6      bconv_tile   ECO, signoff    +3.8      0         +6.1                       0               15,449              release.rst 10; the tile's second revision: SIGNOFF PASS with the release bars (30 checks)
+t8         bconv_tile   repair stage    +4.0      0         +6.1                       0               15,457              release.rst 11; the input-port hold step run by hand on rel-6's 5_4 database: 8 buffers on 7 endpoints, every one over its targets; flat timing passes in both revisions, input-port hold +26.1 ps SS, +9.4 ps FF (route/port_hold_trial.txt)
 =========  ===========  ==============  ========  ========  =========  ==============  ==============  ======  ==========  ======================================================
