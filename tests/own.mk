@@ -4,15 +4,21 @@
 
 OWN_LEVELS = bconv_lane bconv_xpose bconv_tile
 
-.PHONY: own-checks own-bad xcheck
+.PHONY: own-checks own-bad xcheck scan-sim-eco
 
-own-checks: $(addprefix scan-sim-,$(OWN_LEVELS)) xcheck $(addprefix vt-share-,$(OWN_LEVELS))
+own-checks: $(addprefix scan-sim-,$(OWN_LEVELS)) scan-sim-eco xcheck $(addprefix vt-share-,$(OWN_LEVELS))
 
 # ----------------------------------------------------------------------------
 # Scan shift through every chain
 # ----------------------------------------------------------------------------
 scan-sim-%:
 	bash tests/scan/run.sh $*
+
+# The ECO partition (the tile's second revision) has the transpose
+# partition's chains, shifted on its own routed database.
+scan-sim-eco:
+	env SCAN_DB=build/bconv_xpose_eco/bconv_xpose/6_final.odb SCAN_BUILD=build/own/scan/bconv_xpose_eco \
+	  bash tests/scan/run.sh bconv_xpose
 
 # ----------------------------------------------------------------------------
 # Four-state reset simulation
