@@ -433,15 +433,15 @@ root buffer at each south corner of the transpose partition, so that no
 branch crosses it.
 
 The clock figures of the top's own registers, from the clock report of
-route-11, are listed in the following table.
+release 1.0 (run rel-7), are listed in the following table.
 
 ======  ==============  ==============  ========  ==================  ==============
 Corner  Insertion mean  Min to max      Skew      Port register       Clock pin slew
         (ps)            (ps)            (ps)      offset (limit 50)   (limit 60)
 ======  ==============  ==============  ========  ==================  ==============
-SS      546.7           495.5 to 597.9  102.3     33.5 ps             45.1 ps
-TT      396.8           360.0 to 442.2  82.2      26.3 ps             38.0 ps
-FF      312.7           283.2 to 353.9  70.7      22.8 ps             35.8 ps
+SS      556.8           509.2 to 620.4  111.2     33.6 ps             47.2 ps
+TT      404.9           372.4 to 460.6  88.2      29.1 ps             39.2 ps
+FF      319.6           293.3 to 370.1  76.8      26.3 ps             36.5 ps
 ======  ==============  ==============  ========  ==================  ==============
 
 Inside the partitions, measured from their own clock pins, the registers'

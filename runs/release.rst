@@ -757,3 +757,44 @@ unchanged since ba45a50), so they are not built again; every stage of the
 top lapses with ``flow/bconv_tile`` and is built again, then the second
 revision, every sign-off with the release bars and the project's own
 checks.
+
+Rel-7 started at 16:14 and ended at 20:01 without error (3 hours 47
+minutes; ``runs/route/release_rel7_signoff.txt``). The partitions' and
+the ECO partition's stages were kept by their stamps; their sign-offs ran
+again. The top was built again from synthesis: its global route, detailed
+route (no marker) and first two repair rounds came out as rel-6's, the
+third round changed no cell, and its input-port hold step then did what
+it did in trial t8 (8 buffers on 7 endpoints, the same slacks, no marker;
+15,457 cells). The top's stages took about 2 hours 28 minutes, the
+detailed route 69 minutes of them.
+
+Sign-off with the release bars, every configuration with its record:
+
+* ``bconv_lane`` SIGNOFF PASS, 29 checks (setup +124.0 ps at SS, hold
+  +6.1 ps at FF); ``bconv_xpose`` SIGNOFF PASS, 29 checks (+10.1 ps,
+  +7.3 ps); ``bconv_xpose_eco`` SIGNOFF PASS, 30 checks (+9.2 ps,
+  +7.5 ps, 90 cells changed).
+* ``bconv_tile`` SIGNOFF PASS, 30 checks: setup +3.8 ps at SS, hold
+  +6.1 ps at FF and +13.7 ps at SS, port-register skew 33.6 ps, clock slew
+  39.2 ps, no DRC violation or router marker, 15,457 cells, IR drop 1.42%
+  and 183.9 mW (estimates: the SRAM's model is typical only). The worst
+  input-port hold is +60.5 ps at SS (``rst_n``) and +21.3 ps at FF
+  (``scan_in[1]``), against +34.5 and +8.6 ps in rel-6.
+* ``bconv_tile_eco`` SIGNOFF PASS, 30 checks, the same top figures.
+
+The project's own checks all passed: scan shift through every chain of
+the three levels, the four-state reset check (1 and 8 reset cycles), the
+SLVT shares (7.57%, 9.61%, 5.11%), flat timing of the first revision
+(setup +5.4 ps at SS, hold +13.7 ps at SS and +6.1 ps at FF, views within
+7.5 ps) and of the second (setup +5.4 ps, hold +13.7 ps and +6.1 ps), the
+clock reports of the three levels, the scheduler loop (+361.7 ps) and the
+floorplan checks (18, 20 and 28 items). The hand-off package of both
+revisions was built by the same make (``runs/route/handoff_manifest_rel7.txt``,
+66 files).
+
+Release 1.0 is therefore declared at 55452c5, and the pending rows
+flat-timing, flat-timing-eco and release-run are removed.
+
+Run after rel-7 on its build folder, with the checks of later commits: the
+scan shift through the ECO partition's two chains (``make scan-sim-eco``,
+1,045 and 1,046 flops, SCAN PASS).

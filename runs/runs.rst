@@ -135,4 +135,7 @@ rel-6      bconv_tile   repair stage    +4.0      0         +6.1                
 rel-6      bconv_tile   GDS, signoff    +3.8      0         +6.1                       0               15,449  2,195       release.rst 10; SIGNOFF PASS with the release bars (30 checks; port-register skew 33.6 ps, clock slew 39.2 ps); runs/route/release_rel6_signoff.txt, bconv_tile_rel6.png; flat timing: views within 5.4 ps, flat hold at FF -3.3 ps on two input-port paths (rel6_flat_timing.txt)
 rel-6      bconv_tile   ECO, signoff    +3.8      0         +6.1                       0               15,449              release.rst 10; the tile's second revision: SIGNOFF PASS with the release bars (30 checks)
 t8         bconv_tile   repair stage    +4.0      0         +6.1                       0               15,457              release.rst 11; the input-port hold step run by hand on rel-6's 5_4 database: 8 buffers on 7 endpoints, every one over its targets; flat timing passes in both revisions, input-port hold +26.1 ps SS, +9.4 ps FF (route/port_hold_trial.txt)
+rel-7      bconv_tile   repair stage    +4.0      0         +6.1                       0               15,457              release.rst 12; release 1.0 at 55452c5; three rounds as rel-6, then the input-port hold step: 8 buffers, no marker
+rel-7      bconv_tile   GDS, signoff    +3.8      0         +6.1                       0               15,457  2,195       release.rst 12; SIGNOFF PASS with the release bars (30 checks; input-port hold +60.5 ps SS, +21.3 ps FF); every own check passes, flat timing of both revisions included; runs/route/release_rel7_signoff.txt, bconv_tile_rel7.png
+rel-7      bconv_tile   ECO, signoff    +3.8      0         +6.1                       0               15,457              release.rst 12; the tile's second revision: SIGNOFF PASS with the release bars (30 checks); flat timing passes
 =========  ===========  ==============  ========  ========  =========  ==============  ==============  ======  ==========  ======================================================
