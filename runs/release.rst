@@ -797,4 +797,7 @@ flat-timing, flat-timing-eco and release-run are removed.
 
 Run after rel-7 on its build folder, with the checks of later commits: the
 scan shift through the ECO partition's two chains (``make scan-sim-eco``,
-1,045 and 1,046 flops, SCAN PASS).
+1,045 and 1,046 flops, SCAN PASS), and flat timing of the first revision
+with the ``input_hold_wns`` line (``FLAT_BUILD=build/sta/flat_inputs``):
+FLAT TIMING PASS, worst input-port hold +26.1 ps at SS (``rst_n``) and
++9.4 ps at FF (``scan_in[1]``), as in trial t8.

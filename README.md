@@ -51,7 +51,7 @@ source. Figures that rest on the SRAM's typical-only model are estimates.
 |---|---|---|---|
 | Core clock, setup at SS | 1,000 ps, WNS >= 0 in every mode | lane +124.0 ps, xpose +10.1 ps, tile +3.8 ps (sign-off) | xpose ECO +9.2 ps, tile +3.8 ps |
 | Hold at SS and FF | >= 0 | lane +6.1 ps, xpose +7.3 ps, tile +6.1 ps at FF and +13.7 ps at SS (sign-off, every mode and corner) | xpose ECO +7.5 ps; tile +6.1 ps at FF, +13.7 ps at SS |
-| Input-port hold of the tile | >= 0 | sign-off +60.5 ps at SS (`rst_n`), +21.3 ps at FF (`scan_in[1]`); flat timing +26.1 ps at SS, +9.4 ps at FF (trial t8 on the same layout; rel-7's own run of that line: `runs/route/release_rel7_signoff.txt`) | the same top |
+| Input-port hold of the tile | >= 0 | sign-off +60.5 ps at SS (`rst_n`), +21.3 ps at FF (`scan_in[1]`); flat timing +26.1 ps at SS (`rst_n`), +9.4 ps at FF (`scan_in[1]`) (the flat check's `input_hold_wns` line, added after 55452c5 and run on rel-7's build after the run) | the same top |
 | Flat timing, and views against it | flat setup and hold >= 0; views within 10 ps at every partition boundary | `FLAT TIMING PASS`: setup +5.4 ps at SS, hold +13.7 ps at SS and +6.1 ps at FF, no unconstrained endpoint, every boundary figure within 7.5 ps | `FLAT TIMING PASS`: setup +5.4 ps, hold +13.7 ps at SS and +6.1 ps at FF, views within 10 ps |
 | Scheduler loop | closed at 1.0 GHz, room for the ECO | +361.7 ps (`make sched-loop`, minimum 100 ps) | +110.2 ps routed at SS with oldest first (`runs/eco.rst` 7, run rel-2, whose ECO partition signed off with the same figures as rel-7's) |
 | Grant trace against the model | cycle for cycle | 52,078 of 52,078 cycles (scheduler unit bench, `make test` and CI) | 52,078 of 52,078 cycles, oldest first |
