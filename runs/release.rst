@@ -672,7 +672,7 @@ outside 10 ps. ``make signoff`` therefore ended with an error
 ======================================
 
 Cause. The port budgets count from the mean clock arrival at the
-registers (``at_mean_arrival`` of the sign-off command's SDC helper). The
+registers (``at_mean_arrival`` from the sign-off command's SDC procedures). The
 top's own sessions, its flow and its sign-off, see only the top's
 registers; flat timing (``tests/sta/flat_timing.sh``) sees the partitions'
 registers as well. In rel-6 the partitions' registers are clocked earlier
