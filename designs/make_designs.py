@@ -2,8 +2,8 @@
 # ============================================================================
 # make_designs.py : writes the design descriptions of every level
 # ============================================================================
-"""Writes designs/NAME.json for bconv_tile, bconv_xpose, bconv_xpose_eco and
-bconv_lane.
+"""Writes designs/NAME.json for bconv_tile, bconv_tile_eco, bconv_xpose,
+bconv_xpose_eco and bconv_lane.
 
 The file lists follow rtl/ by module prefix, so that a new module file lands
 in its level's description.  Run from the repository root:
@@ -107,6 +107,12 @@ def main():
         ECO_RTL + Path(f).name if f.startswith("rtl/") else f for f in eco["bench"]["files"]
     ]
     designs["bconv_xpose_eco"] = eco
+
+    # The tile's second revision simulates the same patched copy, so that
+    # its bench runs the oldest-first scheduler in the transpose partition.
+    tile_eco = json.loads(json.dumps(designs["bconv_tile"]))
+    tile_eco["files"] = [ECO_RTL + Path(f).name for f in tile_eco["files"]]
+    designs["bconv_tile_eco"] = tile_eco
 
     for level, design in designs.items():
         path = ROOT / "designs" / f"{level}.json"

@@ -3,7 +3,7 @@
 # ============================================================================
 
 include = ["signoff/bconv_tile.limits.toml", "signoff/bconv_tile_power.toml"]
-design  = "designs/bconv_tile.json"
+design  = "designs/bconv_tile_eco.json"
 
 [files]
 synth = "build/bconv_tile/1_synth.v"
