@@ -47,10 +47,17 @@ synth_all() {
 step model-test        python3 model/test_model.py
 step sched-unit        bash tests/bench/run_sched.sh
 step stamps            bash tests/stamp/run.sh
+step handoff-hash      bash tests/handoff/test_bad.sh
 
 # Sign-off of sources, bench and mutants, every level
 for level in bconv_tile bconv_xpose bconv_lane; do
   step "signoff-$level" signoff run "signoff/$level.toml" --only lock,design,bench,coverage,mutants --out "build/ci/signoff-$level"
+done
+
+# The same of the second revision, on the patched RTL copy
+step eco-rtl           make eco-rtl
+for config in bconv_tile_eco bconv_xpose_eco; do
+  step "signoff-$config" signoff run "signoff/$config.toml" --only lock,design,bench,coverage,mutants --out "build/ci/signoff-$config"
 done
 
 # Flow through global placement of the transpose partition
