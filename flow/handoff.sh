@@ -7,13 +7,15 @@
 # Copies, for each level of each revision, the GDS, the abstract LEF, the
 # timing views at SS, TT and FF (each written in a session of its own), the
 # netlist, the extracted SPEF per corner and the SDC of each mode into
-# OUT_DIR/REVISION/LEVEL, and writes OUT_DIR/MANIFEST with the size and
-# SHA-256 of every file. Revision 1 is the tile with the base transpose
+# OUT_DIR/REVISION/LEVEL, and writes OUT_DIR/MANIFEST with the SHA-256, the
+# SHA-256 of the content without write time (flow/content_hash.py) and the
+# size of every file. Revision 1 is the tile with the base transpose
 # partition; revision 2 the same top layout with the ECO partition (its
 # GDS merged by make eco-tile, its views written by make handoff-views-rev2).
 # A missing or empty file fails the package.
 set -euo pipefail
 build=$(realpath "$1")
+project=$(cd "$(dirname "$0")/.." && pwd)
 out=$2
 rm -rf "$out"
 mkdir -p "$out"
@@ -57,12 +59,24 @@ level_files rev2 bconv_xpose "$eco/6_final.gds" "$eco" "$eco"
 level_files rev1 bconv_tile "$build/bconv_tile/6_final.gds" "$build/bconv_tile" "$build/bconv_tile"
 level_files rev2 bconv_tile "$build/bconv_tile_eco/6_final.gds" "$build/rev2/bconv_tile" "$build/bconv_tile"
 
-(cd "$out" && find . -type f ! -name MANIFEST | sort | while read -r file; do
-  printf '%s  %12d  %s\n' "$(sha256sum "$file" | cut -d' ' -f1)" "$(stat -c %s "$file")" "${file#./}"
-done) > "$out/MANIFEST"
+# The content hash leaves out the write time that each GDS and SPEF carries,
+# so that two builds of one database give equal entries.
+files=$(cd "$out" && find . -type f ! -name MANIFEST | sort | sed 's|^\./||')
+(cd "$out" && xargs -P 4 -n 1 ${PYTHON:-python3} "$project/flow/content_hash.py" <<< "$files") \
+  > "$out/content.sha256" || { echo "handoff: FAIL, content hash" >&2; exit 1; }
+{
+  printf '# %-62s  %-64s  %12s  %s\n' sha256 content-sha256 bytes file
+  while read -r file; do
+    content=$(awk -v file="$file" '$2 == file { print $1 }' "$out/content.sha256")
+    [[ -n $content ]] || { echo "handoff: FAIL, no content hash of $file" >&2; exit 1; }
+    printf '%s  %s  %12d  %s\n' "$(sha256sum "$out/$file" | cut -d' ' -f1)" "$content" \
+      "$(stat -c %s "$out/$file")" "$file"
+  done <<< "$files"
+} > "$out/MANIFEST"
+rm "$out/content.sha256"
 
 if ((missing)); then
   echo "handoff: FAIL, $missing files missing" >&2
   exit 1
 fi
-echo "handoff: $(wc -l < "$out/MANIFEST") files in $out"
+echo "handoff: $(grep -vc "^#" "$out/MANIFEST") files in $out"
