@@ -138,12 +138,81 @@ if {[llength $spefs] > 0} {
 # Other warnings of check_setup are listed but do not fail the run.
 check_setup -verbose > $reports/check_setup.rpt
 set file [open $reports/check_setup.rpt]
-foreach line [split [read $file] "\n"] {
+set setup_lines [split [read $file] "\n"]
+close $file
+foreach line $setup_lines {
   if {[regexp {^Warning: (.*)} $line -> warning]} {
     puts "FLAT $corner check_setup: $warning"
   }
 }
+
+# ----------------------------------------------------------------------------
+# Unclocked register pins
+# ----------------------------------------------------------------------------
+# Only the transpose partition's spare flops may be unclocked. A spare is
+# named spare_N by the flow, has each input on a tie cell's output and drives
+# nothing; any other unclocked register pin fails.
+check_setup -verbose -no_clock > $reports/unclocked.rpt
+set file [open $reports/unclocked.rpt]
+set unclocked_lines [split [read $file] "\n"]
 close $file
+set stated 0
+set listing 0
+set unclocked {}
+foreach line $unclocked_lines {
+  if {[regexp {^Warning: There (?:are|is) (\d+) unclocked register/latch pins?\.$} $line -> count]} {
+    set stated [expr {max($stated, $count)}]
+    set listing 1
+  } elseif {$listing && [regexp {^  (\S+)$} $line -> name]} {
+    lappend unclocked $name
+  } elseif {[string trim $line] ne ""} {
+    lappend failures "unparsed line in the unclocked pin report: $line"
+    set listing 0
+  }
+}
+set unclocked [lsort -unique $unclocked]
+if {[llength $unclocked] != $stated} {
+  lappend failures "unclocked pin report states $stated pins and lists [llength $unclocked]"
+}
+
+proc spare_fault {pin_name} {
+  set pin [get_pins -quiet $pin_name]
+  if {[llength $pin] == 0} {
+    return "no such pin"
+  }
+  set cell [get_cells -of_objects $pin]
+  if {![regexp {^u_xpose/spare_[0-9]+$} [get_full_name $cell]]} {
+    return "not a spare"
+  }
+  foreach cell_pin [get_pins -of_objects $cell] {
+    set net [get_nets -quiet -of_objects $cell_pin]
+    if {[get_property $cell_pin direction] eq "input"} {
+      set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {[llength $drivers] != 1 || ![string match TIE* [get_property [get_cells -of_objects $drivers] ref_name]]} {
+        return "input [get_property $cell_pin lib_pin_name] is not on a tie cell"
+      }
+    } elseif {[llength $net] > 0 && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+      return "output [get_property $cell_pin lib_pin_name] has loads"
+    }
+  }
+  return ""
+}
+
+set not_spares 0
+foreach name $unclocked {
+  set fault [spare_fault $name]
+  if {$fault eq ""} {
+    puts "FLAT $corner unclocked $name (placed spare)"
+  } else {
+    puts "FLAT $corner unclocked $name ($fault)"
+    incr not_spares
+  }
+}
+puts [format "FLAT %s %-24s %8d" $corner unclocked_pins [llength $unclocked]]
+puts [format "FLAT %s %-24s %8d" $corner unclocked_not_spare $not_spares]
+if {$not_spares > 0} {
+  lappend failures "$not_spares unclocked register pins that are not spares"
+}
 
 check_setup -verbose -unconstrained_endpoints > $reports/unconstrained.rpt
 set text [read [set file [open $reports/unconstrained.rpt]]]

@@ -73,6 +73,18 @@ sed '/set_input_delay/d' constraints/bconv_tile.func.sdc > $undelayed
 expect input_delay_missing "^FLAT SS FAIL .*no hold path from an input port" \
   env FLAT_BUILD=$bad/input_delay_missing FLAT_SDC=$undelayed bash tests/sta/flat_timing.sh
 
+# One of the top's registers with its clock pin tied low
+unclocked=$bad/bconv_tile_unclocked.v
+python3 - build/bconv_tile/6_final.v $unclocked <<'SCRIPT'
+import re, sys
+text = open(sys.argv[1]).read()
+match = re.search(r"(\n *(?:SDFH|DFFH)\w* +\S+ +\((?:[^;]*?))\.CLK\(([^)]*)\)", text)
+text = text[:match.start()] + match.group(1) + ".CLK(1'b0)" + text[match.end():]
+open(sys.argv[2], "w").write(text)
+SCRIPT
+expect unclocked_register "^FLAT SS FAIL .*unclocked register pins that are not spares" \
+  env FLAT_BUILD=$bad/unclocked_register FLAT_NETLIST_bconv_tile=$unclocked bash tests/sta/flat_timing.sh
+
 expect time_out "^FLAT SS FAIL time-out" \
   env FLAT_BUILD=$bad/time_out FLAT_TIMEOUT=3 bash tests/sta/flat_timing.sh
 
