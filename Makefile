@@ -76,8 +76,9 @@ SIGNOFF_CONFIGS := $(LEVELS) bconv_xpose_eco bconv_tile_eco
 SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release)
 
 OWN_SIGNOFF_CHECKS := own-checks flat-timing flat-timing-eco clock-report-bconv_lane \
-  clock-report-bconv_xpose clock-report-bconv_tile sched-loop check-floorplan-bconv_lane \
-  check-floorplan-bconv_xpose check-floorplan-bconv_tile
+  clock-report-bconv_xpose clock-report-bconv_tile clock-report-bconv_xpose_eco sched-loop \
+  check-floorplan-bconv_lane check-floorplan-bconv_xpose check-floorplan-bconv_tile \
+  check-floorplan-bconv_xpose_eco
 
 signoff:
 	$(MAKE) -k -j6 $(addprefix signoff-,$(SIGNOFF_CONFIGS)) build-handoff || status=1; \

@@ -4,9 +4,10 @@
 
 OWN_LEVELS = bconv_lane bconv_xpose bconv_tile
 
-.PHONY: own-checks own-bad xcheck scan-sim-eco
+.PHONY: own-checks own-bad xcheck scan-sim-eco vt-share-eco handoff-two-writes
 
-own-checks: $(addprefix scan-sim-,$(OWN_LEVELS)) scan-sim-eco xcheck $(addprefix vt-share-,$(OWN_LEVELS))
+own-checks: $(addprefix scan-sim-,$(OWN_LEVELS)) scan-sim-eco xcheck $(addprefix vt-share-,$(OWN_LEVELS)) \
+  vt-share-eco handoff-two-writes
 
 # ----------------------------------------------------------------------------
 # Scan shift through every chain
@@ -32,6 +33,17 @@ xcheck:
 vt-share-%:
 	bash tests/vt/run.sh $*
 
+vt-share-eco:
+	bash tests/vt/run.sh bconv_xpose 35 build/bconv_xpose_eco/bconv_xpose/6_final.odb bconv_xpose_eco
+
+# ----------------------------------------------------------------------------
+# Hand-off content hash
+# ----------------------------------------------------------------------------
+# The lane's GDS and SPEF written twice from its final database must give
+# equal content hashes in the manifest.
+handoff-two-writes:
+	bash tests/handoff/two_writes.sh bconv_lane
+
 # ----------------------------------------------------------------------------
 # Each check against a broken input
 # ----------------------------------------------------------------------------
@@ -39,3 +51,4 @@ own-bad:
 	bash tests/scan/test_bad.sh
 	bash tests/xcheck/test_bad.sh
 	bash tests/vt/test_bad.sh
+	bash tests/handoff/test_bad.sh

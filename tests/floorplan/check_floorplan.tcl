@@ -242,23 +242,39 @@ foreach inst [$block getInsts] {
 # Standard-cell area over core area less macro area. Taps, fill and decaps
 # are left out, and macros lie wholly in the core (checked below). Before
 # repair the target is scaled down by the growth that the flow allows for.
+proc logic_area {} {
+  global cells
+  set area 0.0
+  foreach inst $cells {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+      continue
+    }
+    if {[regexp {^(TAPCELL|DECAP|FILLER)} [$master getName]]} {
+      continue
+    }
+    set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
+  }
+  return $area
+}
+
+# AREA_ONLY=1 prints the logic area for an ECO's utilization below.
+if {[info exists ::env(AREA_ONLY)] && $::env(AREA_ONLY)} {
+  puts [format "AREA %.4f" [expr {[logic_area] / $dbu / $dbu}]]
+  exit 0
+}
+
+# An ECO's routed database holds the tree and the repair of its base. Its
+# utilization is the base's placed figure with the cell area that the ECO
+# changed, given as UTILIZATION_BASE (placed and routed area of the base).
+set eco_base [expr {[info exists ::env(UTILIZATION_BASE)] ? $::env(UTILIZATION_BASE) : ""}]
 if {$utilization_target ne ""} {
   set utilization_name [expr {$global_only ? "utilization before repair" : "utilization"}]
   measure $utilization_name {
     if {$global_only} {
       set utilization_target [expr {$utilization_target / $placement_growth}]
     }
-    set cell_area 0.0
-    foreach inst $cells {
-      set master [$inst getMaster]
-      if {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST}} {
-        continue
-      }
-      if {[regexp {^(TAPCELL|DECAP|FILLER)} [$master getName]]} {
-        continue
-      }
-      set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
-    }
+    set cell_area [logic_area]
     set macro_area 0.0
     foreach inst $macros {
       set master [$inst getMaster]
@@ -266,9 +282,20 @@ if {$utilization_target ne ""} {
     }
     lassign $core x0 y0 x1 y1
     set free_area [expr {double($x1 - $x0) * ($y1 - $y0) - $macro_area}]
+    set eco_note ""
+    if {$eco_base ne ""} {
+      if {[llength $eco_base] != 2 || ![string is double -strict [lindex $eco_base 0]] ||
+          ![string is double -strict [lindex $eco_base 1]]} {
+        error "UTILIZATION_BASE is not two areas: '$eco_base'"
+      }
+      lassign $eco_base base_placed base_routed
+      set change [expr {$cell_area / $dbu / $dbu - $base_routed}]
+      set eco_note [format ", base placed %.1f um2 with the ECO's %+.1f um2" $base_placed $change]
+      set cell_area [expr {($base_placed + $change) * $dbu * $dbu}]
+    }
     set utilization [expr {100.0 * $cell_area / $free_area}]
-    set figure [format "%.1f %% = %.1f um2 cells / %.1f um2 (target %.1f +/- %.0f %%" \
-      $utilization [expr {$cell_area / $dbu / $dbu}] [expr {$free_area / $dbu / $dbu}] \
+    set figure [format "%.1f %% = %.1f um2 cells / %.1f um2%s (target %.1f +/- %.0f %%" \
+      $utilization [expr {$cell_area / $dbu / $dbu}] [expr {$free_area / $dbu / $dbu}] $eco_note \
       $utilization_target $utilization_tolerance]
     if {$global_only} {
       append figure [format ", %d %% over the growth %.2f" [dict get $target utilization] $placement_growth]

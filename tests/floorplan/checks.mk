@@ -54,6 +54,26 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call floorplan_rules,$(level))))
 
 # ----------------------------------------------------------------------------
+# Floorplan and scan check of the ECO partition
+# ----------------------------------------------------------------------------
+# Its routed database is checked. Utilization counts the base partition's
+# placed netlist with the cell area that the ECO changed, measured between
+# the two routed databases.
+ECO_CHECK_DB = $(BUILD_DIR)/bconv_xpose_eco/bconv_xpose/6_final.odb
+
+.PHONY: check-floorplan-bconv_xpose_eco
+check-floorplan-bconv_xpose_eco:
+	@placed=$$(ls -t $(BUILD_DIR)/bconv_xpose/3_*.odb 2>/dev/null | head -n 1); \
+	areas=""; \
+	for database in "$$placed" $(BUILD_DIR)/bconv_xpose/6_final.odb; do \
+	  area=$$( $(call floorplan_check,bconv_xpose,$$database,AREA_ONLY=1) | awk '/^AREA / { print $$2 }'); \
+	  [ -n "$$area" ] || { echo "FAIL  utilization base         no cell area of '$$database'"; exit 1; }; \
+	  areas="$$areas $$area"; \
+	done; \
+	echo "ECO base: $$placed and $(BUILD_DIR)/bconv_xpose/6_final.odb, cell areas$$areas um2"; \
+	$(call floorplan_check,bconv_xpose,$(ECO_CHECK_DB),UTILIZATION_BASE="$${areas# }")
+
+# ----------------------------------------------------------------------------
 # CI: transpose partition through global placement
 # ----------------------------------------------------------------------------
 # The chains are stitched right after global placement, so the floorplan

@@ -163,6 +163,13 @@ foreach inst [$block getInsts] {
 EOF
 expect utilization-low '^FAIL  utilization .*target 54' floorplan bconv_lane "$work/utilization_low.odb"
 
+# an ECO measured against a base whose routed area is a third below its own
+ECO_DB=${ECO_DB:-$BUILD_DIR/bconv_xpose_eco/bconv_xpose/6_final.odb}
+expect eco-utilization '^FAIL  utilization .*with the ECO.s \+[0-9]' \
+  floorplan bconv_xpose "$ECO_DB" UTILIZATION_BASE="1556.5 1175.0"
+expect eco-base-unparsed '^FAIL  utilization .*not two areas' \
+  floorplan bconv_xpose "$ECO_DB" UTILIZATION_BASE="1556.5"
+
 # a cell moved into the halo beside table 0
 edit keep_out "$LANE_DB" <<'EOF'
 foreach inst [$block getInsts] {

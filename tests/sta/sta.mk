@@ -28,6 +28,11 @@ flat-timing-eco:
 $(addprefix clock-report-,$(STA_LEVELS)): clock-report-%:
 	bash tests/sta/clock_report.sh $*
 
+.PHONY: clock-report-bconv_xpose_eco
+clock-report-bconv_xpose_eco:
+	env CLOCK_DB=$(ECO_PARTITION)/6_final.odb CLOCK_BUILD=build/sta/clock/bconv_xpose_eco \
+	  bash tests/sta/clock_report.sh bconv_xpose
+
 # ----------------------------------------------------------------------------
 # Both against broken inputs
 # ----------------------------------------------------------------------------
