@@ -71,7 +71,7 @@ table.
      - Macro-drive copies loaded from the loop add about 120 ps to it
      - high
      - Macro-drive registers are loaded one edge after the central grant registers, beside their banks.
-     - ``make sched-loop`` on the placed transpose partition: loop slack 322 ps at SS (run ``place-2``)
+     - ``make sched-loop`` on the placed transpose partition: loop slack 322 ps at SS (run ``place-2``); the read latency bench (``tests/latency``), 5 cycles from grant register to lane input register on every read of the nine tile cases, on both revisions
    * - R10
      - Utilization open to two readings
      - medium

@@ -311,8 +311,11 @@ grants of ports r = 0 to 7 (eight bits).
 4.6 Read pipeline
 -----------------
 
-A read granted in cycle *t* passes the following registers, and the word is in
-the lane's input register in cycle *t* + 6.
+A read granted in cycle *t* passes the following registers. Its grant
+register (``rgrant[r]`` of ``bconv_sched``) is loaded at the end of cycle *t*,
+and its word and limb are loaded into the lane's input register
+(``input_valid[p]``, ``input_word[p]`` and ``input_limb[p]`` of ``bconv_lane``)
+at the end of cycle *t* + 5, so the word is there in cycle *t* + 6.
 
 =======  =========================================  ===========
 Loaded   Register                                   Level
@@ -324,6 +327,10 @@ end t+3  crossbar output register, ``rd_`` outputs  bconv_xpose
 end t+4  read channel register                      bconv_tile
 end t+5  lane input register                        bconv_lane
 =======  =========================================  ===========
+
+The read latency is counted from the edge that loads the grant register to the
+edge that loads the lane's input register. It is 5 cycles for every port of
+every lane, whatever the traffic, and it must not exceed 6 cycles.
 
 ``rd_valid[r]`` is high in cycle *t* + 4 for a read granted in cycle *t*. A
 write granted in cycle *t* is written to its banks at the end of cycle *t* + 2.

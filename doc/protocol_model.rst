@@ -147,9 +147,10 @@ when a register-file entry is written before its operand has been read. A
 deadlock cannot show as a state without a rule, because the writer and the
 lanes can always wait. A progress watchdog therefore counts the cycles in
 which the writer offers a beat and both lanes try to issue, yet nothing is
-granted or issued. The longest such run is 5 cycles, which is the read
-latency less one (a limit of 4 fails). Any count above 5 is
-reported as a deadlock.
+granted or issued. The longest such run is 5 cycles, one less than the 6
+cycles from a read's grant to the cycle in which its word is in the lane's
+input register (a limit of 4 fails). Any count above 5 is reported as a
+deadlock.
 
 The writer sends each block's limbs from the last down to limb 0, so the
 first beat of a block rewrites the very words that the lanes read last. A

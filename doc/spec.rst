@@ -171,9 +171,10 @@ The port bound binds only for S = 1 and T of 3 or more. With M = 2 the
 sustained workload (S = 16, T = 24) takes 200 cycles per coefficient in a lane,
 which is 50 cycles per coefficient for the tile.
 
-The latency from a release to the scaled word is 3 cycles to the scheduler, 6
-cycles of read pipeline, 1 cycle into the register file and L + 1 cycles of
-scaling, 21 cycles in all. The ring holds 32 entries, which is at least
+The latency from a release to the scaled word is 3 cycles to the grant
+register, 5 cycles of read latency to the lane's input register (interface,
+section 4.6), 1 cycle into the register file and L + 1 cycles of scaling, 21
+cycles in all. The ring holds 32 entries, which is at least
 32 P / S >= 16 (1 + T) >= 32 cycles of work, so this latency never shows in the
 period.
 
@@ -242,11 +243,64 @@ sustained workload         16 cycles         0 / 0
 directed scheduler case    17 cycles         65 / 68
 =========================  ================  =========================
 
-In the tile the four lanes get the same work and release their entries in the
-same cycles, so they stay in step and their reads never contest a bank; the
-sustained workload therefore gives one grant trace under both policies. Reads
-contest only when the lanes' releases differ, as in the directed case, where
-the two policies grant differently.
+In the tile no bank is ever contested, so the two policies give one grant
+trace there, as section 4.3 shows. Reads contest only when the lanes' releases
+differ, as in the directed case, where the two policies grant differently.
+
+4.3 The policy at the tile's ports
+----------------------------------
+
+The two revisions give the same timing at every port of the tile, so the tile
+bench cannot tell them apart. The reason is that the four lanes stay in step
+from reset, which follows by induction over the cycles.
+
+After reset every lane, its read channel, its result queue and the
+scheduler's two ports of that lane hold the same state, and port p of every
+lane is at group 0 and limb p. Suppose that at the start of a cycle port p of
+every lane is at the same group m and limb l, with the same credit, and that
+the lanes hold the same state otherwise. Then the following hold in that
+cycle.
+
+1. Port p of lane k requests bank (8m + 2k + l) mod 16, which is a different
+   bank for each lane. No bank is contested, so neither ``rot`` nor
+   ``oldest`` decides a grant.
+2. A write takes every bank of one parity, so it holds port p of every lane or
+   of none.
+3. Configuration words, the barrier, a buffer release and reset act on every
+   lane alike. The tile's inputs reach the lanes only through these, through
+   the writes and through ``out_ready``.
+4. The output sequencer removes one result from the queue of every lane in the
+   same cycle, so the queues hold the same count and ``res_ready`` is the same
+   for every lane.
+
+Every lane therefore receives the same words in the same cycles, issues the
+same products and releases in the same cycles, so ``stat_free`` is the same
+for all four. The state at the end of the cycle has the property again, and no
+bank is ever contested in the tile, whatever the stimulus at its ports. The
+model's self-test checks this with input gaps, ``out_ready`` low for up to 400
+cycles, beats out of order, changes of S and T and a reset in traffic: no bank
+is contested and the port lines of the two policies are equal. The nine tile
+cases also pass unchanged on both revisions.
+
+Reads contest only when the lanes release at different times, which needs
+lane stand-ins at the transpose partition's ports. The policy is therefore
+carried by the scheduler unit bench, which runs both policies side by side
+against the model's grant trace of each, and by the transpose partition's
+bench, whose vectors the model writes under each policy. Each revision's
+partition vectors fail on the other revision's RTL in the cycles that the
+following table gives (``tests/bench/policy_cross.sh``, which compares
+``rd_valid``).
+
+===================  =====================  ===================  ===================
+Bench                Vectors                Revision 1           Revision 2
+===================  =====================  ===================  ===================
+transpose partition  xpose_drift            pass                 fails at cycle 293
+transpose partition  xpose_drift_oldest     fails at cycle 293   pass
+transpose partition  xpose_credit           pass                 fails at cycle 746
+transpose partition  xpose_credit_oldest    fails at cycle 746   pass
+transpose partition  xpose_reset            pass                 fails at cycle 3595
+transpose partition  xpose_reset_oldest     fails at cycle 3595  pass
+===================  =====================  ===================  ===================
 
 5 Clocks, modes and timing
 ==========================
@@ -441,18 +495,25 @@ Bench                       Cases
 ==========================  ==================================================================
 tile (tb/bconv_tile_tb.sv)  workload, backpressure, reconfig, reset, small_s2t1, small_s2t3,
                             port_s1t24, parity, config_inside
+read latency                workload, backpressure, reconfig, reset, small_s2t1, small_s2t3,
+                            port_s1t24, parity, config_inside
 scheduler unit              sched_workload_rot, sched_workload_oldest, sched_directed_rot,
                             sched_directed_oldest
-transpose partition unit    xpose_drift, xpose_credit, xpose_reset
+transpose partition unit    xpose_drift, xpose_credit, xpose_reset, and each with _oldest
 ==========================  ==================================================================
 
 The tile bench compares every port in every cycle with the model and checks
-every output beat with its own arithmetic from section 2. The sustained
-workload (S = 16, T = 24) prints the tile's cycles per coefficient in steady
-state and gives the activity for power. The scheduler bench compares the
-grant trace cycle by cycle. The transpose partition's bench drives lanes that
-release unevenly, so that reads contest banks and the two policies differ,
-which never happens in the tile.
+every output beat with its own arithmetic from section 2. Its runner takes the
+RTL folder to simulate, so the same cases run on the ECO revision's patched
+copy. The sustained workload (S = 16, T = 24) prints the tile's cycles per
+coefficient in steady state and gives the activity for power. The scheduler
+bench compares the grant trace cycle by cycle. The transpose partition's bench
+drives lanes that release unevenly, so that reads contest banks and the two
+policies differ, which never happens in the tile (section 4.3). The read
+latency bench drives the tile cases and follows every granted read from its
+grant register to the lane's input register (interface, section 4.6). It
+checks the word and its limb against the words written, and it fails on any
+read slower than the limit given there.
 
 The project's own checks are the scan shift through every chain, a
 four-state simulation in which no control output is unknown after reset, the

@@ -8,7 +8,12 @@ import os
 RESIDUE_MASK = (1 << 28) - 1
 STEP_MASK = (1 << 17) - 1
 LATENCY = 11
+
+# Cycles from a read's grant decision to the cycle in which its word is in the
+# lane's input register. The grant register is loaded at the end of the
+# decision cycle, so this is one more than the read latency, which starts there.
 READ_LATENCY = 6
+
 RING = 32
 QUEUE_DEPTH = 16
 READY_LIMIT = 3

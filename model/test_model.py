@@ -13,9 +13,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from bconv_model import (BankScheduler, ModelError, Tile, decode_digits,
                          montgomery_step, reduce)
 from bconv_workload import (Constants, Driver, LaneRule, XposeDriver, bit_values,
-                            constant_beats, covering_moduli, digit_word,
-                            modulus_candidates, settings_beat, signed_digits,
-                            steady_period, word_fields)
+                            block_beats, block_outputs, block_residues, constant_beats,
+                            covering_moduli, digit_word, modulus_candidates,
+                            settings_beat, signed_digits, steady_period, word_fields)
 from gen_cases import directed_trace, package_value
 
 PACKAGE_M = package_value('LANE_MULTIPLIERS', 2)
@@ -177,7 +177,54 @@ class Period(unittest.TestCase):
             self.assertLessEqual(period, formula(s, t, 2) * 1.01)
 
 
+def tile_lines(oldest_first, seed):
+    """Port lines of a tile run with input gaps, long out_ready lows, beats
+    out of order, settings changes and a reset in traffic."""
+    rng = random.Random(seed)
+    tile = Tile(PACKAGE_M, oldest_first=oldest_first)
+    driver = Driver(tile)
+    constants = Constants(seed)
+    pattern = []
+    while len(pattern) < 20000:
+        pattern += [True] * rng.randint(1, 30)
+        pattern += [False] * rng.choice((rng.randint(1, 8), rng.randint(50, 400)))
+    driver.out_ready = lambda cycle: pattern[cycle % len(pattern)]
+
+    driver.reset(5)
+    driver.send(constant_beats(constants))
+    for s, t, reset_after in ((5, 3, None), (8, 2, 900), (4, 6, None)):
+        driver.send([settings_beat(s, t)])
+        for _ in range(2):
+            residues = block_residues(rng, constants, s)
+            buffer = driver.next_buffer
+            driver.next_buffer ^= 1
+            beats = block_beats(buffer, residues, s)
+            rng.shuffle(beats)
+            driver.send(beats)
+            driver.expected.extend(block_outputs(buffer, residues, constants, t))
+
+        cycles = 0
+        while driver.source or driver.expected or not tile.idle():
+            if cycles == reset_after:
+                driver.reset_quiet(2, lambda: driver.send(constant_beats(constants)))
+                break
+            driver.cycle(offer=rng.random() < 0.4)
+            cycles += 1
+    driver.run(20)
+    return driver.lines, tile.scheduler.bank_conflicts
+
+
 class Scheduler(unittest.TestCase):
+
+    def test_tile_ports_alike_under_both_policies(self):
+        # The lanes of a tile stay in step, so no bank is contested whatever the ports do
+        for seed in (1, 2):
+            with self.subTest(seed=seed):
+                rotation, rotation_conflicts = tile_lines(False, seed)
+                oldest, oldest_conflicts = tile_lines(True, seed)
+                self.assertEqual(rotation_conflicts, 0)
+                self.assertEqual(oldest_conflicts, 0)
+                self.assertEqual(rotation, oldest)
 
     def test_policies_differ_in_directed_case(self):
         rotation, _ = directed_trace(False)

@@ -7,21 +7,43 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 
-build=build/bench/tile
-cases=(workload backpressure reconfig reset small_s2t1 small_s2t3 port_s1t24 parity config_inside)
+rtl=${RTL_DIR:-rtl}
+rtl=${rtl%/}
+
+# BENCH=xpose runs the transpose partition's bench in place of the tile's
+bench=${BENCH:-tile}
+case $bench in
+  tile)
+    top=bconv_tile_tb
+    cases=(workload backpressure reconfig reset small_s2t1 small_s2t3 port_s1t24 parity config_inside)
+    ;;
+  xpose)
+    top=bconv_xpose_tb
+    cases=(xpose_drift xpose_credit xpose_reset)
+    ;;
+  *)
+    echo "run_tile: unknown bench $bench"
+    exit 1
+    ;;
+esac
+build=build/bench/$bench
+if [ "$rtl" != rtl ]; then
+  build=build/bench/${bench}_${rtl//\//_}
+fi
 if [ $# -gt 0 ]; then
   cases=("$@")
 fi
 
 # Sources
-if [ ! -f rtl/bconv_pkg.sv ] || ! grep -qs "^module bconv_tile\b" rtl/*.sv; then
-  echo "run_tile: the RTL of bconv_tile is missing"
+if [ ! -f "$rtl/bconv_pkg.sv" ] || ! grep -qs "^module bconv_$bench\b" "$rtl"/*.sv; then
+  echo "run_tile: the RTL of bconv_$bench is missing in $rtl"
   exit 1
 fi
-sources=(rtl/bconv_pkg.sv)
-for file in rtl/*.sv; do
-  [ "$file" = rtl/bconv_pkg.sv ] || sources+=("$file")
+sources=("$rtl/bconv_pkg.sv")
+for file in "$rtl"/*.sv; do
+  [ "$file" = "$rtl/bconv_pkg.sv" ] || sources+=("$file")
 done
+policy=$(sed -n 's/^ *localparam int SCHED_OLDEST_FIRST *= *\([0-9]\);.*/\1/p' "$rtl/bconv_pkg.sv")
 
 # The kit's fakeram model ORs every write into the old word, so a copy with plain writes is built here
 mkdir -p "$build"
@@ -33,8 +55,8 @@ rm -rf "$build/obj"
 if ! verilator --binary --timing --timescale 1ns/1ps -j "${THREADS:-4}" \
     -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY \
     --x-initial unique --x-assign unique \
-    --top-module bconv_tile_tb --Mdir "$build/obj" -o bench \
-    "${sources[@]}" "$build/fakeram7_256x32.v" tb/models/asap7_icg.v tb/bconv_tile_tb.sv \
+    --top-module $top --Mdir "$build/obj" -o bench \
+    "${sources[@]}" "$build/fakeram7_256x32.v" tb/models/asap7_icg.v tb/$top.sv \
     > "$build/build.log" 2>&1; then
   grep -m 5 "%Error" "$build/build.log"
   echo "run_tile: build failed, see $build/build.log"
@@ -42,6 +64,7 @@ if ! verilator --binary --timing --timescale 1ns/1ps -j "${THREADS:-4}" \
 fi
 
 # Cases
+echo "RTL $rtl (SCHED_OLDEST_FIRST ${policy:-unknown})"
 failures=0
 printf "%-16s %-6s %10s  %s\n" case result seconds figures
 for name in "${cases[@]}"; do
