@@ -48,6 +48,8 @@ step model-test        python3 model/test_model.py
 step sched-unit        bash tests/bench/run_sched.sh
 step stamps            bash tests/stamp/run.sh
 step handoff-hash      bash tests/handoff/test_bad.sh
+step read-latency      bash tests/latency/run.sh
+step policy-cross      bash tests/bench/policy_cross.sh
 
 # Sign-off of sources, bench and mutants, every level
 for level in bconv_tile bconv_xpose bconv_lane; do

@@ -4,10 +4,40 @@
 
 OWN_LEVELS = bconv_lane bconv_xpose bconv_tile
 
-.PHONY: own-checks own-bad xcheck scan-sim-eco vt-share-eco handoff-two-writes
+.PHONY: own-checks own-bad xcheck xcheck-eco xcheck-netlist xcheck-netlist-eco scan-sim-eco vt-share-eco \
+  handoff-two-writes eco-rtl-copy bench-eco latency latency-eco policy-cross
 
-own-checks: $(addprefix scan-sim-,$(OWN_LEVELS)) scan-sim-eco xcheck $(addprefix vt-share-,$(OWN_LEVELS)) \
-  vt-share-eco handoff-two-writes
+own-checks: $(addprefix scan-sim-,$(OWN_LEVELS)) scan-sim-eco xcheck xcheck-eco xcheck-netlist xcheck-netlist-eco \
+  $(addprefix vt-share-,$(OWN_LEVELS)) vt-share-eco handoff-two-writes bench-eco latency latency-eco \
+  policy-cross
+
+# ----------------------------------------------------------------------------
+# Benches of the second revision's RTL
+# ----------------------------------------------------------------------------
+# A private patched copy, so that these never race the ECO's own
+ECO_RTL_COPY = build/own/eco_rtl
+
+eco-rtl-copy:
+	rm -rf $(ECO_RTL_COPY)
+	mkdir -p $(ECO_RTL_COPY)/rtl
+	cp rtl/*.sv $(ECO_RTL_COPY)/rtl/
+	patch -s -d $(ECO_RTL_COPY) -p1 < flow/eco/oldest_first.patch
+
+bench-eco: eco-rtl-copy
+	env RTL_DIR=$(ECO_RTL_COPY)/rtl bash tests/bench/run_tile.sh
+
+# ----------------------------------------------------------------------------
+# Read latency, grant register to lane input register
+# ----------------------------------------------------------------------------
+latency:
+	bash tests/latency/run.sh
+
+latency-eco: eco-rtl-copy
+	env RTL_DIR=$(ECO_RTL_COPY)/rtl bash tests/latency/run.sh
+
+# Each policy's partition vectors pass on their revision and fail on the other
+policy-cross:
+	bash tests/bench/policy_cross.sh
 
 # ----------------------------------------------------------------------------
 # Scan shift through every chain
@@ -25,7 +55,19 @@ scan-sim-eco:
 # Four-state reset simulation
 # ----------------------------------------------------------------------------
 xcheck:
-	bash tests/xcheck/run.sh
+	bash tests/xcheck/run.sh rtl
+
+# The top's routed netlist with the routed lane and the base transpose
+# partition, then with the ECO partition (the tile's second revision)
+xcheck-netlist:
+	bash tests/xcheck/run.sh netlist 1
+
+xcheck-netlist-eco:
+	bash tests/xcheck/run.sh netlist 2
+
+# The second revision's RTL, from the private patched copy
+xcheck-eco: eco-rtl-copy
+	env XCHECK_BUILD=build/own/xcheck_eco bash tests/xcheck/run.sh rtl $(ECO_RTL_COPY)/rtl
 
 # ----------------------------------------------------------------------------
 # SLVT share
@@ -52,3 +94,4 @@ own-bad:
 	bash tests/xcheck/test_bad.sh
 	bash tests/vt/test_bad.sh
 	bash tests/handoff/test_bad.sh
+	bash tests/latency/test_bad.sh

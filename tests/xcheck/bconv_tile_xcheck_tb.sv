@@ -45,6 +45,7 @@ module bconv_tile_xcheck_tb;
   int unsigned unknown_count;
   int unsigned input_beats;
   int unsigned output_beats;
+  bit          flops_checked;
 
   task automatic probe(string name, logic [7:0] value, int width);
     bit unknown;
@@ -92,7 +93,29 @@ module bconv_tile_xcheck_tb;
     probe("u_lane3.res_idle",      8'(dut.u_lane3.res_idle),     1);
     probe("u_lane3.res_ready",     8'(dut.u_lane3.res_ready),    1);
     probe("u_lane3.err_parity",    8'(dut.u_lane3.err_parity),   1);
+`ifdef NETLIST
+    if (flops_checked)
+      check_cleared_flops();
+`endif
   endtask
+
+`ifdef NETLIST
+  // ==========================================================================
+  // Netlist flops
+  // ==========================================================================
+
+  // The flop list is generated for each netlist. Flops whose synthesized
+  // names carry a synchronous set or clear are checked from the end of the
+  // idle cycles, because Yosys gives such names to functional clears too,
+  // which settle a few cycles after the reset.
+  `include "netlist_flops.svh"
+
+  task automatic flop_unknown(string name);
+    unknown_count++;
+    if (unknown_count <= 20)
+      $display("X  edge e+%0d: flop %s", edges - check_from + 3, name);
+  endtask
+`endif
 
   // ==========================================================================
   // Stimulus
@@ -128,6 +151,7 @@ module bconv_tile_xcheck_tb;
     unknown_count = 0;
     input_beats = 0;
     output_beats = 0;
+    flops_checked = 1'b0;
 
     // Unknown start: every register and every input unknown
     rst_n = 1'bx;
@@ -149,6 +173,11 @@ module bconv_tile_xcheck_tb;
     out_ready = 1'b1;
     repeat (IDLE_CYCLES)
       cycle_end();
+`ifdef NETLIST
+    $display("flops: %0d named with a synchronous set or clear checked from here on, %0d of the other %0d unknown after the idle cycles",
+             FLOPS_CLEARED, unknown_other_flops(), FLOPS_OTHER);
+    flops_checked = 1'b1;
+`endif
 
     // Traffic
     $readmemh(vector_file, vectors);
@@ -172,6 +201,9 @@ module bconv_tile_xcheck_tb;
     end
 
     $display("traffic: %0d input beats, %0d output beats, err_parity %b at the end", input_beats, output_beats, err_parity);
+`ifdef NETLIST
+    $display("flops: %0d of the other %0d unknown at the end", unknown_other_flops(), FLOPS_OTHER);
+`endif
     if (unknown_count != 0)
       $display("XCHECK FAIL %0d unknown control values in %0d cycles, reset of %0d cycles", unknown_count, cycles_checked, reset_cycles);
     else
