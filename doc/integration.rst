@@ -87,10 +87,18 @@ in ``build/rev2/bconv_tile/``); and last the hand-off package
 (``handoff-package``, ``flow/handoff.sh``). The package holds, under
 ``build/handoff/rev1/`` and ``build/handoff/rev2/``, for each level: GDS,
 LEF, Liberty at SS, TT and FF, netlist, SPEF at SS, TT and FF and the SDC
-of each mode, with a ``MANIFEST`` of sizes and SHA-256 sums; a missing or
-empty file fails it. ``make signoff`` runs ``make handoff`` and then the
-sign-off command on both revisions of every level and the project's own
-checks.
+of each mode, with a ``MANIFEST``; a missing or empty file fails it.
+``make signoff`` runs ``make handoff`` and then the sign-off command on both
+revisions of every level and the project's own checks.
+
+The manifest gives each file's SHA-256, a SHA-256 of its content without
+its write time, its size and its path. Every GDS carries the time at which
+it was streamed in its BGNLIB and BGNSTR records and every SPEF in its
+``*DATE`` line, so two builds of one database differ in their SHA-256.
+The content hash zeroes those dates in a GDS and drops the ``*DATE`` line
+of a SPEF (``flow/content_hash.py``); for every other file it equals the
+SHA-256. Two deliveries are compared by the content hash, and the files
+themselves are delivered exactly as they were signed off.
 
 The tile's netlist holds the partitions as instances, whose netlists are
 the partitions' own ``6_final.v``. The tile's ``6_final.gds`` is its merged

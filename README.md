@@ -140,8 +140,8 @@ counts as signed off. `make model` also needs Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
-| `bash tests/ci.sh` | the test command: model self-test, scheduler grant trace, the stamp cases, `signoff run --only lock,design,bench` at every level, synthesis and global placement of the transpose partition with its gate, `signoff run --early` at every level, floorplan and scan check |
-| `make test` | model self-test, scheduler unit bench, tile bench |
+| `bash tests/ci.sh` | the test command: model self-test, scheduler grant trace, the stamp cases, the hand-off content hash against bad files, the read latency bench, the policy cross-check, `signoff run --only lock,design,bench,coverage,mutants` at every level of both revisions (the second on the patched RTL copy, `make eco-rtl`), synthesis and global placement of the transpose partition with its gate, `signoff run --early` at every level, floorplan and scan check |
+| `make test` | model self-test, scheduler unit bench, tile bench, read latency bench, policy cross-check |
 | `make cases` | regenerates the vector cases in `tests/cases/` from the model |
 | `make synth-LEVEL`, `floorplan-LEVEL`, `place-LEVEL` | one stage of one level (`bconv_lane`, `bconv_xpose`, `bconv_tile`) |
 | `make cts-LEVEL`, `route-LEVEL`, `finish-LEVEL`, `views-LEVEL` | clock tree, routing (global, detailed, then the repair ECO on the routed database), GDS and hand-off views of one level |
@@ -150,7 +150,10 @@ counts as signed off. `make model` also needs Debian's `rumur`.
 | `make handoff` | every level of both revisions from synthesis to GDS, LEF, Liberty, netlist, SPEF and SDC, the ECO partition, the second revision's merged GDS and views, and the hand-off package `build/handoff/` with its manifest |
 | `make signoff` | every level of both revisions built and signed off: the two partitions side by side, then the top while the ECO and the partitions' sign-off run beside it, then `signoff run` on the top and the second revision and the project's own checks (hours; outside CI). `RELEASE=1` runs the sign-off command with its release bars. Routing runs on 7 threads per partition and 12 for the top, every other stage on 4 (pinned, because a layout repeats exactly only at the same count) |
 | `make eco-bconv_xpose`, `eco-signoff` | the functional ECO on the routed transpose partition, and its sign-off |
-| `make own-checks` (with `scan-sim-eco`), `flat-timing`, `flat-timing-eco`, `clock-report-LEVEL`, `sched-loop`, `check-floorplan-LEVEL` | scan shift, four-state reset and SLVT share; flat timing across the hierarchy, compared with the view-based timing of the same layout, for each revision of the tile; clock insertion, skew and port-register skew; scheduler-loop slack; floorplan and scan targets |
+| `make own-checks` | scan shift of every level and of the ECO partition (`scan-sim-LEVEL`, `scan-sim-eco`); four-state reset (`xcheck`, `xcheck-eco`, `xcheck-netlist`, `xcheck-netlist-eco`, below); SLVT share of every level and of the ECO partition (`vt-share-LEVEL`, `vt-share-eco`); the tile bench on the second revision's RTL (`bench-eco`); the read latency bench on both (`latency`, `latency-eco`); the policy cross-check (`policy-cross`); the lane's GDS and SPEF written twice with equal content hashes (`handoff-two-writes`) |
+| `make flat-timing`, `flat-timing-eco` | flat timing across the hierarchy for each revision of the tile, compared with the view-based timing of the same layout; it names every unclocked register pin and fails on any that is not a placed spare |
+| `make clock-report-LEVEL`, `clock-report-bconv_xpose_eco`, `sched-loop`, `check-floorplan-LEVEL`, `check-floorplan-bconv_xpose_eco` | clock insertion, skew and port-register skew; scheduler-loop slack; floorplan and scan targets (the ECO partition's on its routed database, with utilization as the base's placed netlist plus the cell area that the ECO changed) |
+| `make own-bad` | each project check against a broken input |
 | `make eco-tile`, `eco-tile-signoff`, `eco-tile-views` | the tile's second revision: merged GDS, sign-off, top views |
 | `make model` | the Murphi models of the block-buffer protocol (outside CI) |
 
