@@ -801,3 +801,80 @@ scan shift through the ECO partition's two chains (``make scan-sim-eco``,
 with the ``input_hold_wns`` line (``FLAT_BUILD=build/sta/flat_inputs``):
 FLAT TIMING PASS, worst input-port hold +26.1 ps at SS (``rst_n``) and
 +9.4 ps at FF (``scan_in[1]``), as in trial t8.
+
+13 The second revision checked as the first
+===========================================
+
+Read as an integrator would read it, release 1.0 left several results of
+the second revision resting on the first revision's RTL or not run:
+
+* The second revision's tile configuration named the first revision's
+  design description, so its bench, gate simulation and coverage ran the
+  rotation scheduler. It now names ``designs/bconv_tile_eco.json``, which
+  takes every file from the patched RTL copy (``make eco-rtl``), as the
+  ECO partition's description does.
+* No tile case told the two policies apart. A search for one (80 model
+  runs with input gaps, ``out_ready`` low for up to 400 cycles, beats out
+  of order, changes of S and T and resets in traffic; six such vectors on
+  the RTL with a bank-contest monitor) found no contested bank and equal
+  port lines under both policies. Specification section 4.3 derives why:
+  the four lanes stay in step from reset whatever the tile's ports do, so
+  no bank is ever contested in the tile. The policy is carried by the
+  scheduler unit bench and the transpose partition's bench, whose vectors
+  of each policy fail on the other revision's RTL
+  (``tests/bench/policy_cross.sh``, ``make policy-cross``). The model's
+  self-test checks equal port lines under both policies.
+* The README gave 5 cycles from a granted read to the lane's input
+  register with no bench behind it. Interface section 4.6 now states the
+  latency once (grant register ``rgrant[r]`` to the lane's input register,
+  5 cycles, limit 6), and the read latency bench (``tests/latency``)
+  follows every read of the nine tile cases: 5 cycles on all 32,832 reads
+  of each revision. A limit of 4 cycles fails it.
+* The four-state reset check simulated the RTL only. It now also runs on
+  the routed netlists of each revision (``make xcheck-netlist``,
+  ``xcheck-netlist-eco``): the top's, the lane's and the transpose or ECO
+  partition's ``6_final.v`` with the kit's cell models, which a self-test
+  first shows to keep unknown data, clock edges and scan enables, and the
+  SRAM model. The RTL run is kept and runs on both RTL copies.
+* SLVT share, the floorplan check and the clock report had not run on the
+  ECO partition. They now run on its routed database. Utilization counts
+  the base partition's placed netlist with the cell area that the ECO
+  changed, measured between the two routed databases.
+* Every GDS and SPEF of the hand-off carries its write time, so two builds
+  could not be compared. The manifest gives a content hash beside the
+  SHA-256, with the GDS dates zeroed and the SPEF ``*DATE`` line dropped.
+* Flat timing printed eight unclocked register pins and passed. It now
+  names each and fails on any that is not a placed spare.
+
+Every new check was run on rel-7's build folder after the release, with
+the following results, and each was seen to fail on a bad input
+(``make own-bad``, ``tests/sta/test_bad.sh`` case ``unclocked_register``).
+
+==============================================  ==========================================================
+Check (rel-7's build)                           Result
+==============================================  ==========================================================
+``bconv_tile_eco`` function checks              design, rtl, bench, coverage, gatesim, mutants and levels
+                                                pass on the patched RTL; the same two mutant survivors as
+                                                the first revision
+Read latency, both revisions                    5 cycles on every read (minimum and maximum)
+Policy cross-check                              each policy's three partition cases pass on their revision
+                                                and fail on the other (cycles 293, 746, 3595)
+Four-state reset, routed netlists               revision 1 and 2: XCHECK PASS, 1,118 cycles after a reset
+                                                of 1 cycle and 1,125 after 8, 128 output beats each
+Four-state reset, second revision's RTL         XCHECK PASS, the same counts
+ECO partition, SLVT share                       10.24% (limit 35%)
+ECO partition, floorplan and scan               20 items pass; utilization 45.7% (base placed 1,556.5 um2
+                                                with the ECO's -18.6 um2)
+ECO partition, clock report                     port-register skew 26.4 ps at SS, 19.3 at TT, 16.5 at FF
+Two writes of the lane's final database         GDS and SPEF: SHA-256 differ, content hashes equal
+Flat timing, unclocked register pins            8 at SS and FF, all placed spares
+                                                (``u_xpose/spare_104`` to ``spare_111``); with one top
+                                                register's clock tied low, 9, and the check fails
+==============================================  ==========================================================
+
+The four-state runs are zero-delay simulations without SDF, so they judge
+the reset logic of the netlists and not their timing. In the netlist runs
+a flop is checked after the idle cycles that follow reset only when its
+synthesised name marks a synchronous set or clear; a reset register
+without that mark (the lane sequencer's ``release_index``) is judged only
+through the ports it drives.
