@@ -799,5 +799,8 @@ def config_words(beat):
     inject = tag >> 26 & 1
     first = tag >> 18 & 0xFF
     count = (tag >> 15 & 7) + 1
-    return [(space, (first + w) & 0xFF, (beat >> (28 * w)) & RESIDUE_MASK, inject)
+    # A word past address 255 lies outside every space: it goes out in the
+    # reserved space 7 and is dropped
+    return [(space if first + w < 256 else 7, (first + w) & 0xFF,
+             (beat >> (28 * w)) & RESIDUE_MASK, inject)
             for w in range(count)]

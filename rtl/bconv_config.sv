@@ -51,11 +51,16 @@ module bconv_config (
     end
   end
 
-  // Beat fields
+  // Beat fields; a word past address 255 lies outside every space, so it
+  // goes out in the reserved space 7, which no partition writes
+  localparam logic [2:0] SPACE_RESERVED = 3'd7;
+
   always_ff @(posedge clk) begin
     if (start) begin
       cfg_space <= start_space;
       cfg_inject <= start_inject;
+    end else if (advance && cfg_addr == 8'hFF) begin
+      cfg_space <= SPACE_RESERVED;
     end
   end
 

@@ -67,7 +67,27 @@ module bconv_lane_sequencer #(
   logic [3:0] scale_limb;
   logic       scale_ready;
 
-  assign scale_ready = has_scaling & (arrived_generation[scale_index[4:0]] == scale_index[5]);
+  // An entry's arrival flag holds index bit 5 of its latest word, so it reads
+  // the same for index X and X - 64. It tells X from the word before it only
+  // if that word is X - 32, that is, once X - 32 has arrived. A single scale
+  // pointer reads every index in order, so it reaches X only after X - 32
+  // has arrived. With two multipliers each scales one limb parity, and one
+  // can run ahead of the other while the input holds one parity of banks;
+  // its pointer must then stay less than 32 above the released count, since
+  // X - 32 has arrived once it is released. The cross pointers need no such
+  // bound: each reads every index in order and reaches X only after reading
+  // X - 32 as scaled.
+  logic scale_window;
+
+  if (MULTIPLIERS == 1) begin : g_single_window
+    assign scale_window = 1'b1;
+  end else begin : g_pair_window
+    logic [5:0] scale_ahead;
+    assign scale_ahead = scale_index - released;
+    assign scale_window = ~scale_ahead[5];
+  end
+
+  assign scale_ready = has_scaling & scale_window & (arrived_generation[scale_index[4:0]] == scale_index[5]);
 
   // ==========================================================================
   // Cross-product pointer
