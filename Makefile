@@ -18,7 +18,7 @@ all: place
 # Verification
 # ----------------------------------------------------------------------------
 
-test: model-test sched bench latency policy-cross
+test: model-test sched bench bench-m2 latency policy-cross
 
 bench:
 	bash tests/bench/run_tile.sh

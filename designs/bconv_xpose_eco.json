@@ -60,7 +60,8 @@
       "+case=small_s2t3",
       "+case=port_s1t24",
       "+case=parity",
-      "+case=config_inside"
+      "+case=config_inside",
+      "+case=config_past_end"
     ],
     "instance": "dut.u_xpose"
   },

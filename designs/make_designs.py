@@ -25,6 +25,7 @@ CASES = [
     "port_s1t24",
     "parity",
     "config_inside",
+    "config_past_end",
 ]
 
 SHARED = ["rtl/bconv_sram_256x32.sv", "rtl/bconv_clock_gate.sv"]

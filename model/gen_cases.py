@@ -239,6 +239,46 @@ def case_config_inside(options):
     return case
 
 
+def case_m2_s3t2(options):
+    # Two blocks in limb-major order at two multipliers, S odd and T even: the
+    # second block's writes hold one limb parity for 16 beats, so one
+    # multiplier's scale pointer runs ahead of the other's
+    two = argparse.Namespace(**vars(options))
+    two.multipliers = 2
+    case = TileCase(two, 'm2_s3t2', 3, 2)
+    case.driver.reset(5)
+    case.start()
+    case.blocks_of(2)
+    case.finish()
+    case.measure(0, 1)
+    return case
+
+
+def case_config_past_end(options):
+    # Configuration beats that run past address 255; their later words lie
+    # outside every space and must be dropped
+    case = TileCase(options, 'config_past_end', 16, 6)
+    driver = case.driver
+    rng = case.rng
+    driver.reset(5)
+    case.start()
+
+    def words(count):
+        return [rng.randrange(1 << 28) for _ in range(count)]
+
+    driver.send([config_beat(1, 252, words(8))])
+    case.blocks_of(1)
+    driver.send([config_beat(space, 250, words(8)) for space in (3, 4, 5, 6)])
+    case.blocks_of(1)
+    driver.send([config_beat(0, 255, [6 << 8 | 16, 2 << 8 | 1])])
+    case.blocks_of(1)
+    case.info['beats'] = ('space 1 at 252, count 8; spaces 3 to 6 at 250, count 8; '
+                          'space 0 at 255, count 2 (word 1 S = 1, T = 2); a block at '
+                          'S = 16, T = 6 after each')
+    case.finish()
+    return case
+
+
 # ----------------------------------------------------------------------------
 # Scheduler cases
 # ----------------------------------------------------------------------------
@@ -481,6 +521,8 @@ def main():
         ('port_s1t24', lambda o: case_small(o, 'port_s1t24', 1, 24)),
         ('parity', case_parity),
         ('config_inside', case_config_inside),
+        ('config_past_end', case_config_past_end),
+        ('m2_s3t2', case_m2_s3t2),
     ]
     for name, build in tile_cases:
         if options.only and name not in options.only:

@@ -10,10 +10,11 @@ import unittest
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from bconv_model import (BankScheduler, ModelError, Tile, decode_digits,
+from bconv_model import (BankScheduler, ModelError, Tile, config_words, decode_digits,
                          montgomery_step, reduce)
 from bconv_workload import (Constants, Driver, LaneRule, XposeDriver, bit_values,
-                            block_beats, block_outputs, block_residues, constant_beats,
+                            block_beats, block_outputs, block_residues, config_beat,
+                            constant_beats,
                             covering_moduli, digit_word, modulus_candidates,
                             settings_beat, signed_digits, steady_period, word_fields)
 from gen_cases import directed_trace, package_value
@@ -104,6 +105,13 @@ class Results(unittest.TestCase):
         driver.send_block(random.Random(1), constants, 2, 2)
         with self.assertRaises(ModelError):
             driver.drain()
+
+
+    def test_words_past_address_255_are_dropped(self):
+        words = config_words(config_beat(1, 252, list(range(8))))
+        self.assertEqual([space for space, _, _, _ in words], [1] * 4 + [7] * 4)
+        words = config_words(config_beat(0, 255, [1, 2]))
+        self.assertEqual([space for space, _, _, _ in words], [0, 7])
 
 
 class Timing(unittest.TestCase):

@@ -50,6 +50,7 @@ step stamps            bash tests/stamp/run.sh
 step handoff-hash      bash tests/handoff/test_bad.sh
 step read-latency      bash tests/latency/run.sh
 step policy-cross      bash tests/bench/policy_cross.sh
+step bench-m2          make bench-m2
 
 # Sign-off of sources, bench and mutants, every level
 for level in bconv_tile bconv_xpose bconv_lane; do

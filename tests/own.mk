@@ -5,10 +5,10 @@
 OWN_LEVELS = bconv_lane bconv_xpose bconv_tile
 
 .PHONY: own-checks own-bad xcheck xcheck-eco xcheck-netlist xcheck-netlist-eco scan-sim-eco vt-share-eco \
-  handoff-two-writes eco-rtl-copy bench-eco latency latency-eco policy-cross
+  handoff-two-writes eco-rtl-copy bench-eco bench-m2 m2-sweep equiv-lane-m1 latency latency-eco policy-cross
 
 own-checks: $(addprefix scan-sim-,$(OWN_LEVELS)) scan-sim-eco xcheck xcheck-eco xcheck-netlist xcheck-netlist-eco \
-  $(addprefix vt-share-,$(OWN_LEVELS)) vt-share-eco handoff-two-writes bench-eco latency latency-eco \
+  $(addprefix vt-share-,$(OWN_LEVELS)) vt-share-eco handoff-two-writes bench-eco bench-m2 m2-sweep equiv-lane-m1 latency latency-eco \
   policy-cross
 
 # ----------------------------------------------------------------------------
@@ -25,6 +25,32 @@ eco-rtl-copy:
 
 bench-eco: eco-rtl-copy
 	env RTL_DIR=$(ECO_RTL_COPY)/rtl bash tests/bench/run_tile.sh
+
+# ----------------------------------------------------------------------------
+# Tile bench at two multipliers
+# ----------------------------------------------------------------------------
+# The layout has one multiplier a lane, so the second setting that the
+# interface allows runs on a copy with the package parameter changed.
+M2_RTL_COPY = build/own/m2_rtl
+
+bench-m2:
+	rm -rf $(M2_RTL_COPY)
+	mkdir -p $(M2_RTL_COPY)/rtl
+	cp rtl/*.sv $(M2_RTL_COPY)/rtl/
+	sed -i -E 's/(localparam int LANE_MULTIPLIERS *= *)1;/\12;/' $(M2_RTL_COPY)/rtl/bconv_pkg.sv
+	grep -q 'LANE_MULTIPLIERS *= *2;' $(M2_RTL_COPY)/rtl/bconv_pkg.sv
+	env RTL_DIR=$(M2_RTL_COPY)/rtl bash tests/bench/run_tile.sh m2_s3t2
+
+# Two blocks at every S and T (384 cells)
+m2-sweep: bench-m2
+	bash tests/bench/m2_sweep.sh $(M2_RTL_COPY)/rtl
+
+# The lane at one multiplier is the lane of the layout; its RTL is proved
+# equal to that of the commit before the two-multiplier scale window
+LANE_EQUIV_REF ?= 9281aff
+
+equiv-lane-m1:
+	bash tests/equiv/lane_m1.sh $(LANE_EQUIV_REF)
 
 # ----------------------------------------------------------------------------
 # Read latency, grant register to lane input register
@@ -95,3 +121,4 @@ own-bad:
 	bash tests/vt/test_bad.sh
 	bash tests/handoff/test_bad.sh
 	bash tests/latency/test_bad.sh
+	bash tests/equiv/test_bad.sh $(LANE_EQUIV_REF)

@@ -15,7 +15,7 @@ bench=${BENCH:-tile}
 case $bench in
   tile)
     top=bconv_tile_tb
-    cases=(workload backpressure reconfig reset small_s2t1 small_s2t3 port_s1t24 parity config_inside)
+    cases=(workload backpressure reconfig reset small_s2t1 small_s2t3 port_s1t24 parity config_inside config_past_end)
     ;;
   xpose)
     top=bconv_xpose_tb

@@ -1,13 +1,13 @@
 #!/usr/bin/env bash
 # ============================================================================
-# lane_m1.sh : the lane at one multiplier, RTL of a reference commit against
-#              the RTL of the checkout, proved equal register by register
+# lane_m1.sh : lane at one multiplier against a reference commit
 # ============================================================================
+# Usage: tests/equiv/lane_m1.sh REF [RTL_DIR]
 # The lane is elaborated with the package's parameters (LANE_MULTIPLIERS = 1)
-# from both sources, flattened, and matched by register name (equiv_make),
-# then proved by equiv_simple and equiv_induct; every equivalence cell must
-# be proved (equiv_status -assert). The SRAMs and the kit's clock-gate cell are black boxes with the same
-# ports in both. Usage: tests/equiv/lane_m1.sh REF [RTL_DIR]
+# from both sources, flattened and matched by register name. equiv_simple
+# looks two cycles back, and every equivalence cell must be proved. Induction
+# is not run, because the SRAMs and the kit's clock gate are black boxes
+# without a SAT model.
 set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
@@ -59,7 +59,6 @@ equiv_make gold gate equiv
 hierarchy -top equiv
 async2sync
 equiv_simple -seq 2
-equiv_induct -seq 2
 equiv_status -assert
 YS
 if yosys -q -l "$work/prove.log" -s "$work/prove.ys" > /dev/null 2>&1; then
