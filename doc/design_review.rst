@@ -94,7 +94,7 @@ The second review of the plan gave the following cases.
    * - C1
      - A configuration beat inside a partly written block can never pass the barrier
      - medium
-     - Specified as a protocol error: configuration beats come only between blocks, and the input stalls until reset otherwise.
+     - Specified as a protocol error: configuration beats come only between blocks, and otherwise the outcome is undefined (the configuration can be applied to the partly written block, or the input stalls until reset).
      - ``config_inside`` (the input stalls, a reset recovers)
    * - C2
      - The scheduler loop has no slack kept for the ECO's extra gate levels

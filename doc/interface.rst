@@ -119,8 +119,13 @@ Space  Contents             Word format
 A digit word holds four signed digits, digit *d* in bits ``[6d+5:6d]`` as
 {valid, sign, position[3:0]}. The digits give k = sum of (-1)^sign 2^position
 over the valid digits, where the modulus is k 2^17 + 1. Table layout and the
-arithmetic are in the specification (section 3). Addresses outside a space
-are ignored. S outside 1 to 16 or T outside 1 to 24 gives undefined results.
+arithmetic are in the specification (section 2).
+
+A beat of space 7 waits for the barrier and the serializer like any other
+configuration beat (section 3), and its words are dropped. Words for
+addresses outside a space are dropped too, including words past address 255,
+which the top sends on ``cfg_`` in space 7. S outside 1 to 16 or T outside
+1 to 24 gives undefined results.
 
 2.2 Output beat
 ---------------
@@ -168,21 +173,22 @@ as follows, and only while the configuration serializer is idle.
 
 * A data beat is offered on ``wr_`` (``wr_valid`` high) and leaves the queue at
   the end of the cycle in which ``wr_ready`` is high.
-* A reserved beat leaves the queue at the end of cycle *t*.
+* A reserved beat (kind 2 or 3) leaves the queue at the end of cycle *t*.
 * A configuration beat waits for the barrier. The barrier holds in cycle *t*
   when all of the following hold in that cycle: ``wr_idle`` is high, every
   lane's ``res_idle`` is high, the top's read channel registers are empty, no
   ``stat_free`` is high at a lane's output or in the top's channel register,
-  every result queue is empty, and ``out_valid`` is low. The beat then leaves
-  the queue at the end of cycle *t* and its words are sent on ``cfg_``, word *w*
-  in cycle *t* + 1 + *w*. The serializer is busy in cycles *t* + 1 to
-  *t* + count and the queue head waits meanwhile.
+  every result queue is empty, and ``out_valid`` is low. ``wr_idle`` and
+  ``res_idle`` are registers that show the state of the cycle before. The beat
+  then leaves the queue at the end of cycle *t* and its words are sent on
+  ``cfg_``, word *w* in cycle *t* + 1 + *w*. The serializer is busy in cycles
+  *t* + 1 to *t* + count and the queue head waits meanwhile.
 
 A configuration beat must not arrive while a block is partly written (some but
-not all of its 16 S beats have arrived). The barrier can then never hold,
-because the rest of the block waits behind the configuration beat in the input
-queue, and the input stalls until reset. The tile reports nothing in this
-case. The compiler must place configuration beats between blocks.
+not all of its 16 S beats have arrived). The outcome is then undefined. The
+configuration can be applied to the partly written block, or the input stalls
+until reset. The tile reports nothing. The compiler must place configuration
+beats between blocks.
 
 4 Transpose partition
 =====================
@@ -246,13 +252,18 @@ entries) holds fewer than two beats. A beat transferred at the end of cycle
 Each buffer has a write count (0 to 16 S) and is full when the count equals
 16 S. Writes go to the buffer named in the tag, in any order; the count sets
 fullness, so every beat of a block must be sent once. Reads of a buffer are
-requested only while it is full. When every active read port of every lane
-has passed the end of a buffer, the buffer is released: its count returns to
-0 at the end of that cycle, and it can be written from the next cycle.
+requested only while it is full. A buffer is released in the cycle after the
+last grant of its reads, once every active read port of every lane has passed
+its end. Its count returns to 0 at the end of that cycle, and it can be
+written from the next cycle.
 
 The lanes read the buffers in the order 0, 1, 0, 1 from reset. The buffer that
 the lanes read first, of the two, is the older one; a register ``oldest``
 names it, is 0 after reset and changes at every release.
+
+The source must send blocks to buffers 0, 1, 0, 1 from reset, and must send no
+beat of a block before every beat of the block two earlier has been sent.
+Otherwise the results are undefined and the input can stall until reset.
 
 4.4 Read ports and credits
 --------------------------
@@ -433,8 +444,9 @@ issued complete.
 ----------
 
 The lane checks the parity of the word in its input register and of every
-table word that it reads. A mismatch raises ``err_parity`` for one cycle, in
-the cycle after the check.
+table word that it reads. A table word read by a product issued in cycle *u*
+is checked in cycle *u* + 2. A mismatch raises ``err_parity`` for one cycle,
+in the cycle after the check.
 
 6 Top internals
 ===============

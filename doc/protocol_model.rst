@@ -109,8 +109,8 @@ block and the first of the next have the same parity.
 A configuration beat sent inside a partly written block gives a deadlock
 within about a hundred states. The beat waits at the head of the input queue
 for a barrier that needs the block to be read, while the rest of the block
-waits behind it. This is the stall that the interface document specifies. The
-writer's rule (a configuration beat only between blocks) removes it, and the
+waits behind it. The interface document leaves this input's outcome undefined,
+with this stall as one of its outcomes. The writer's rule (a configuration beat only between blocks) removes it, and the
 model then finds no deadlock.
 
 3 Cycle-level model

@@ -99,8 +99,8 @@ i (0 to 15)           W_i, in both tables
 ====================  ======================
 
 With M = 2, multiplier p reads only table p. With M = 1 the multiplier reads
-the table that holds its current word. M = 3 would need a third table in each
-lane and is not offered.
+W_i from table 0 and C_ij from table j mod 2. M = 3 would need a third table
+in each lane and is not offered.
 
 3 Lane
 ======
@@ -116,10 +116,13 @@ three cycles later at the earliest. Loads and scaling therefore run ahead of
 the cross products by up to 32 entries, which is at least two coefficients.
 
 Each multiplier issues one product per cycle: a scaling product if its next
-one has arrived, else its next cross product. The assignment of targets and
-scaling products to the multipliers is given in the interface document
-(section 5.3). It balances the two multipliers to within one product per
-coefficient, as the following table shows for M = 2.
+one has arrived, else its next cross product. With M = 2 a scaling product
+also needs its index to be less than 32 above the lane's released count,
+because an entry's arrival flag keeps only bit 5 of the index, which is the
+same for a word 64 indices older. The assignment of targets and scaling
+products to the multipliers is given in the interface document (section 5.3).
+It balances the two multipliers to within one product per coefficient, as the
+following table shows for M = 2.
 
 ====  ==================================  ===================================
 T     Multiplier 0                        Multiplier 1
@@ -138,7 +141,7 @@ Loaded         Register
 =============  ====================================================
 end of u       issue register (table address, operand entry, flags)
 end of u + 1   operand register; the table SRAM samples the address
-end of u + 2   table data register; table parity is checked
+end of u + 2   table data register
 end of u + 3   partial products compressed to four rows
 end of u + 4   carry-save product
 end of u + 5   carry-save accumulator, low 17 bits resolved
@@ -424,8 +427,9 @@ scheduler's space. Each macro-drive register stands in the row of the pin
 that it drives, next to the bank's keep-out. The write side's pins face
 west and the read ports east.
 
-Every macro has a keep-out of 1.08 um. The routing layers are M1 to M5 in
-the lanes, M1 to M6 in the transpose partition and M1 to M7 in the top.
+Every macro has a keep-out of 1.08 um in the lanes and the top, and 0.54 um
+in the transpose partition. The routing layers are M1 to M5 in the lanes, M1
+to M6 in the transpose partition and M1 to M7 in the top.
 
 7 Power
 =======
@@ -494,7 +498,8 @@ The benches and what they cover are listed in the following table.
 Bench                       Cases
 ==========================  ==================================================================
 tile (tb/bconv_tile_tb.sv)  workload, backpressure, reconfig, reset, small_s2t1, small_s2t3,
-                            port_s1t24, parity, config_inside
+                            port_s1t24, parity, config_inside, config_past_end
+tile at M = 2               m2_s3t2, and two blocks at every S and T (384 cells)
 read latency                workload, backpressure, reconfig, reset, small_s2t1, small_s2t3,
                             port_s1t24, parity, config_inside
 scheduler unit              sched_workload_rot, sched_workload_oldest, sched_directed_rot,
@@ -505,7 +510,8 @@ transpose partition unit    xpose_drift, xpose_credit, xpose_reset, and each wit
 The tile bench compares every port in every cycle with the model and checks
 every output beat with its own arithmetic from section 2. Its runner takes the
 RTL folder to simulate, so the same cases run on the ECO revision's patched
-copy. The sustained workload (S = 16, T = 24) prints the tile's cycles per
+copy, and the cases at M = 2 run on a copy with ``LANE_MULTIPLIERS`` = 2. The
+sustained workload (S = 16, T = 24) prints the tile's cycles per
 coefficient in steady state and gives the activity for power. The scheduler
 bench compares the grant trace cycle by cycle. The transpose partition's bench
 drives lanes that release unevenly, so that reads contest banks and the two

@@ -24,8 +24,8 @@ def formula(s, t, m):
 
 
 def measure_cell(job):
-    s, t, m, per_multiplier = job
-    period, _ = steady_period(s, t, m, hold_per_multiplier=per_multiplier)
+    s, t, m = job
+    period, _ = steady_period(s, t, m)
     return job, period
 
 
@@ -57,29 +57,26 @@ def main():
     parser.add_argument('--jobs', type=int, default=4)
     options = parser.parse_args()
 
-    variants = [(2, False), (2, True), (1, False)]
-    jobs = [(s, t, m, per_multiplier) for m, per_multiplier in variants
-            for s in SOURCES for t in TARGETS]
+    jobs = [(s, t, m) for m in (2, 1) for s in SOURCES for t in TARGETS]
     began = time.time()
     with multiprocessing.Pool(options.jobs) as pool:
         results = dict(pool.map(measure_cell, jobs, chunksize=1))
     print('%d cells in %.0f s' % (len(jobs), time.time() - began))
 
-    def table(m, per_multiplier):
-        return {(s, t): cell(results[(s, t, m, per_multiplier)], formula(s, t, m))
+    def table(m):
+        return {(s, t): cell(results[(s, t, m)], formula(s, t, m))
                 for s in SOURCES for t in TARGETS}
 
-    def misses(m, per_multiplier):
-        values = table(m, per_multiplier)
+    def misses(m):
+        values = table(m)
         stalls = sum(1 for v in values.values() if v.startswith('stall'))
         slower = sum(1 for v in values.values() if v.endswith('*')) - stalls
         return stalls, slower
 
     formula_two = {(s, t): '%d' % formula(s, t, 2) for s in SOURCES for t in TARGETS}
     formula_one = {(s, t): '%d' % formula(s, t, 1) for s in SOURCES for t in TARGETS}
-    stalls_lane, slower_lane = misses(2, False)
-    stalls_queue, slower_queue = misses(2, True)
-    stalls_one, slower_one = misses(1, False)
+    stalls_two, slower_two = misses(2)
+    stalls_one, slower_one = misses(1)
 
     text = [
         '.. ' + '=' * 75,
@@ -101,34 +98,32 @@ def main():
         'between the first output beats of the second and the last block. At least',
         'five blocks are run, and up to sixteen for short periods, so that the',
         'window covers at least 4,000 cycles where it can.',
+        'A full result queue holds only its own multiplier, through one ``res_ready`` bit',
+        'per queue, as in the interface document (section 6.1).',
         'The start of a block can move by one or two cycles, so a measurement is',
         'good to about 0.02 cycles. The formula is max(ceil(S (1 + T) / M), T). A',
         'cell marked with an asterisk differs from the formula by 0.02 or more, and',
         'a cell reading "stall" is a configuration in which the tile stopped making',
         'progress before its last output beat.',
         '',
-        'The following table counts the flagged cells of each run.',
+        'The following table counts the flagged cells at each M.',
         '',
-        '=========================================  ======  ======  ========',
-        'Run                                        M       Stalls  Slower',
-        '=========================================  ======  ======  ========',
-        'res_ready per lane (interface, 6.1)        2       %-6d  %d' % (stalls_lane, slower_lane),
-        'res_ready per result queue                 2       %-6d  %d' % (stalls_queue, slower_queue),
-        'res_ready per lane (interface, 6.1)        1       %-6d  %d' % (stalls_one, slower_one),
-        '=========================================  ======  ======  ========',
+        '======  ======  ========',
+        'M       Stalls  Slower',
+        '======  ======  ========',
+        '2       %-6d  %d' % (stalls_two, slower_two),
+        '1       %-6d  %d' % (stalls_one, slower_one),
+        '======  ======  ========',
         '',
         '2 Two multipliers',
         '=================',
         '',
     ]
     text += grid('The formula gives the following periods at M = 2.', formula_two)
-    text += grid('The model measures the following periods at M = 2, with ``res_ready`` '
-                 'per lane as the interface states it.', table(2, False))
-    text += grid('The model measures the following periods at M = 2 when each result '
-                 'queue holds only its own multiplier.', table(2, True))
+    text += grid('The model measures the following periods at M = 2.', table(2))
     text += ['3 One multiplier', '================', '']
     text += grid('The formula gives the following periods at M = 1.', formula_one)
-    text += grid('The model measures the following periods at M = 1.', table(1, False))
+    text += grid('The model measures the following periods at M = 1.', table(1))
     with open(options.out, 'w') as handle:
         handle.write('\n'.join(text))
 
