@@ -155,7 +155,7 @@ following faults in the plan as built.
      - Rows cut 1.08 um around each bank left the transpose partition's logic at about 76% beside the banks, and global routing overflowed
      - high
      - Bank halo of 0.54 um, and the M3 track beside each bank's sides blocked
-     - global route overflow; floorplan check ``macro keep-out`` reads the level's halo
+     - global route overflow; floorplan check ``macro keep-out`` holds the banks' rows to 0.54 um
    * - D6
      - The power grid's macro halo equalled the rows' cut, so the rail along a macro's south edge lost its vias
      - medium

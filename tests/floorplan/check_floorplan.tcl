@@ -20,25 +20,42 @@ set global_only   [expr {[info exists ::env(GLOBAL_PLACEMENT)] && $::env(GLOBAL_
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
+# The keep-out (um) is the rows' cut around every macro (specification,
+# section 6.3), and the grid halo the power grid's macro halo in x and y.
+# The banks keep 0.54 um, because at 1.08 um the logic beside them was too
+# dense to route (design review, finding D5). The grid halo is half the cut
+# in y, so that the rail along the last row keeps its vias (design review,
+# finding D6).
 set targets {
-  bconv_lane  {utilization 54 chains 3 layer M5 macros {fakeram7_256x32 2}}
-  bconv_xpose {utilization 46 chains 2 layer M6 macros {fakeram7_256x32 16}}
-  bconv_tile  {utilization {} chains 2 layer M7 macros {bconv_lane 4 bconv_xpose 1}}
+  bconv_lane  {utilization 54 chains 3 layer M5 macros {fakeram7_256x32 2}          keepout 1.08 grid_halo {1.08 0.54}}
+  bconv_xpose {utilization 46 chains 2 layer M6 macros {fakeram7_256x32 16}         keepout 0.54 grid_halo {0.54 0.27}}
+  bconv_tile  {utilization {} chains 2 layer M7 macros {bconv_lane 4 bconv_xpose 1} keepout 1.08 grid_halo {}}
 }
 if {![dict exists $targets $level]} {
   puts "FAIL  level                      unknown level $level"
   exit 1
 }
-set target [dict get $targets $level]
+set target    [dict get $targets $level]
+set keepout   [dict get $target keepout]
+set grid_halo [dict get $target grid_halo]
 set utilization_tolerance 3.0
 set balance_limit  10.0
 set channel_limit  12.0
 set band_pitch_um  12.0
 set band_width_um  4.0
 
-# Pin sides as glob patterns, first match wins. The transpose partition's
-# sides are read from its own pin script below.
+# Pin sides as glob patterns, first match wins
 set pin_rules(bconv_lane) {* west}
+set pin_rules(bconv_xpose) {
+  wr_*       west
+  rd_*       east
+  stat_free* east
+  cfg_*      east
+  clk        south
+  rst_n      south
+  err_parity south
+  scan_*     south
+}
 set pin_rules(bconv_tile) {
   in_*       west
   out_*      west
@@ -100,9 +117,11 @@ proc box_list {box} {
   list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
 
-proc bloat {box amount} {
-  lassign $box x0 y0 x1 y1
-  list [expr {$x0 - $amount}] [expr {$y0 - $amount}] [expr {$x1 + $amount}] [expr {$y1 + $amount}]
+# Larger of the x and y gaps between two boxes, 0 where they overlap
+proc clearance {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  expr {max(0, $bx0 - $ax1, $ax0 - $bx1, $by0 - $ay1, $ay0 - $by1)}
 }
 
 proc short_list {names} {
@@ -118,7 +137,6 @@ proc short_list {names} {
 # ----------------------------------------------------------------------------
 measure "settings file" {
   source $project/flow/$level/settings.tcl
-  set keepout $macro_halo
   result PASS "settings file" "flow/$level/settings.tcl"
 }
 
@@ -184,6 +202,61 @@ measure "signoff routing layer" {
   }
   pass_if {$signoff_layer eq [dict get $target layer]} "signoff routing layer" \
     "top_layer $signoff_layer (target [dict get $target layer])"
+}
+
+measure "keep-out setting" {
+  pass_if {abs($macro_halo - $keepout) < 1e-6} "keep-out setting" \
+    [format "macro_halo %.2f um (target %.2f um)" $macro_halo $keepout]
+}
+
+# Every macro grid of the level's power grid script, with one, two or four
+# halo values
+if {[llength $grid_halo]} {
+  measure "grid halo setting" {
+    set handle [open $project/flow/$level/pdn.tcl]
+    set text [string map [list "\\\n" " "] [read $handle]]
+    close $handle
+    set halos {}
+    foreach line [split $text \n] {
+      if {![regexp {^\s*define_pdn_grid\s.*-macro\M} $line]} {
+        continue
+      }
+      if {![regexp {\s-halo\s+(?:\{([^\}]*)\}|(\S+))} $line -> listed single]} {
+        error "a macro grid without -halo in flow/$level/pdn.tcl"
+      }
+      set values [expr {$single ne "" ? $single : $listed}]
+      foreach value $values {
+        if {![string is double -strict $value]} {
+          error "halo {$values} in flow/$level/pdn.tcl is not a number list"
+        }
+      }
+      switch [llength $values] {
+        1 { lappend halos [list $values $values] }
+        2 { lappend halos $values }
+        4 {
+          lassign $values left bottom right top
+          if {$left != $right || $bottom != $top} {
+            error "halo {$values} in flow/$level/pdn.tcl differs between sides"
+          }
+          lappend halos [list $left $bottom]
+        }
+        default { error "halo {$values} in flow/$level/pdn.tcl has [llength $values] values" }
+      }
+    }
+    if {![llength $halos]} {
+      error "no macro grid in flow/$level/pdn.tcl"
+    }
+    lassign $grid_halo target_x target_y
+    set same 1
+    foreach halo $halos {
+      lassign $halo halo_x halo_y
+      if {abs($halo_x - $target_x) > 1e-6 || abs($halo_y - $target_y) > 1e-6} {
+        set same 0
+      }
+    }
+    pass_if $same "grid halo setting" \
+      "[join [lmap halo $halos {join $halo { by }}] {, }] um in pdn.tcl (target $target_x by $target_y um)"
+  }
 }
 
 if {$level eq "bconv_tile"} {
@@ -390,49 +463,69 @@ measure "macro placement" {
     [expr {[llength $problems] ? [short_list $problems] : "[llength $macros] macros placed in the core, on the grid, apart, pins on tracks"}]
 }
 
-# Rows are cut around every macro, so that no cell can stand in its halo.
+# Rows stop at the keep-out from every macro, rounded out to the next site,
+# and no cell stands inside it. A macro whose nearest row lies a site or more
+# beyond the keep-out has a wider one than the target.
 measure "macro keep-out" {
+  if {![llength $macros]} {
+    error "no macro"
+  }
   set rows {}
   foreach row [$block getRows] {
     lappend rows [box_list [$row getBBox]]
   }
-  set margin [expr {round($keepout * $dbu) - 1}]
+  if {![llength $rows]} {
+    error "no rows"
+  }
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set limit [expr {round($keepout * $dbu)}]
   set placed {}
   foreach cell $cells {
     if {[$cell getPlacementStatus] ni {NONE UNPLACED}} {
       lappend placed [list [box_list [$cell getBBox]] [$cell getName]]
     }
   }
-  set row_hits 0
+  set gaps {}
+  set off {}
   set cell_hits {}
   foreach inst $macros {
     set box [box_list [$inst getBBox]]
-    set zone [bloat $box $margin]
+    set nearest ""
     foreach row $rows {
-      if {[overlaps $zone $row]} {
-        incr row_hits
+      set gap [clearance $box $row]
+      if {$nearest eq "" || $gap < $nearest} {
+        set nearest $gap
       }
     }
-    lassign $zone z0 w0 z1 w1
+    lappend gaps $nearest
+    if {$nearest < $limit || $nearest >= $limit + $site} {
+      lappend off [format "%s %.3f um" [$inst getName] [microns $nearest]]
+    }
+    lassign $box x0 y0 x1 y1
     foreach entry $placed {
       lassign $entry cell_box cell_name
-      if {[lindex $cell_box 2] <= $z0 || [lindex $cell_box 0] >= $z1} {
+      if {[lindex $cell_box 2] <= $x0 - $limit || [lindex $cell_box 0] >= $x1 + $limit} {
         continue
       }
-      if {[overlaps $zone $cell_box]} {
+      if {[clearance $box $cell_box] < $limit} {
         lappend cell_hits $cell_name
       }
     }
   }
-  set figure [format "halo %.2f um: %d rows and %d cells inside" $keepout $row_hits [llength $cell_hits]]
+  set figure [format "rows %.3f to %.3f um from %d macros, %d cells inside (target %.2f um)" \
+    [microns [tcl::mathfunc::min {*}$gaps]] [microns [tcl::mathfunc::max {*}$gaps]] [llength $macros] \
+    [llength $cell_hits] $keepout]
+  if {[llength $off]} {
+    append figure ", off: [short_list $off]"
+  }
   if {[llength $cell_hits]} {
-    append figure " ([short_list $cell_hits])"
+    append figure ", inside: [short_list $cell_hits]"
   }
   if {$global_only} {
     append figure ", cells not judged before legalization"
     set cell_hits {}
   }
-  pass_if {$row_hits == 0 && [llength $cell_hits] == 0 && [llength $macros] > 0} "macro keep-out" $figure
+  pass_if {![llength $off] && ![llength $cell_hits]} "macro keep-out" $figure
 }
 
 # The edges of a macro that carry its signal pins, in its placed orientation
@@ -577,26 +670,6 @@ measure "macro logic side" {
 # ----------------------------------------------------------------------------
 # Pin sides
 # ----------------------------------------------------------------------------
-# The transpose partition's groups are read from set_io_pin_constraint in its
-# pin script.
-proc xpose_pin_rules {} {
-  global project
-  set handle [open $project/flow/bconv_xpose/pins.tcl]
-  set text [string map [list "\\\n" " "] [read $handle]]
-  close $handle
-  set rules {}
-  set sides {left west right east bottom south top north}
-  foreach {match patterns side} [regexp -all -inline {set_io_pin_constraint\s+-pin_names\s+\[port_names\s+\{([^\}]*)\}\]\s+-region\s+(left|right|top|bottom):} $text] {
-    foreach pattern $patterns {
-      lappend rules $pattern [dict get $sides $side]
-    }
-  }
-  if {![llength $rules]} {
-    error "no pin group found in flow/bconv_xpose/pins.tcl"
-  }
-  return $rules
-}
-
 proc pin_side {bterm} {
   global die
   lassign $die x0 y0 x1 y1
@@ -627,7 +700,7 @@ proc pin_side {bterm} {
 }
 
 measure "pin sides" {
-  set rules [expr {$level eq "bconv_xpose" ? [xpose_pin_rules] : $pin_rules($level)}]
+  set rules $pin_rules($level)
   set wanted {}
   set total {}
   set wrong {}

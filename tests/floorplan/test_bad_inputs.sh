@@ -203,6 +203,41 @@ expect pin-layer '^FAIL  routing layers .*pins M7' floorplan bconv_lane "$work/p
 floorplan bconv_xpose "$XPOSE_DB" > "$work/xpose.log"
 control xpose-orientation "^PASS  macro orientation" cat "$work/xpose.log"
 control xpose-pins "^PASS  pins east" cat "$work/xpose.log"
+control xpose-keep-out "^PASS  macro keep-out" cat "$work/xpose.log"
+control xpose-write-pins "^PASS  pins west" cat "$work/xpose.log"
+
+# rows cut 1.08 um around the banks, as in the lanes. The standard cells are
+# unplaced first, because cut_rows leaves every row that holds a cell.
+edit xpose_halo "$XPOSE_DB" <<'EOF'
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus NONE
+  }
+}
+cut_rows -halo_width_x 1.08 -halo_width_y 1.08
+EOF
+expect xpose-keep-out-wide '^FAIL  macro keep-out .*off: .* 1\.080 um' floorplan bconv_xpose "$work/xpose_halo.odb"
+
+# the write side mirrored onto the east edge
+edit xpose_write_east "$XPOSE_DB" <<'EOF'
+set die [$block getDieArea]
+foreach bterm [$block getBTerms] {
+  if {![string match wr_* [$bterm getName]]} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      set rect [list [expr {[$die xMin] + [$die xMax] - [$box xMax]}] [$box yMin] \
+        [expr {[$die xMin] + [$die xMax] - [$box xMin]}] [$box yMax]]
+      odb::dbBox_destroy $box
+      odb::dbBox_create $bpin $layer {*}$rect
+    }
+  }
+}
+EOF
+expect xpose-write-east '^FAIL  pins west +0 of [0-9]+ pins \(wr_\*\), elsewhere: wr_[^ ]+ \(east\)' \
+  floorplan bconv_xpose "$work/xpose_write_east.odb"
 
 # an east-column bank turned to face its back-to-back neighbour
 edit orientation "$XPOSE_DB" <<'EOF'
@@ -280,6 +315,19 @@ floorplan bconv_lane "" SETTINGS_ONLY=1 > "$work/settings.log"
 control settings-chains "^PASS  scan chain setting" cat "$work/settings.log"
 expect settings-chains-bad '^FAIL  scan chain setting +scan_chains 4' \
   floorplan bconv_lane "" SETTINGS_ONLY=1 PROJECT_DIR="$work/project"
+
+# A copy of the lane's settings and grid with the transpose partition's
+# keep-out, and a grid halo equal to the rows' cut
+mkdir -p "$work/halo/flow/bconv_lane" "$work/halo/signoff"
+sed 's/^set macro_halo .*/set macro_halo 0.54/' flow/bconv_lane/settings.tcl > "$work/halo/flow/bconv_lane/settings.tcl"
+sed 's/-halo {[^}]*}/-halo {1.08 1.08}/' flow/bconv_lane/pdn.tcl > "$work/halo/flow/bconv_lane/pdn.tcl"
+cp signoff/bconv_lane.limits.toml "$work/halo/signoff/"
+control settings-keep-out "^PASS  keep-out setting" cat "$work/settings.log"
+control settings-grid-halo "^PASS  grid halo setting" cat "$work/settings.log"
+expect settings-keep-out-bad '^FAIL  keep-out setting +macro_halo 0\.54 um \(target 1\.08 um\)' \
+  floorplan bconv_lane "" SETTINGS_ONLY=1 PROJECT_DIR="$work/halo"
+expect settings-grid-halo-bad '^FAIL  grid halo setting +1\.08 by 1\.08 um' \
+  floorplan bconv_lane "" SETTINGS_ONLY=1 PROJECT_DIR="$work/halo"
 
 # ----------------------------------------------------------------------------
 # Gate
