@@ -68,26 +68,22 @@ module bconv_lane_sequencer #(
   logic       scale_ready;
 
   // An entry's arrival flag holds index bit 5 of its latest word, so it reads
-  // the same for index X and X - 64. It tells X from the word before it only
-  // if that word is X - 32, that is, once X - 32 has arrived. A single scale
-  // pointer reads every index in order, so it reaches X only after X - 32
-  // has arrived. With two multipliers each scales one limb parity, and one
-  // can run ahead of the other while the input holds one parity of banks;
-  // its pointer must then stay less than 32 above the released count, since
-  // X - 32 has arrived once it is released. The cross pointers need no such
-  // bound: each reads every index in order and reaches X only after reading
-  // X - 32 as scaled.
-  logic scale_window;
-
-  if (MULTIPLIERS == 1) begin : g_single_window
-    assign scale_window = 1'b1;
-  end else begin : g_pair_window
+  // the same for index X and X - 64, and tells X from X - 32 only. A single
+  // scale pointer reads every index in order, so it reaches X only after
+  // X - 32 has arrived. With two multipliers one pointer can run ahead of the
+  // other while the input holds one limb parity, so it must stay less than 32
+  // above the released count: X - 32 has arrived once it is released. The
+  // cross pointers need no window, because each reads X - 32 as scaled before
+  // it reaches X.
+  if (MULTIPLIERS == 1) begin : g_single_ready
+    assign scale_ready = has_scaling & (arrived_generation[scale_index[4:0]] == scale_index[5]);
+  end else begin : g_pair_ready
     logic [5:0] scale_ahead;
-    assign scale_ahead = scale_index - released;
-    assign scale_window = ~scale_ahead[5];
-  end
 
-  assign scale_ready = has_scaling & scale_window & (arrived_generation[scale_index[4:0]] == scale_index[5]);
+    assign scale_ahead = scale_index - released;
+    assign scale_ready = has_scaling & ~scale_ahead[5] &
+                         (arrived_generation[scale_index[4:0]] == scale_index[5]);
+  end
 
   // ==========================================================================
   // Cross-product pointer

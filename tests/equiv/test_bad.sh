@@ -11,15 +11,16 @@ rm -rf "$bad"
 mkdir -p "$bad"
 cp rtl/*.sv "$bad/"
 
-# The scale window applied at one multiplier too
+# A window at one multiplier too
 python3 - "$bad/bconv_lane_sequencer.sv" <<'PY'
 import sys
 path = sys.argv[1]
 text = open(path).read()
-old = "assign scale_window = 1'b1;"
+old = "assign scale_ready = has_scaling & (arrived_generation"
 if text.count(old) != 1:
-    raise SystemExit('test_bad: the one-multiplier window is not found')
-open(path, 'w').write(text.replace(old, "assign scale_window = ~scale_index[5] | released[5];"))
+    raise SystemExit('test_bad: the one-multiplier scale_ready is not found')
+new = "assign scale_ready = has_scaling & (~scale_index[5] | released[5]) & (arrived_generation"
+open(path, 'w').write(text.replace(old, new))
 PY
 if bash tests/equiv/lane_m1.sh "$ref" "$bad" > build/equiv/bad.log 2>&1; then
   echo "FAIL  changed lane passes the equivalence"
