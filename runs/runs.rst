@@ -138,4 +138,12 @@ t8         bconv_tile   repair stage    +4.0      0         +6.1                
 rel-7      bconv_tile   repair stage    +4.0      0         +6.1                       0               15,457              release.rst 12; release 1.0 at 55452c5; three rounds as rel-6, then the input-port hold step: 8 buffers, no marker
 rel-7      bconv_tile   GDS, signoff    +3.8      0         +6.1                       0               15,457  2,195       release.rst 12; SIGNOFF PASS with the release bars (30 checks; input-port hold +60.5 ps SS, +21.3 ps FF); every own check passes, flat timing of both revisions included; runs/route/release_rel7_signoff.txt, bconv_tile_rel7.png
 rel-7      bconv_tile   ECO, signoff    +3.8      0         +6.1                       0               15,457              release.rst 12; the tile's second revision: SIGNOFF PASS with the release bars (30 checks); flat timing passes
+rel-8      (all)        global route                                                                                         release.rst 14; started at d82a148 from an empty build folder; lost with its machine, the top in global route; no result kept
+rel-9      bconv_xpose  GDS, signoff    +10.1     0         +7.3                       0               12,801  1,763       release.rst 14 (commit e90513b, empty build folder); SIGNOFF PASS with the release bars (29 checks); the same layout as rel-7
+rel-9      bconv_lane   GDS, signoff    +61.5     0         +4.4                       0               24,002  3,521       release.rst 14; lane synthesised with the scale window as an extra AND term (21,366 cells): SIGNOFF FAIL, clocks (clock slew 71.9 ps at TT on 8 pins, limit 60) and record; the run was stopped with the top in global route
+rel-10     bconv_lane   GDS, signoff    +124.0    0         +6.1                       0               24,121  3,532       release.rst 14 (commit 7c99d21, empty build folder); SIGNOFF PASS with the release bars (29 checks); the same layout as rel-7
+rel-10     bconv_xpose  GDS, signoff    +10.1     0         +7.3                       0               12,801  1,763       release.rst 14; SIGNOFF PASS with the release bars (29 checks); the same layout as rel-7
+rel-10     bconv_xpose  ECO, signoff    +9.2      0         +7.5                                                           release.rst 14; SIGNOFF PASS with the release bars (30 checks); 90 cells changed, as rel-7
+rel-10     bconv_tile   global route    -52.0               +5.0       0                               15,158              release.rst 14; the top laid out anew (configuration serializer mended)
+rel-10     bconv_tile   repair stage    +4.4      0         +6.1                       0               15,328              release.rst 14; detailed route 32 min, no marker (-98.1 ps extracted); rounds of 108, 49 and 3 cells, then the input-port hold step: 11 buffers, no marker
 =========  ===========  ==============  ========  ========  =========  ==============  ==============  ======  ==========  ======================================================

@@ -19,6 +19,13 @@ rel-6, which rel-7 kept): `runs/route/bconv_lane_rel7.png` and
 
 ## Release 1.0
 
+The RTL has changed since release 1.0 (two mends, `runs/release.rst`
+section 14), and its layout is being built again by the release-grade run
+rel-10 of commit 7c99d21, whose partitions and ECO partition already
+reproduce release 1.0's and sign off with the same figures. Until that run
+ends, the figures below are release 1.0's, and its top predates the mend of
+the configuration serializer (`signoff/pending`, row `release-run`).
+
 Release 1.0 is commit 55452c5. Its figures come from one
 `make signoff RELEASE=1` of that commit, started on 2026-12-28 at 16:14
 from a clean checkout (run rel-7, `runs/release.rst` section 12, excerpt
@@ -79,11 +86,13 @@ Closed (each with its record in `runs/`):
 - specification, interface, design review, cycle-exact model, and the RTL
   of every level at full size; **RTL freeze** at commit b651d68 (coverage
   90% of lines and branches, mutants caught at every level;
-  `runs/rtl_freeze.rst`), and no RTL change since;
-- the tile bench (nine cases, cycle by cycle against the model and checked
-  by its own arithmetic), the scheduler's grant-trace bench (both
-  policies) and a unit bench of the transpose partition with cases for both
-  policies;
+  `runs/rtl_freeze.rst`), and two mends since, for release 1.1
+  (`runs/release.rst` section 14);
+- the tile bench (ten cases, cycle by cycle against the model and checked
+  by its own arithmetic), the same bench at two multipliers a lane (case
+  `m2_s3t2`, and two blocks at all 384 S and T), the scheduler's
+  grant-trace bench (both policies) and a unit bench of the transpose
+  partition with cases for both policies;
 - the flow of every level from synthesis to GDS and timing views, with its
   clock structure, floorplan, power grid, scan and repair stages
   (`runs/backend.rst`, `runs/release.rst` 1 to 11);
@@ -140,8 +149,8 @@ counts as signed off. `make model` also needs Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
-| `bash tests/ci.sh` | the test command: model self-test, scheduler grant trace, the stamp cases, the hand-off content hash against bad files, the read latency bench, the policy cross-check, `signoff run --only lock,design,bench,coverage,mutants` at every level of both revisions (the second on the patched RTL copy, `make eco-rtl`), synthesis and global placement of the transpose partition with its gate, `signoff run --early` at every level, floorplan and scan check |
-| `make test` | model self-test, scheduler unit bench, tile bench, read latency bench, policy cross-check |
+| `bash tests/ci.sh` | the test command: model self-test, scheduler grant trace, the stamp cases, the hand-off content hash against bad files, the read latency bench, the policy cross-check, the tile bench's two-multiplier case (`make bench-m2`), `signoff run --only lock,design,bench,coverage,mutants` at every level of both revisions (the second on the patched RTL copy, `make eco-rtl`), synthesis and global placement of the transpose partition with its gate, `signoff run --early` at every level, floorplan and scan check |
+| `make test` | model self-test, scheduler unit bench, tile bench, the tile bench at two multipliers a lane (`bench-m2`, case `m2_s3t2` on a copy with `LANE_MULTIPLIERS` = 2), read latency bench, policy cross-check |
 | `make cases` | regenerates the vector cases in `tests/cases/` from the model |
 | `make synth-LEVEL`, `floorplan-LEVEL`, `place-LEVEL` | one stage of one level (`bconv_lane`, `bconv_xpose`, `bconv_tile`) |
 | `make cts-LEVEL`, `route-LEVEL`, `finish-LEVEL`, `views-LEVEL` | clock tree, routing (global, detailed, then the repair ECO on the routed database), GDS and hand-off views of one level |
@@ -150,7 +159,7 @@ counts as signed off. `make model` also needs Debian's `rumur`.
 | `make handoff` | every level of both revisions from synthesis to GDS, LEF, Liberty, netlist, SPEF and SDC, the ECO partition, the second revision's merged GDS and views, and the hand-off package `build/handoff/` with its manifest |
 | `make signoff` | every level of both revisions built and signed off: the two partitions side by side, then the top while the ECO and the partitions' sign-off run beside it, then `signoff run` on the top and the second revision and the project's own checks (hours; outside CI). `RELEASE=1` runs the sign-off command with its release bars. Routing runs on 7 threads per partition and 12 for the top, every other stage on 4 (pinned, because a layout repeats exactly only at the same count) |
 | `make eco-bconv_xpose`, `eco-signoff` | the functional ECO on the routed transpose partition, and its sign-off |
-| `make own-checks` | scan shift of every level and of the ECO partition (`scan-sim-LEVEL`, `scan-sim-eco`); four-state reset (`xcheck`, `xcheck-eco`, `xcheck-netlist`, `xcheck-netlist-eco`, below); SLVT share of every level and of the ECO partition (`vt-share-LEVEL`, `vt-share-eco`); the tile bench on the second revision's RTL (`bench-eco`); the read latency bench on both (`latency`, `latency-eco`); the policy cross-check (`policy-cross`); the lane's GDS and SPEF written twice with equal content hashes (`handoff-two-writes`) |
+| `make own-checks` | scan shift of every level and of the ECO partition (`scan-sim-LEVEL`, `scan-sim-eco`); four-state reset (`xcheck`, `xcheck-eco`, `xcheck-netlist`, `xcheck-netlist-eco`, below); SLVT share of every level and of the ECO partition (`vt-share-LEVEL`, `vt-share-eco`); the tile bench on the second revision's RTL (`bench-eco`); the tile bench at two multipliers a lane and two blocks at all 384 S and T there (`bench-m2`, `m2-sweep`); the lane at one multiplier proved equal to its RTL at 9281aff, before the two-multiplier scale window (`equiv-lane-m1`); the read latency bench on both (`latency`, `latency-eco`); the policy cross-check (`policy-cross`); the lane's GDS and SPEF written twice with equal content hashes (`handoff-two-writes`) |
 | `make flat-timing`, `flat-timing-eco` | flat timing across the hierarchy for each revision of the tile, compared with the view-based timing of the same layout; it names every unclocked register pin and fails on any that is not a placed spare |
 | `make clock-report-LEVEL`, `clock-report-bconv_xpose_eco`, `sched-loop`, `check-floorplan-LEVEL`, `check-floorplan-bconv_xpose_eco` | clock insertion, skew and port-register skew; scheduler-loop slack; floorplan and scan targets (the ECO partition's on its routed database, with utilization as the base's placed netlist plus the cell area that the ECO changed) |
 | `make own-bad` | each project check against a broken input |
