@@ -21,10 +21,12 @@ rel-6, which rel-7 kept): `runs/route/bconv_lane_rel7.png` and
 
 The RTL has changed since release 1.0 (two mends, `runs/release.rst`
 section 14), and its layout is being built again by the release-grade run
-rel-10 of commit 7c99d21, whose partitions and ECO partition already
-reproduce release 1.0's and sign off with the same figures. Until that run
-ends, the figures below are release 1.0's, and its top predates the mend of
-the configuration serializer (`signoff/pending`, row `release-run`).
+rel-10 of commit 7c99d21. Its partitions and ECO partition reproduce
+release 1.0's and sign off with the same figures. Its new top passes 29 of
+30 sign-off checks and fails the port-register skew at SS by 1.96 ps (10 of
+665 port registers; `signoff/pending`, rows `bconv_tile` and
+`release-run`). The figures below are therefore still release 1.0's, and
+its top predates the mend of the configuration serializer.
 
 Release 1.0 is commit 55452c5. Its figures come from one
 `make signoff RELEASE=1` of that commit, started on 2026-12-28 at 16:14
