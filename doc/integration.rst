@@ -30,26 +30,36 @@ clocking in the Trammel-BCONV specification.
 1 Status of the levels
 ======================
 
-The run of record of each level and its sign-off verdict are listed in the
-following table. Timing is sign-off's
+The hand-off is release 1.0, from its release-grade run rel-7
+(``make signoff RELEASE=1`` of commit 55452c5). Its sign-off verdicts with
+the release bars are listed in the following table. Timing is sign-off's
 worst slack over every mode and corner.
 
 ===============  ========  =============  ==========  ============  ================
 Level            Revision  Run of record  Verdict     Setup (ps)    Hold (ps)
 ===============  ========  =============  ==========  ============  ================
-bconv_lane       1 and 2   route-6        PASS        +124.0        +6.1
-bconv_xpose      1         route-7        PASS        +33.9         +4.6
-bconv_xpose_eco  2         eco-4          PASS        +35.1         +1.8
-bconv_tile       1         route-11       PASS        +5.9          +4.3
-bconv_tile       2         route-11       PASS        +5.9          +4.3
+bconv_lane       1 and 2   rel-7          PASS        +124.0        +6.1
+bconv_xpose      1         rel-7          PASS        +10.1         +7.3
+bconv_xpose_eco  2         rel-7          PASS        +9.2          +7.5
+bconv_tile       1         rel-7          PASS        +3.8          +6.1
+bconv_tile       2         rel-7          PASS        +3.8          +6.1
 ===============  ========  =============  ==========  ============  ================
 
-The top's layout of record is route-11, repaired in two rounds on its routed
-database. Its second revision is the same layout with the ECO partition
-(eco-4) in place of the base partition. Flat timing across the hierarchy
-passes on both revisions, and the views agree with it within 10 ps at
-every partition boundary. No release-grade run from a clean checkout has
-been made.
+The tile's second revision is the same top layout with the ECO partition in
+place of the base partition. Flat timing across the hierarchy passes on
+both revisions (setup +5.4 ps at SS, hold +13.7 ps at SS and +6.1 ps at
+FF), and the views agree with it within 10 ps at every partition boundary.
+
+The RTL has changed since release 1.0. The top's configuration serializer
+now drops words for addresses past 255, which release 1.0's top writes from
+address 0, and a lane at two multipliers scales a register-file entry
+only once its earlier word is released. The lane at one multiplier and the
+transpose partition are unchanged, and the release-grade run rel-10 of
+commit 7c99d21 built them and the ECO partition again with release 1.0's
+figures. Its new
+top fails sign-off on port-register skew at SS (51.96 ps, limit 50), so no
+layout of the mended top is handed off yet (project's open items,
+``signoff/pending``).
 
 2 Hand-off views
 ================
@@ -137,8 +147,8 @@ database (``eco-patch``, ``eco-route``), and runs the finish and views
 stages on the result (``eco-views``). That folder then holds the same files
 as section 2.1 under the same names. ``make eco-signoff`` runs its sign-off
 configuration. The base is ``build/bconv_xpose`` unless ``ECO_BASE`` names
-another. The ECO revision of record is eco-4, on the signed-off base of
-route-7 (section 8.3).
+another. The ECO revision of record is release 1.0's (run rel-7), on
+its base (section 8.3).
 
 The tile's second revision keeps the top's routed layout and replaces the
 base partition by the ECO revision: ``make eco-tile`` merges the top's DEF
@@ -146,7 +156,7 @@ with the lanes' and the ECO partition's GDS into
 ``build/bconv_tile_eco/6_final.gds``, and ``signoff/bconv_tile_eco.toml``
 signs it off with the ECO partition's abstract, views and GDS. The two
 revisions of the transpose partition have the same abstract (sign-off's
-frozen check on eco-4).
+frozen check, release 1.0).
 
 2.3 Not in any stream
 ---------------------
@@ -175,8 +185,8 @@ bconv_tile   299.160 x 149.580     M7               M7 straps
 In the tile, from west to east, stand the west strip, the transpose
 partition, channel A, lanes 0 and 2, channel B, and lanes 1 and 3. Lanes 0
 and 1 are in the north row. Every partition is placed at R0. The south
-channel runs under the partitions. The channels measured 12.00 um (west
-strip), 8.90 um (channels A and B) and 10.26 um (south channel) in route-6.
+channel runs under the partitions. The channels measured 11.56 um (west
+strip), 9.07 um (channels A and B) and 10.26 um (south channel) in rel-7.
 
 3.2 Tile pins
 -------------
@@ -283,8 +293,7 @@ current build.
      - M6
      - straps, 5.4 um pitch
 
-The south pins are on M3 since route-6. In route-5, on M5, ``scan_in[1]``
-was placed before the grid and a VSS strap was drawn over it.
+The south pins are on M3.
 
 3.4 Lane pins
 -------------
@@ -406,21 +415,18 @@ counts at 3 mW on a typical-only model. Every power and IR figure is
 therefore an estimate. The figures are listed in the following table.
 
 =================  ========  =============================  ================================
-Level              Run       Power                          Static IR drop
+Level              Run       Power                          Static IR drop, worst rail
 =================  ========  =============================  ================================
-bconv_lane         route-6   21.3 mW (estimate)             0.47%, 3.3 mV (estimate)
-bconv_xpose        route-7   95.6 mW, 93.1 mW of it in the  0.57%, 4.0 mV (estimate)
+bconv_lane         rel-7     21.3 mW (estimate)             0.47%, 3.3 mV (estimate)
+bconv_xpose        rel-7     95.6 mW, 93.1 mW of it in the  0.57%, 4.0 mV (estimate)
                              SRAMs (estimate)
-bconv_xpose_eco    eco-2     95.6 mW (estimate)             not measured
-bconv_tile, rev 1  route-11  183.8 mW (estimate)            VDD 1.27%, 8.9 mV, VSS 1.42%,
-                                                            10.0 mV (estimate)
-bconv_tile, rev 2  route-11  183.9 mW (estimate)            VDD 1.27%, 8.9 mV, VSS 1.42%,
-                                                            10.0 mV (estimate)
+bconv_xpose_eco    rel-7     95.7 mW (estimate)             0.57%, 4.0 mV (estimate)
+bconv_tile, rev 1  rel-7     183.9 mW (estimate)            1.42%, 10.0 mV (estimate)
+bconv_tile, rev 2  rel-7     183.9 mW (estimate)            1.43%, 10.0 mV (estimate)
 =================  ========  =============================  ================================
 
 The top's worst drop lies in the middle of the transpose partition, with
-each partition's abstract loaded at its pins. The ECO revision's IR check
-passes in eco-2, but its figure is not recorded.
+each partition's abstract loaded at its pins.
 
 5 Clock
 =======
@@ -591,19 +597,19 @@ record.
 =============  ===========  ===============  =========================  ===========
 Tile chains    Level        Level's ports    Length (flops)             Run
 =============  ===========  ===============  =========================  ===========
-0, 1           bconv_tile   own registers    1,494 and 1,494            route-11
-2, 3           bconv_xpose  scan_in[1:0]     1,045 and 1,046            route-7
-4 to 15        bconv_lane   scan_in[2:0]     1,284 each                 route-6
+0, 1           bconv_tile   own registers    1,494 and 1,494            rel-7 
+2, 3           bconv_xpose  scan_in[1:0]     1,045 and 1,046            rel-7 
+4 to 15        bconv_lane   scan_in[2:0]     1,284 each                 rel-7 
                (3 a lane)   per lane
 =============  ===========  ===============  =========================  ===========
 
 Every chain shifts in the project's scan shift simulation on the routed
-netlists of those runs. The scan flop (SDFH) has an inverted output, so a
-chain inverts its data or not according to its flops. In the runs above,
-chain 0 of the transpose partition (tile chain 2) inverts, and its chain 1
-and the top's two chains do not. The inversion of each lane chain is
-printed by ``make scan-sim-bconv_lane`` but not recorded. The ECO revision
-added no flop, and its chain lengths are not measured.
+netlists of rel-7, and the ECO partition's two chains, of the same lengths,
+shift on its own routed netlist. The scan flop (SDFH) has an inverted
+output, so a chain inverts its data or not according to its flops. Chain 0
+of the transpose partition (tile chain 2) inverts, and its chain 1 and the
+top's two chains do not. The inversion of each lane chain is printed by
+``make scan-sim-bconv_lane`` but not recorded.
 
 ``scan_en`` is high in the shift mode, whose SDC sets the clock at 10.0 ns
 with ``scan_en`` held at 1 and 4.0 ns of input and output delay on every
@@ -656,27 +662,29 @@ be run on the other.
 -------------------
 
 The ECO is a patch of the routed base database, not a new place and route.
-The figures of eco-4, on the signed-off base of route-7 (run record
-"Functional ECO, oldest first", section 6.2), are listed in the following
-table.
+The figures of the ECO of record are listed in the following table, as
+rel-10 made them again on release 1.0's base with release 1.0's sign-off
+figures. The loop rows come from the ECO's own timing sessions, one corner
+each, with the extracted parasitics read back.
 
 =============================================  ==========================
 Item                                           Figure
 =============================================  ==========================
-Cells added / removed / resized / moved        90 / 277 / 42 / 0
+Cells added / removed                          90 / 235
+Spare cells taken into use                     42
 Cells added or moved (limit 120)               90
-Nets routed again                              84, and 247 cut back to their pins
-Router markers                                 0 (7 iterations)
-Scheduler loop setup slack at SS               466.1 ps base, 399.9 ps ECO
-Scheduler loop setup slack at FF               698.6 ps base, 652.7 ps ECO
-Sign-off setup / hold slack                    +35.1 ps / +1.8 ps
+Nets routed again                              83, and 247 cut back to their pins
+Router markers                                 0
+Scheduler loop setup slack at SS               +311.9 ps base, +110.2 ps ECO
+Scheduler loop setup slack at FF               +612.0 ps base, +507.8 ps ECO
+Sign-off setup / hold slack                    +9.2 ps / +7.5 ps
 =============================================  ==========================
 
-The patched netlist and the final layout's netlist of eco-4 were each
-proved equal to the netlist synthesised from the ECO RTL (3,107 of 3,107
-points). Sign-off's frozen check passes, so the ports, pins, pin order,
-outline, clock tree and placement are those of the base, and the abstract
-is the base's.
+The patched netlist and the final layout's netlist were each proved equal
+to the netlist synthesised from the ECO RTL (3,107 of 3,107 points).
+Sign-off's frozen check passes, so the ports, pins, pin order, outline,
+clock tree and placement are those of the base, and the abstract is the
+base's.
 
 9 Open items
 ============
@@ -685,8 +693,11 @@ The open items that affect integration are those of the project's list of
 open items (``signoff/pending``), one row each with its figure and cause.
 In short, at the time of writing:
 
-* no release-grade run from a clean checkout has been made;
-* hold at FF has little room in the top: +4.3 ps in sign-off, +0.5 ps in
-  flat timing of the first revision and +0.1 ps in the second;
-* the transpose partition's banks 10 and 11 have most of their input
-  drivers off their pin side (floorplan check).
+* the mended top of rel-10 fails port-register skew at SS (51.96 ps,
+  limit 50), so the hand-off stays release 1.0, whose configuration
+  serializer writes words past address 255 from address 0 (a compiler
+  must not send such beats to it);
+* hold at FF has little room: sign-off reads +6.1 ps in the tile and the
+  lane and +7.3 ps in the transpose partition;
+* the model holds a configuration beat sent inside a block, where the
+  tile can pass it; the input is forbidden (interface, section 3).

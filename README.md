@@ -64,19 +64,19 @@ source. Figures that rest on the SRAM's typical-only model are estimates.
 | Flat timing, and views against it | flat setup and hold >= 0; views within 10 ps at every partition boundary | `FLAT TIMING PASS`: setup +5.4 ps at SS, hold +13.7 ps at SS and +6.1 ps at FF, no unconstrained endpoint, every boundary figure within 7.5 ps | `FLAT TIMING PASS`: setup +5.4 ps, hold +13.7 ps at SS and +6.1 ps at FF, views within 10 ps |
 | Scheduler loop | closed at 1.0 GHz, room for the ECO | +361.7 ps (`make sched-loop`, minimum 100 ps) | +110.2 ps routed at SS with oldest first (`runs/eco.rst` 7, run rel-2, whose ECO partition signed off with the same figures as rel-7's) |
 | Grant trace against the model | cycle for cycle | 52,078 of 52,078 cycles (scheduler unit bench, `make test` and CI) | 52,078 of 52,078 cycles, oldest first |
-| Granted read to lane input register | within 6 cycles | 5 cycles (tile bench, every case) | not measured separately: the tile bench's cases run on revision 1's RTL only |
+| Granted read to lane input register | within 6 cycles | 5 cycles on every read of the nine tile cases (read latency bench, `make latency`) | 5 cycles on every read (`make latency-eco`, the patched RTL) |
 | Sustained workload (S = 16, T = 24) | at most 102 tile cycles per coefficient (locked goal, one multiplier a lane) | 100 (sign-off bench, every level) | 100 |
-| Lane period | (S + S T) / M plus stalls | within 0.4% for every S and T at M = 1 (`doc/period_table.rst`, from the model) | the same |
+| Lane period | (S + S T) / M plus stalls | within 0.4% for every S and T at M = 1 (`doc/period_table.rst`, from the model); at M = 2 the RTL gives every beat of two blocks at all 384 S and T in the model's cycle (`make m2-sweep`, RTL of 7c99d21) | the same |
 | Cells (estimate 126,000) | lane 24,000, xpose 19,000, top 11,000 | placed and routed: lane 24,121 (x4), xpose 12,801, top 15,457; 124,742 in all | xpose ECO 12,614; 124,555 in all |
 | SRAMs | 24 | 24 (16 banks, 2 tables in each of 4 lanes) | 24 |
 | Outline | 2:1; at most the freeze outline plus 0.5% | tile 299.16 x 149.58 um (44,748 um2, goal 44,975); lane 99.79 x 69.12 um (6,898 um2, goal 6,935); xpose 68.69 x 133.92 um (9,199 um2, goal 9,245) | the same outlines |
-| Utilization (cells over core less macros) | lane 54%, xpose 46%, within 3 points | 53.2%, 46.3% (`make check-floorplan-LEVEL`) | not run on the ECO partition: the check reads the base partition's placement, which the ECO leaves in place but for 90 cells |
+| Utilization (cells over core less macros) | lane 54%, xpose 46%, within 3 points | 53.2%, 46.3% (`make check-floorplan-LEVEL`) | xpose ECO 45.7% (the base's placed netlist with the cell area that the ECO changed; `make check-floorplan-bconv_xpose_eco` on rel-7's build) |
 | Top channels, M7 bands | at most 12 um; bands kept | channels 9.07 um, west strip 11.56 um, south 10.26 um; 25 bands of 4 um every 12 um, none crossed | the same top |
 | Port-register skew | at most 50 ps from the mean at every corner | tile 33.6 ps at SS, 29.1 ps at TT, 26.3 ps at FF; lane 11.5 ps, xpose 26.1 ps at SS (`make clock-report-LEVEL`) | xpose ECO 26.4 ps |
 | Clock (top's own registers) | reported; clock pin slew at most 60 ps at TT | insertion 556.8 ps mean at SS (404.9 at TT, 319.6 at FF), skew 111.2 ps at SS, clock pin slew 39.2 ps at TT | the same top |
-| SLVT share | at most 35% at each level | lane 7.57%, xpose 9.61%, top 5.11% (`make own-checks`) | not run on the ECO partition: `vt-share` takes the three levels of revision 1 only |
+| SLVT share | at most 35% at each level | lane 7.57%, xpose 9.61%, top 5.11% (`make own-checks`) | xpose ECO 10.24% (`make vt-share-eco` on rel-7's build) |
 | Scan | 16 chains, each shifts | lane 3 x 1,284, xpose 1,045 / 1,046, top 1,494 / 1,494; every chain shifts in simulation on the routed netlist | xpose ECO 1,045 / 1,046, both shift (`make scan-sim-eco`, run on rel-7's database after the run) |
-| Four-state reset | no control output unknown after reset | passes on the top's routed netlist (1,118 cycles after a reset of 1 cycle, 1,125 after 8) | not run: the check simulates revision 1's routed netlist only |
+| Four-state reset | no control output unknown after reset | passes on the RTL (1,118 cycles after a reset of 1 cycle, 1,125 after 8) and on the routed netlists of the top, lane and transpose partition (the same counts; zero-delay, no SDF; `make xcheck-netlist` on rel-7's build) | passes on the patched RTL and on the routed netlists with the ECO partition (the same counts; `make xcheck-eco`, `xcheck-netlist-eco` on rel-7's build) |
 | Static IR drop | 1.5% per level (3% in all) | lane 0.47%, xpose 0.57%, tile 1.42% (estimates: the SRAMs' power comes from a typical-only model) | xpose ECO 0.57%, tile 1.43% (estimates) |
 | Power, sustained workload | reported | lane 21.3 mW, xpose 95.6 mW (93.1 mW in the 16 SRAMs), tile 183.9 mW (estimates, same model) | xpose ECO 95.7 mW, tile 183.9 mW (estimates) |
 | DRC, LVS, antennas | clean | no DRC violation and no router marker at any level (the top's deck on 90 of 450 windows, as the command samples); LVS passes (ASAP7 has no LVS deck: metal traced to the cells' pins); ASAP7 has no antenna rules | the same |
@@ -108,7 +108,18 @@ Closed (each with its record in `runs/`):
 
 Open (rows of `signoff/pending` name what is open in the sign-off
 configurations and the project's own checks):
-- No sign-off configuration and no project check is open at release 1.0.
+- The mended top of rel-10 fails sign-off on port-register skew at SS
+  (51.96 ps, limit 50; `signoff/pending`, rows `bconv_tile` and
+  `release-run`), so release 1.1 is not declared and the hand-off stays
+  release 1.0, whose configuration serializer writes words past address
+  255 from address 0. The repair's port-skew step cannot move registers
+  that hang on the first net of the top's register branch, and sign-off
+  reads them about 7 ps later than the step's estimate.
+- The model holds a configuration beat sent inside a block, where the tile
+  can pass it (interface section 3 leaves the outcome undefined); no
+  bench runs that forbidden input.
+- The read latency bench runs the nine tile cases of release 1.0, not
+  `config_past_end`.
 - The repair stage on the routed database works with the extracted SPEF
   in the timer, but its resizer has no wires (EST-0027: wire-load models),
   so a round can meet its timing and miss it once routed; the top works
