@@ -57,9 +57,10 @@ only once its earlier word is released. The lane at one multiplier and the
 transpose partition are unchanged, and the release-grade run rel-10 of
 commit 7c99d21 built them and the ECO partition again with release 1.0's
 figures. Its new
-top fails sign-off on port-register skew at SS (51.96 ps, limit 50), so no
-layout of the mended top is handed off yet (project's open items,
-``signoff/pending``).
+top fails sign-off on port-register skew at SS (51.96 ps, limit 50), and
+its second revision also on the slew at ``u_xpose/scan_en`` (121.6 ps,
+limit 120), so no layout of the mended top is handed off yet (project's
+open items, ``signoff/pending``).
 
 2 Hand-off views
 ================
@@ -694,7 +695,8 @@ open items (``signoff/pending``), one row each with its figure and cause.
 In short, at the time of writing:
 
 * the mended top of rel-10 fails port-register skew at SS (51.96 ps,
-  limit 50), so the hand-off stays release 1.0, whose configuration
+  limit 50), and its second revision the slew at ``u_xpose/scan_en``, so
+  the hand-off stays release 1.0, whose configuration
   serializer writes words past address 255 from address 0 (a compiler
   must not send such beats to it);
 * hold at FF has little room: sign-off reads +6.1 ps in the tile and the

@@ -146,4 +146,6 @@ rel-10     bconv_xpose  GDS, signoff    +10.1     0         +7.3                
 rel-10     bconv_xpose  ECO, signoff    +9.2      0         +7.5                                                           release.rst 14; SIGNOFF PASS with the release bars (30 checks); 90 cells changed, as rel-7
 rel-10     bconv_tile   global route    -52.0               +5.0       0                               15,158              release.rst 14; the top laid out anew (configuration serializer mended)
 rel-10     bconv_tile   repair stage    +4.4      0         +6.1                       0               15,328              release.rst 14; detailed route 32 min, no marker (-98.1 ps extracted); rounds of 108, 49 and 3 cells, then the input-port hold step: 11 buffers, no marker
+rel-10     bconv_tile   GDS, signoff    +4.4      0         +6.1                       0               15,328  2,188       release.rst 14; SIGNOFF FAIL with the release bars: clocks (port-register skew 52.0 ps at SS, limit 50), 29 other checks pass; flat timing passes (+2.3 ps setup, +5.1 ps FF hold); runs/route/release_rel10_signoff.txt, bconv_tile_rel10.png
+rel-10     bconv_tile   ECO, signoff    +4.4      0         +6.1                       0               15,328              release.rst 14; the second revision: SIGNOFF FAIL, clocks as the first and electrical (u_xpose/scan_en slew 121.6 ps at SS, limit 120); flat timing passes
 =========  ===========  ==============  ========  ========  =========  ==============  ==============  ======  ==========  ======================================================

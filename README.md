@@ -21,12 +21,18 @@ rel-6, which rel-7 kept): `runs/route/bconv_lane_rel7.png` and
 
 The RTL has changed since release 1.0 (two mends, `runs/release.rst`
 section 14), and its layout is being built again by the release-grade run
-rel-10 of commit 7c99d21. Its partitions and ECO partition reproduce
-release 1.0's and sign off with the same figures. Its new top passes 29 of
-30 sign-off checks and fails the port-register skew at SS by 1.96 ps (10 of
-665 port registers; `signoff/pending`, rows `bconv_tile` and
-`release-run`). The figures below are therefore still release 1.0's, and
-its top predates the mend of the configuration serializer.
+rel-10 of commit 7c99d21 (2026-12-29 21:47 to 01:21, empty build folder;
+`runs/release.rst` section 14, excerpt
+`runs/route/release_rel10_signoff.txt`). Its partitions and ECO partition
+reproduce release 1.0's and sign off with the same figures. Its new top
+passes 29 of 30 sign-off checks and fails the port-register skew at SS by
+1.96 ps (10 of 665 port registers); the second revision fails the same
+check and a slew at `u_xpose/scan_en` by 1.6 ps; flat timing passes in
+both; the four-state check of the routed netlists fails on the mended
+serializer's set flops (`signoff/pending`, rows `bconv_tile`,
+`bconv_tile_eco`, `xcheck-netlist` and `release-run`). Release 1.1 is
+therefore not declared, the figures below are still release 1.0's, and its
+top predates the mend of the configuration serializer.
 
 Release 1.0 is commit 55452c5. Its figures come from one
 `make signoff RELEASE=1` of that commit, started on 2026-12-28 at 16:14
@@ -115,6 +121,12 @@ configurations and the project's own checks):
   255 from address 0. The repair's port-skew step cannot move registers
   that hang on the first net of the top's register branch, and sign-off
   reads them about 7 ps later than the step's estimate.
+- The second revision of rel-10's top also fails the slew at
+  `u_xpose/scan_en` (121.6 ps at SS, limit 120), which the first passes.
+- The four-state check of routed netlists takes a flop as reset by its
+  synthesised name, so on rel-10's top it counts the serializer's
+  `cfg_space` set flops, which reset does not load and nothing reads
+  before `cfg_valid`, as unknown controls and fails (the RTL run passes).
 - The model holds a configuration beat sent inside a block, where the tile
   can pass it (interface section 3 leaves the outcome undefined); no
   bench runs that forbidden input.
