@@ -43,10 +43,9 @@ rebuilt every stage whose inputs had changed since, which were every stage
 of the top and of the second revision, and kept the partitions' and the
 ECO partition's, whose inputs were unchanged. Every sign-off configuration
 ran again with the release bars, and every project check ran again.
-Commits after 55452c5 add the run's results and records, a report line
-and a bad case to the flat-timing check, the ECO partition's scan shift
-(`scan-sim-eco`) and a paragraph of the integration notes; none changes
-the design, its constraints or its flow.
+Commits from 55452c5 to 9281aff add the run's results and records and
+further checks; none of them changes the design, its constraints or its
+flow. The RTL mends came after 9281aff.
 
 Result: `SIGNOFF PASS` with the release bars (`signoff run --release`)
 at all five configurations (`bconv_lane` 29 checks, `bconv_xpose` 29,
