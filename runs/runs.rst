@@ -140,7 +140,7 @@ rel-7      bconv_tile   GDS, signoff    +3.8      0         +6.1                
 rel-7      bconv_tile   ECO, signoff    +3.8      0         +6.1                       0               15,457              release.rst 12; the tile's second revision: SIGNOFF PASS with the release bars (30 checks); flat timing passes
 rel-8      (all)        global route                                                                                         release.rst 14; started at d82a148 from an empty build folder; lost with its machine, the top in global route; no result kept
 rel-9      bconv_xpose  GDS, signoff    +10.1     0         +7.3                       0               12,801  1,763       release.rst 14 (commit e90513b, empty build folder); SIGNOFF PASS with the release bars (29 checks); the same layout as rel-7
-rel-9      bconv_lane   GDS, signoff    +61.5     0         +4.4                       0               24,002  3,521       release.rst 14; lane synthesised with the scale window as an extra AND term (21,366 cells): SIGNOFF FAIL, clocks (clock slew 71.9 ps at TT on 8 pins, limit 60) and record; the run was stopped with the top in global route
+rel-9      bconv_lane   GDS, signoff    +61.5     0         +4.4                       0               24,002  3,521       release.rst 14; lane synthesised with the scale window as an extra AND term (21,366 cells): SIGNOFF FAIL, clocks (clock slew 71.9 ps at TT on 8 pins, limit 60) and record; the run was stopped with the top in global route; runs/route/release_rel9_signoff.txt, bconv_lane_rel9.png
 rel-10     bconv_lane   GDS, signoff    +124.0    0         +6.1                       0               24,121  3,532       release.rst 14 (commit 7c99d21, empty build folder); SIGNOFF PASS with the release bars (29 checks); the same layout as rel-7
 rel-10     bconv_xpose  GDS, signoff    +10.1     0         +7.3                       0               12,801  1,763       release.rst 14; SIGNOFF PASS with the release bars (29 checks); the same layout as rel-7
 rel-10     bconv_xpose  ECO, signoff    +9.2      0         +7.5                                                           release.rst 14; SIGNOFF PASS with the release bars (30 checks); 90 cells changed, as rel-7

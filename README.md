@@ -69,9 +69,9 @@ source. Figures that rest on the SRAM's typical-only model are estimates.
 | Flat timing, and views against it | flat setup and hold >= 0; views within 10 ps at every partition boundary | `FLAT TIMING PASS`: setup +5.4 ps at SS, hold +13.7 ps at SS and +6.1 ps at FF, no unconstrained endpoint, every boundary figure within 7.5 ps | `FLAT TIMING PASS`: setup +5.4 ps, hold +13.7 ps at SS and +6.1 ps at FF, views within 10 ps |
 | Scheduler loop | closed at 1.0 GHz, room for the ECO | +361.7 ps (`make sched-loop`, minimum 100 ps) | +110.2 ps routed at SS with oldest first (`runs/eco.rst` 7, run rel-2, whose ECO partition signed off with the same figures as rel-7's) |
 | Grant trace against the model | cycle for cycle | 52,078 of 52,078 cycles (scheduler unit bench, `make test` and CI) | 52,078 of 52,078 cycles, oldest first |
-| Granted read to lane input register | within 6 cycles | 5 cycles on every read of the nine tile cases (read latency bench, `make latency`) | 5 cycles on every read (`make latency-eco`, the patched RTL) |
+| Granted read to lane input register | within 6 cycles | 5 cycles on every read of the nine tile cases (read latency bench, `make latency`; on rel-7's build after the release, and in rel-10) | 5 cycles on every read (`make latency-eco`, the patched RTL; on rel-7's build after the release, and in rel-10) |
 | Sustained workload (S = 16, T = 24) | at most 102 tile cycles per coefficient (locked goal, one multiplier a lane) | 100 (sign-off bench, every level) | 100 |
-| Lane period | (S + S T) / M plus stalls | within 0.4% for every S and T at M = 1 (`doc/period_table.rst`, from the model); at M = 2 the RTL gives every beat of two blocks at all 384 S and T in the model's cycle (`make m2-sweep`, RTL of 7c99d21) | the same |
+| Lane period | (S + S T) / M plus stalls | within 0.4% for every S and T at M = 1 (`doc/period_table.rst`, from the model); at M = 2 the RTL gives every beat of two blocks at all 384 S and T in the model's cycle (`make m2-sweep` in rel-10) | the same |
 | Cells (estimate 126,000) | lane 24,000, xpose 19,000, top 11,000 | placed and routed: lane 24,121 (x4), xpose 12,801, top 15,457; 124,742 in all | xpose ECO 12,614; 124,555 in all |
 | SRAMs | 24 | 24 (16 banks, 2 tables in each of 4 lanes) | 24 |
 | Outline | 2:1; at most the freeze outline plus 0.5% | tile 299.16 x 149.58 um (44,748 um2, goal 44,975); lane 99.79 x 69.12 um (6,898 um2, goal 6,935); xpose 68.69 x 133.92 um (9,199 um2, goal 9,245) | the same outlines |
