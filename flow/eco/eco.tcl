@@ -126,6 +126,87 @@ global_route -start_incremental
 
 source $work/patch.tcl
 
+# ----------------------------------------------------------------------------
+# Patch loads of input ports
+# ----------------------------------------------------------------------------
+# The top is built against the base partition's views, so the patch adds no
+# load to an input port. A patch cell that reads one is moved to the nearest
+# net of that port's buffer tree, which carries the same value: in rel-10 two
+# patch gates on scan_en raised its pin load from 12.6 to 22.0 fF, and the
+# top's driver missed the slew limit at SS.
+proc eco_port_copies {net} {
+  set copies {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]] ||
+          [eco_patch_cell $inst]} {
+        continue
+      }
+      set out [[$inst findITerm Y] getNet]
+      if {$out ne "NULL"} {
+        lappend copies [list $out {*}[$inst getLocation]]
+        lappend pending $out
+      }
+    }
+  }
+  return $copies
+}
+
+proc eco_patch_cell {inst} {
+  global eco_spares
+  expr {[string match eco_* [$inst getName]] || [$inst getName] in $eco_spares}
+}
+
+set eco_port_moves 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [eco_patch_cell [$iterm getInst]]} {
+      lappend loads $iterm
+    }
+  }
+  if {![llength $loads]} {
+    continue
+  }
+  set copies [eco_port_copies $net]
+  if {![llength $copies]} {
+    puts "eco: port [$bterm getName] drives [llength $loads] patch pins and has no buffer tree"
+    continue
+  }
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    set best_distance 0
+    foreach copy $copies {
+      lassign $copy copy_net copy_x copy_y
+      set distance [expr {abs($copy_x - $x) + abs($copy_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $copy_net
+        set best_distance $distance
+      }
+    }
+    # The scan-enable tree's nets are dont_touch, to keep them from repair.
+    set kept [$best isDoNotTouch]
+    $best setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $best
+    $best setDoNotTouch $kept
+    lappend eco_touched_nets [$best getName]
+    incr eco_port_moves
+    puts "eco: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] from port [$bterm getName] to [$best getName]"
+  }
+  set eco_touched_nets [lsearch -all -inline -exact -not $eco_touched_nets [$net getName]]
+}
+set eco_touched_nets [lsort -unique $eco_touched_nets]
+puts "eco: $eco_port_moves patch pins moved off input ports"
+
 # Each patch cell gets the level's supply pins
 global_connect
 
