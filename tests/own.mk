@@ -5,11 +5,12 @@
 OWN_LEVELS = bconv_lane bconv_xpose bconv_tile
 
 .PHONY: own-checks own-bad xcheck xcheck-eco xcheck-netlist xcheck-netlist-eco scan-sim-eco vt-share-eco \
-  handoff-two-writes eco-rtl-copy bench-eco bench-m2 m2-sweep equiv-lane-m1 latency latency-eco policy-cross
+  handoff-two-writes eco-rtl-copy bench-eco bench-m2 m2-sweep equiv-lane-m1 latency latency-eco policy-cross \
+  eco-port-loads port-skew-replay
 
 own-checks: $(addprefix scan-sim-,$(OWN_LEVELS)) scan-sim-eco xcheck xcheck-eco xcheck-netlist xcheck-netlist-eco \
   $(addprefix vt-share-,$(OWN_LEVELS)) vt-share-eco handoff-two-writes bench-eco bench-m2 m2-sweep equiv-lane-m1 latency latency-eco \
-  policy-cross
+  policy-cross eco-port-loads port-skew-replay
 
 # ----------------------------------------------------------------------------
 # Benches of the second revision's RTL
@@ -113,6 +114,25 @@ handoff-two-writes:
 	bash tests/handoff/two_writes.sh bconv_lane
 
 # ----------------------------------------------------------------------------
+# Layout steps
+# ----------------------------------------------------------------------------
+# The ECO partition's input loads stay within 15% of the base views', which
+# the top was built against.
+XPOSE_VIEWS = $(foreach corner,SS TT FF,build/bconv_xpose/bconv_xpose_$(corner).lib)
+ECO_VIEWS   = $(foreach corner,SS TT FF,build/bconv_xpose_eco/bconv_xpose/bconv_xpose_$(corner).lib)
+
+eco-port-loads:
+	python3 tests/eco/port_loads.py --base $(XPOSE_VIEWS) --eco $(ECO_VIEWS)
+
+# The top's port-skew step replayed on its last clock round leaves every
+# port register within the step's limit by its own timing.
+port-skew-replay:
+	bash tests/flow/port_skew_replay.sh 5_4
+
+# The step before it counted its own wires
+PORT_SKEW_BAD_REF ?= 7c99d21
+
+# ----------------------------------------------------------------------------
 # Each check against a broken input
 # ----------------------------------------------------------------------------
 own-bad:
@@ -122,3 +142,5 @@ own-bad:
 	bash tests/handoff/test_bad.sh
 	bash tests/latency/test_bad.sh
 	bash tests/equiv/test_bad.sh $(LANE_EQUIV_REF)
+	bash tests/eco/test_bad.sh
+	bash tests/flow/test_bad.sh $(PORT_SKEW_BAD_REF)
