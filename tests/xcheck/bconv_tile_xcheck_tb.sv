@@ -95,7 +95,7 @@ module bconv_tile_xcheck_tb;
     probe("u_lane3.err_parity",    8'(dut.u_lane3.err_parity),   1);
 `ifdef NETLIST
     if (flops_checked)
-      check_cleared_flops();
+      check_reset_flops();
 `endif
   endtask
 
@@ -104,10 +104,9 @@ module bconv_tile_xcheck_tb;
   // Netlist flops
   // ==========================================================================
 
-  // The flop list is generated for each netlist. Flops whose synthesized
-  // names carry a synchronous set or clear are checked from the end of the
-  // idle cycles, because Yosys gives such names to functional clears too,
-  // which settle a few cycles after the reset.
+  // The flop list is generated for each netlist. The flops of registers
+  // that reset loads in the RTL are checked from the end of the idle
+  // cycles, so that a one-cycle reset has passed through the reset pipeline.
   `include "netlist_flops.svh"
 
   task automatic flop_unknown(string name);
@@ -174,8 +173,8 @@ module bconv_tile_xcheck_tb;
     repeat (IDLE_CYCLES)
       cycle_end();
 `ifdef NETLIST
-    $display("flops: %0d named with a synchronous set or clear checked from here on, %0d of the other %0d unknown after the idle cycles",
-             FLOPS_CLEARED, unknown_other_flops(), FLOPS_OTHER);
+    $display("flops: %0d loaded by reset checked from here on, %0d of the other %0d unknown after the idle cycles",
+             FLOPS_RESET, unknown_other_flops(), FLOPS_OTHER);
     flops_checked = 1'b1;
 `endif
 

@@ -31,7 +31,7 @@ case $mode in
     vectors=${3:-tests/cases/parity.vec}
     build=${XCHECK_BUILD:-build/own/xcheck_gate$revision}
     label="netlist revision $revision"
-    tools=(iverilog vvp python3)
+    tools=(iverilog vvp python3 yosys patch)
     build_limit=600
     run_limit=${XCHECK_SECONDS:-1800}
     case $revision in
@@ -94,9 +94,41 @@ if [ "$mode" = netlist ]; then
     || fail "cell models failed, see $build/cells.log"
   models=("$build/cells.v" "${own_models[@]}" "$build/fakeram7_256x32.v")
 
+  # Registers that reset loads, from the revision's RTL. The RTL goes
+  # through the coarse steps of synthesis first, because the netlist's
+  # register names and merged registers come from them.
+  rm -rf "$build/revision"
+  mkdir -p "$build/revision/rtl"
+  cp rtl/*.sv "$build/revision/rtl/" || fail "can't copy rtl"
+  if [ "$revision" = 2 ]; then
+    patch -s -d "$build/revision" -p1 < flow/eco/oldest_first.patch || fail "flow/eco/oldest_first.patch does not apply"
+  fi
+  sources=("$build/revision/rtl/bconv_pkg.sv")
+  for file in "$build"/revision/rtl/*.sv; do
+    [ "$file" = "$build/revision/rtl/bconv_pkg.sv" ] || sources+=("$file")
+  done
+  cat > "$build/registers.ys" <<YOSYS
+read_verilog -lib tests/xcheck/blackboxes.v
+read_slang -D SYNTHESIS --keep-hierarchy --compat=vcs --ignore-assertions --top bconv_tile ${sources[*]}
+hierarchy -check -top bconv_tile
+synth -flatten -run :fine -noabc
+opt -fast -full
+memory_map
+opt -full
+dffunmap
+write_json $build/registers.json
+YOSYS
+  timeout 600 yosys -q -l "$build/registers.log" -s "$build/registers.ys" > /dev/null 2>&1
+  status=$?
+  [ $status -eq 124 ] && fail "Yosys timed out on the RTL after 600 s"
+  [ $status -eq 0 ] || fail "Yosys failed on the RTL, see $build/registers.log"
+  python3 tests/xcheck/netlist_cells.py reset --design "$build/registers.json" --out "$build/registers.txt" \
+    > "$build/reset.log" 2>&1 || fail "reset register list failed: $(tail -n 1 "$build/reset.log")"
+  cat "$build/reset.log"
+
   python3 tests/xcheck/netlist_cells.py flops --cells "${models[@]}" --netlists "$top" "$lane" "$xpose" \
-    --out "$build/netlist_flops.svh" --types "$build/flop_types.txt" > "$build/flops.log" 2>&1 \
-    || fail "flop list failed: $(tail -n 1 "$build/flops.log")"
+    --registers "$build/registers.txt" --out "$build/netlist_flops.svh" --types "$build/flop_types.txt" \
+    > "$build/flops.log" 2>&1 || fail "flop list failed: $(tail -n 1 "$build/flops.log")"
   cat "$build/flops.log"
 
   # The flop models must keep unknown data, clock edges and scan enables

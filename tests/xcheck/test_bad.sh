@@ -7,6 +7,8 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 
 bad=${XCHECK_BAD:-build/own/xcheck_bad}
+top=${XCHECK_TOP:-build/bconv_tile/6_final.v}
+lane=${XCHECK_LANE:-build/bconv_lane/6_final.v}
 rm -rf "$bad"
 mkdir -p "$bad/rtl"
 failures=0
@@ -70,14 +72,30 @@ expect rtl_reset_value "^X  .*u_xpose.wr_idle" rtl "$bad/rtl"
 # Routed netlists of the first revision
 # ----------------------------------------------------------------------------
 # The transpose partition's reset input held inactive in the top
-edit build/bconv_tile/6_final.v "$bad/tile_reset_open.v" 'u_xpose ' rst_n "1'b1" || exit 1
+edit "$top" "$bad/tile_reset_open.v" 'u_xpose ' rst_n "1'b1" || exit 1
 XCHECK_TOP=$bad/tile_reset_open.v expect netlist_reset_open "^X  .*u_xpose\." netlist 1
 
 # One lane flop cut from its reset: its D takes its own output, which the
 # flop list sees at the first cycle after the idle ones
 flop='\\arrival_base\[0\]\$_SDFFE_PN0P_ '
-edit build/bconv_lane/6_final.v "$bad/lane_reset_cut.v" "$flop" D @QN || exit 1
+edit "$lane" "$bad/lane_reset_cut.v" "$flop" D @QN || exit 1
 XCHECK_LANE=$bad/lane_reset_cut.v expect netlist_reset_cut "^X  .*flop u_lane[0-3]\.arrival_base\[0\]" netlist 1
+
+# A reset register whose flop has no synchronous set or clear in its cell
+# name ($_DFFE_PP_), cut from its reset the same way
+flop='\\g_multiplier\[0\]\.u_sequencer\.cross_base\[0\]\$\w+ '
+edit "$lane" "$bad/lane_sequencer_cut.v" "$flop" D @QN || exit 1
+XCHECK_LANE=$bad/lane_sequencer_cut.v expect netlist_sequencer_cut \
+  "^X  .*flop u_lane[0-3]\.g_multiplier\[0\]\.u_sequencer\.cross_base\[0\]" netlist 1
+
+# The flop of cfg_valid under a name of no register, so that the RTL's
+# list of registers that reset loads has a register the netlist lacks
+sed -E 's/\\u_config\.cfg_valid\$/\\u_config.cfg_valid_moved$/' "$top" > "$bad/config_valid_renamed.v"
+if cmp -s "$top" "$bad/config_valid_renamed.v"; then
+  echo "test_bad: no flop of u_config.cfg_valid in $top"
+  exit 1
+fi
+XCHECK_TOP=$bad/config_valid_renamed.v expect netlist_flop_missing "have no flop in the netlists, the first .*cfg_valid" netlist 1
 
 # A scan flop model that takes an unknown clock edge as a rising one
 cat > "$bad/flop_posedge.v" <<'VERILOG'
@@ -95,4 +113,4 @@ if [ $failures -ne 0 ]; then
   echo "test_bad: FAIL, $failures cases not caught"
   exit 1
 fi
-echo "test_bad: PASS, every missing reset and the optimistic model were caught"
+echo "test_bad: PASS, every missing reset, the missing flop and the optimistic model were caught"
