@@ -30,37 +30,29 @@ clocking in the Trammel-BCONV specification.
 1 Status of the levels
 ======================
 
-The hand-off is release 1.0, from its release-grade run rel-7
-(``make signoff RELEASE=1`` of commit 55452c5). Its sign-off verdicts with
+The hand-off is release 1.1, from its release-grade run rel-11
+(``make signoff RELEASE=1`` of commit af16bf1). Its sign-off verdicts with
 the release bars are listed in the following table. Timing is sign-off's
 worst slack over every mode and corner.
 
 ===============  ========  =============  ==========  ============  ================
 Level            Revision  Run of record  Verdict     Setup (ps)    Hold (ps)
 ===============  ========  =============  ==========  ============  ================
-bconv_lane       1 and 2   rel-7          PASS        +124.0        +6.1
-bconv_xpose      1         rel-7          PASS        +10.1         +7.3
-bconv_xpose_eco  2         rel-7          PASS        +9.2          +7.5
-bconv_tile       1         rel-7          PASS        +3.8          +6.1
-bconv_tile       2         rel-7          PASS        +3.8          +6.1
+bconv_lane       1 and 2   rel-11         PASS        +124.0        +6.1
+bconv_xpose      1         rel-11         PASS        +10.1         +7.3
+bconv_xpose_eco  2         rel-11         PASS        +8.5          +7.6
+bconv_tile       1         rel-11         PASS        +4.3          +6.1
+bconv_tile       2         rel-11         PASS        +4.3          +6.1
 ===============  ========  =============  ==========  ============  ================
 
 The tile's second revision is the same top layout with the ECO partition in
 place of the base partition. Flat timing across the hierarchy passes on
-both revisions (setup +5.4 ps at SS, hold +13.7 ps at SS and +6.1 ps at
+both revisions (setup +2.1 ps at SS, hold +13.2 ps at SS and +5.1 ps at
 FF), and the views agree with it within 10 ps at every partition boundary.
 
-The RTL has changed since release 1.0. The top's configuration serializer
-now drops words for addresses past 255, which release 1.0's top writes from
-address 0, and a lane at two multipliers scales a register-file entry
-only once its earlier word is released. The lane at one multiplier and the
-transpose partition are unchanged, and the release-grade run rel-10 of
-commit 7c99d21 built them and the ECO partition again with release 1.0's
-figures. Its new
-top fails sign-off on port-register skew at SS (51.96 ps, limit 50), and
-its second revision also on the slew at ``u_xpose/scan_en`` (121.6 ps,
-limit 120), so no layout of the mended top is handed off yet (project's
-open items, ``signoff/pending``).
+Release 1.1 replaces release 1.0, whose top writes configuration words past
+address 255 from address 0 of their space. The lane and transpose
+partitions are release 1.0's layouts.
 
 2 Hand-off views
 ================
@@ -148,7 +140,7 @@ database (``eco-patch``, ``eco-route``), and runs the finish and views
 stages on the result (``eco-views``). That folder then holds the same files
 as section 2.1 under the same names. ``make eco-signoff`` runs its sign-off
 configuration. The base is ``build/bconv_xpose`` unless ``ECO_BASE`` names
-another. The ECO revision of record is release 1.0's (run rel-7), on
+another. The ECO revision of record is release 1.1's (run rel-11), on
 its base (section 8.3).
 
 The tile's second revision keeps the top's routed layout and replaces the
@@ -157,7 +149,7 @@ with the lanes' and the ECO partition's GDS into
 ``build/bconv_tile_eco/6_final.gds``, and ``signoff/bconv_tile_eco.toml``
 signs it off with the ECO partition's abstract, views and GDS. The two
 revisions of the transpose partition have the same abstract (sign-off's
-frozen check, release 1.0).
+frozen check, release 1.1).
 
 2.3 Not in any stream
 ---------------------
@@ -187,7 +179,7 @@ In the tile, from west to east, stand the west strip, the transpose
 partition, channel A, lanes 0 and 2, channel B, and lanes 1 and 3. Lanes 0
 and 1 are in the north row. Every partition is placed at R0. The south
 channel runs under the partitions. The channels measured 11.56 um (west
-strip), 9.07 um (channels A and B) and 10.26 um (south channel) in rel-7.
+strip), 9.07 um (channels A and B) and 10.26 um (south channel) in rel-11.
 
 3.2 Tile pins
 -------------
@@ -418,12 +410,12 @@ therefore an estimate. The figures are listed in the following table.
 =================  ========  =============================  ================================
 Level              Run       Power                          Static IR drop, worst rail
 =================  ========  =============================  ================================
-bconv_lane         rel-7     21.3 mW (estimate)             0.47%, 3.3 mV (estimate)
-bconv_xpose        rel-7     95.6 mW, 93.1 mW of it in the  0.57%, 4.0 mV (estimate)
+bconv_lane         rel-11    21.3 mW (estimate)             0.47%, 3.3 mV (estimate)
+bconv_xpose        rel-11    95.6 mW, 93.1 mW of it in the  0.57%, 4.0 mV (estimate)
                              SRAMs (estimate)
-bconv_xpose_eco    rel-7     95.7 mW (estimate)             0.57%, 4.0 mV (estimate)
-bconv_tile, rev 1  rel-7     183.9 mW (estimate)            1.42%, 10.0 mV (estimate)
-bconv_tile, rev 2  rel-7     183.9 mW (estimate)            1.43%, 10.0 mV (estimate)
+bconv_xpose_eco    rel-11    95.7 mW (estimate)             0.57%, 4.0 mV (estimate)
+bconv_tile, rev 1  rel-11    184.0 mW (estimate)            1.43%, 10.0 mV (estimate)
+bconv_tile, rev 2  rel-11    184.0 mW (estimate)            1.43%, 10.0 mV (estimate)
 =================  ========  =============================  ================================
 
 The top's worst drop lies in the middle of the transpose partition, with
@@ -448,15 +440,15 @@ root buffer at each south corner of the transpose partition, so that no
 branch crosses it.
 
 The clock figures of the top's own registers, from the clock report of
-release 1.0 (run rel-7), are listed in the following table.
+release 1.1 (run rel-11), are listed in the following table.
 
 ======  ==============  ==============  ========  ==================  ==============
 Corner  Insertion mean  Min to max      Skew      Port register       Clock pin slew
         (ps)            (ps)            (ps)      offset (limit 50)   (limit 60)
 ======  ==============  ==============  ========  ==================  ==============
-SS      556.8           509.2 to 620.4  111.2     33.6 ps             47.2 ps
-TT      404.9           372.4 to 460.6  88.2      29.1 ps             39.2 ps
-FF      319.6           293.3 to 370.1  76.8      26.3 ps             36.5 ps
+SS      540.1           483.0 to 618.0  135.0     38.3 ps             49.8 ps
+TT      390.7           348.1 to 444.6  96.4      30.8 ps             44.6 ps
+FF      307.3           272.8 to 349.0  76.2      26.8 ps             43.5 ps
 ======  ==============  ==============  ========  ==================  ==============
 
 Inside the partitions, measured from their own clock pins, the registers'
@@ -598,14 +590,14 @@ record.
 =============  ===========  ===============  =========================  ===========
 Tile chains    Level        Level's ports    Length (flops)             Run
 =============  ===========  ===============  =========================  ===========
-0, 1           bconv_tile   own registers    1,494 and 1,494            rel-7 
-2, 3           bconv_xpose  scan_in[1:0]     1,045 and 1,046            rel-7 
-4 to 15        bconv_lane   scan_in[2:0]     1,284 each                 rel-7 
+0, 1           bconv_tile   own registers    1,494 and 1,494            rel-11
+2, 3           bconv_xpose  scan_in[1:0]     1,045 and 1,046            rel-11
+4 to 15        bconv_lane   scan_in[2:0]     1,284 each                 rel-11
                (3 a lane)   per lane
 =============  ===========  ===============  =========================  ===========
 
 Every chain shifts in the project's scan shift simulation on the routed
-netlists of rel-7, and the ECO partition's two chains, of the same lengths,
+netlists of rel-11, and the ECO partition's two chains, of the same lengths,
 shift on its own routed netlist. The scan flop (SDFH) has an inverted
 output, so a chain inverts its data or not according to its flops. Chain 0
 of the transpose partition (tile chain 2) inverts, and its chain 1 and the
@@ -663,9 +655,8 @@ be run on the other.
 -------------------
 
 The ECO is a patch of the routed base database, not a new place and route.
-The figures of the ECO of record are listed in the following table, as
-rel-10 made them again on release 1.0's base with release 1.0's sign-off
-figures. The loop rows come from the ECO's own timing sessions, one corner
+The figures of the ECO of record (run rel-11) are listed in the following
+table. The loop rows come from the ECO's own timing sessions, one corner
 each, with the extracted parasitics read back.
 
 =============================================  ==========================
@@ -674,12 +665,19 @@ Item                                           Figure
 Cells added / removed                          90 / 235
 Spare cells taken into use                     42
 Cells added or moved (limit 120)               90
-Nets routed again                              83, and 247 cut back to their pins
+Nets routed again                              84, and 247 cut back to their pins
 Router markers                                 0
-Scheduler loop setup slack at SS               +311.9 ps base, +110.2 ps ECO
-Scheduler loop setup slack at FF               +612.0 ps base, +507.8 ps ECO
-Sign-off setup / hold slack                    +9.2 ps / +7.5 ps
+Scheduler loop setup slack at SS               +311.9 ps base, +114.6 ps ECO
+Scheduler loop setup slack at FF               +612.0 ps base, +509.4 ps ECO
+Sign-off setup / hold slack                    +8.5 ps / +7.6 ps
 =============================================  ==========================
+
+A patch cell that reads an input port of the partition takes it from the
+nearest net of that port's buffer tree, so that the ECO adds no load to a
+port. In the ECO of record the two gates that read ``scan_en`` hang on
+leaves of its scan-enable tree, and every input pin of the ECO partition's
+views is within 15% of the base's load (the largest rise is ``clk``, by
+2.19 fF).
 
 The patched netlist and the final layout's netlist were each proved equal
 to the netlist synthesised from the ECO RTL (3,107 of 3,107 points).
@@ -690,15 +688,9 @@ base's.
 9 Open items
 ============
 
-The open items that affect integration are those of the project's list of
-open items (``signoff/pending``), one row each with its figure and cause.
-In short, at the time of writing:
+No check of the hand-off fails (``signoff/pending`` holds no row). The
+limits that affect integration are these:
 
-* the mended top of rel-10 fails port-register skew at SS (51.96 ps,
-  limit 50), and its second revision the slew at ``u_xpose/scan_en``, so
-  the hand-off stays release 1.0, whose configuration
-  serializer writes words past address 255 from address 0 (a compiler
-  must not send such beats to it);
 * hold at FF has little room: sign-off reads +6.1 ps in the tile and the
   lane and +7.3 ps in the transpose partition;
 * the model holds a configuration beat sent inside a block, where the

@@ -148,4 +148,11 @@ rel-10     bconv_tile   global route    -52.0               +5.0       0        
 rel-10     bconv_tile   repair stage    +4.4      0         +6.1                       0               15,328              release.rst 14; detailed route 32 min, no marker (-98.1 ps extracted); rounds of 108, 49 and 3 cells, then the input-port hold step: 11 buffers, no marker
 rel-10     bconv_tile   GDS, signoff    +4.4      0         +6.1                       0               15,328  2,188       release.rst 14; SIGNOFF FAIL with the release bars: clocks (port-register skew 52.0 ps at SS, limit 50), 29 other checks pass; flat timing passes (+2.3 ps setup, +5.1 ps FF hold); runs/route/release_rel10_signoff.txt, bconv_tile_rel10.png
 rel-10     bconv_tile   ECO, signoff    +4.4      0         +6.1                       0               15,328              release.rst 14; the second revision: SIGNOFF FAIL, clocks as the first and electrical (u_xpose/scan_en slew 121.6 ps at SS, limit 120); flat timing passes
+rel-11     bconv_lane   GDS, signoff    +124.0    0         +6.1                       0               24,121  3,532       release.rst 15 (commit af16bf1, empty build folder); SIGNOFF PASS with the release bars (29 checks); the same layout as rel-7
+rel-11     bconv_xpose  GDS, signoff    +10.1     0         +7.3                       0               12,801  1,763       release.rst 15; SIGNOFF PASS with the release bars (29 checks); the same layout as rel-7
+rel-11     bconv_xpose  ECO, signoff    +8.5      0         +7.6                       0               12,614  1,744       release.rst 15; SIGNOFF PASS with the release bars (30 checks); 90 cells changed; patch pins moved off scan_en to its tree; 84 nets routed again
+rel-11     bconv_tile   global route    -52.0               +5.0       0                               15,158              release.rst 15; as rel-10
+rel-11     bconv_tile   repair stage    +4.3      0         +6.1                       0               15,336              release.rst 15; rounds of 108, 61 and 0 cells, then the input-port hold step (10 buffers); second round: 22 port registers moved, 18 through 6 buffers of their own
+rel-11     bconv_tile   GDS, signoff    +4.3      0         +6.1                       0               15,336  2,189       release.rst 15; SIGNOFF PASS with the release bars (30 checks); port-register skew 38.3 ps at SS; flat timing passes (+2.1 ps setup, +5.1 ps FF hold); runs/route/release_rel11_signoff.txt, bconv_tile_rel11.png
+rel-11     bconv_tile   ECO, signoff    +4.3      0         +6.1                       0               15,336              release.rst 15; the second revision: SIGNOFF PASS with the release bars (30 checks), u_xpose/scan_en no longer the worst slew; flat timing passes; release 1.1
 =========  ===========  ==============  ========  ========  =========  ==============  ==============  ======  ==========  ======================================================
