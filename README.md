@@ -36,8 +36,9 @@ multiplier, which the layout uses, is proved equal to release 1.0's, and
 the lane and transpose partitions are release 1.0's layouts. The top is
 new, laid out with two mended steps: the repair's port-skew step, which now
 counts the load of the clock wires that it adds and gives registers on a
-full net a buffer of their own, and the ECO step, which leaves the
-partition's input-port loads as in the base views.
+full net a buffer of their own, and the ECO step, which keeps the ECO
+partition's input-port loads at those of the base views that the top is
+built against.
 
 Result: `SIGNOFF PASS` with the release bars (`signoff run --release`)
 at all five configurations (`bconv_lane` 29 checks, `bconv_xpose` 29,
@@ -46,8 +47,8 @@ record), and every project check passed: scan shift of every chain,
 four-state reset of the RTL and of the routed netlists, SLVT shares, flat
 timing of both revisions with the views within 10 ps of it, the clock
 reports of the three levels, the scheduler loop, the floorplan checks, the
-ECO port loads and the port-skew replay. The run took 3 hours 13 minutes (02:41 to 05:54).
-`signoff/pending` holds no row.
+ECO port loads and the port-skew replay. The run took 3 hours 13 minutes
+(02:41 to 05:54). `signoff/pending` holds no row.
 
 Release 1.0 (commit 55452c5, run rel-7) is superseded; its top writes
 configuration words past address 255 from address 0 of their space.
